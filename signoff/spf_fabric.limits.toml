@@ -1,0 +1,58 @@
+# Stanchion-SPF fabric top level: limits from the specification
+
+kind = "block"
+kit = "asap7"
+
+# twice the planned 14,000 cells of the top level's own logic
+cells = 28000
+
+# 3% per rail in all, shared with the stripe tiles
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# power and drop at the slow corner, each SRAM counting 3 mW
+[power]
+corner = "SS"
+macro_mw.fakeregfile_64x64 = 3.0
+macro_mw.fakeram_256x64 = 3.0
+
+# core clock, the only functional clock
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.904
+uncertainty_ns = [0.008, 0.027]
+
+# scan shift at 200 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+# input stream, from the adjacent front end
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
+# output stream, to the consumer across the cluster
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# one row per cycle, sustained
+[[goal]]
+figure = "bench_rows_per_kcycle"
+min = 1000

@@ -1,0 +1,38 @@
+# Stanchion-SPF stripe tile: limits from the specification
+
+kind = "block"
+kit = "asap7"
+
+# twice the planned 23,500 cells of one tile
+cells = 47000
+
+# 3% per rail in all, shared with the top level
+[limits]
+ir_drop_pct = 0.5
+
+# power and drop at the slow corner
+[power]
+corner = "SS"
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# core clock, the only functional clock
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.904
+uncertainty_ns = [0.008, 0.027]
+
+# scan shift at 200 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+# row latency from west pins to east pins, in every run that measures it
+[[goal]]
+figure = "bench_max_stripe_latency_cycles"
+max = 5
