@@ -1,0 +1,207 @@
+===========================
+Stanchion-SPF design review
+===========================
+
+The plan of Stanchion-SPF was reviewed before any design work. Concrete cases
+were worked through it step by step (area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards), and only faults that a failing case could
+show were kept. Findings DR-01 to DR-12 come from that review. A second reading
+of the plan found DR-13 to DR-17. Every case below held for the plan as
+written, and every fix is part of the Stanchion-SPF specification.
+
+The Status column shows whether the covering test or run has been done. None of
+them has run yet, and their results will be entered here after the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-01
+     - A program stored with stripes 6 and 7 skipped is loaded into slot 0,
+       which leaves those stripes unwritten, and selected. The same program is
+       stored again without skips, loaded into slot 1 and selected, and then
+       slot 0 is selected again. The mask came from the program, so stripes 6
+       and 7 ran slot 0's unwritten words. A loader that cleared targets by the
+       raw skip request failed the same way when the condition rule kept a
+       stripe.
+     - high
+     - The effective mask is computed per program. The loader writes exactly
+       the stripes that it enables, LOAD records the mask for its slot, and
+       SELECT drives the slot's mask. A LOAD into the selected slot is
+       rejected.
+     - ``spf_fabric_tb +test=skip``
+     - to run
+   * - DR-02
+     - With rows backed up, the stream holds STORE P, LOAD P into slot 1,
+       SELECT 1, rows, and STORE P' over P. P' was written at once, so the
+       queued LOAD read P' and the rows between ran the wrong program. STORE
+       beats also met the LOAD's reads on the single-port store.
+     - high
+     - Every beat, row or packet, passes the input buffer in stream order.
+       Packets are executed one at a time at its head, and a STORE waits
+       while a LOAD reads the store.
+     - ``spf_fabric_tb +test=store_overwrite``, under back-pressure, row by
+       row against the model
+     - to run
+   * - DR-03
+     - STORE, LOAD and SELECT back to back before the first row need three
+       acknowledges at one point in the row order, and a marker on a row entry
+       holds one. An acknowledge given an output buffer entry overwrote an
+       unread row when back-pressure had filled all 64.
+     - high
+     - Acknowledges wait in a queue of their own, tagged with the count of
+       rows issued before their packet, and the drain sends each after exactly
+       those rows. The parser waits while the queue is full.
+     - ``spf_fabric_tb +test=acks``
+     - to run
+   * - DR-04
+     - A SELECT drained the stripes for about 45 cycles and a LOAD for about
+       115. At one row per cycle the 64-entry input buffer overflowed at the
+       first LOAD, and the backlog after a SELECT never cleared.
+     - high
+     - Slot and mask reach tile s through five registers per tile, so each
+       tile switches on the first new row. Each stage uses its own row's
+       configuration. A LOAD runs beside the rows into a slot that no row
+       uses.
+     - ``spf_fabric_tb +test=workload``, context switches in mid-stream
+       losing only the packets' own beats
+     - to run
+   * - DR-05
+     - Behind a registered SRAM read, two rows are in flight when
+       ``m_axis_tready`` falls. An output register and one skid register hold
+       two, and the third was lost, or the drain delivered two rows in three
+       cycles.
+     - high
+     - An output stage of three entries (read latency plus one) with
+       registered ``m_axis_tready``, reading only while its free entries
+       outnumber the reads in flight.
+     - ``spf_fabric_tb +test=tready`` and ``+test=workload``
+     - to run
+   * - DR-06
+     - The new control reached stripe 0's registers two to three cycles after
+       the controller's register, so a row issued one or two cycles after a
+       SELECT ran stripe 0 with the old or a stale context.
+     - high
+     - Every tile reads the controls one cycle before the row that uses them,
+       and the row path and the control chain both have five registers per
+       tile, so the first row after a SELECT sees the new selection at every
+       tile.
+     - ``spf_fabric_tb +test=select``, ``spf_stripe_tb +test=contexts``
+     - to run
+   * - DR-07
+     - A STORE cut short by ``tlast`` left a half-new program that a later
+       LOAD used. A mask stored as a 33rd word wrapped program 7 onto program
+       0. A slot of 3 at ``CONTEXTS`` = 2 wrote another slot, and a SELECT of
+       a program never stored drove ``ctl_enable`` from unreset flops.
+     - high
+     - Eight programs of exactly 32 words, with valid bits and masks in flops
+       reset to empty. Wrong lengths, slot numbers of ``CONTEXTS`` or more, and
+       LOAD or SELECT of anything not valid are rejected with a status.
+     - ``spf_fabric_tb +test=malformed``, ``spf_stripe_tb +test=slots``, the
+       four-state simulation after reset
+     - to run
+   * - DR-08
+     - A 490 um die left about 100 um for both columns, so each tile could
+       widen by only 1 to 2.5 um. Scan flops and ``CONTEXTS`` = 6 would need
+       about 40 um more row or a much taller die.
+     - medium
+     - The die is derived from the tile and recomputed after the first
+       synthesis, from an area estimate that counts scan flops.
+     - the first-synthesis run record, deriving the outline from counted
+       cells
+     - to run
+   * - DR-09
+     - With a 0 ps input minimum the tile checked only a late receiving flop.
+       Flat at FF, an early launching flop (up to 21 ps), the tile-pin spread
+       (11 ps), OCV on the top's branches (8 to 18 ps) and effects seen only
+       flat (4 to 6 ps) outweighed 33 to 39 ps of clock-to-output and wire, so
+       about 217 bits at each of the nine boundaries missed hold by 10 to
+       25 ps.
+     - high
+     - A -35 ps input minimum, so the receiving tile repairs hold on its west
+       inputs and the channels stay empty. Tile pins within 20 ps of each
+       other at every corner.
+     - flat hold at FF across the nine boundaries
+     - to run
+   * - DR-10
+     - Input and output budgets of 300 ps left each side of a boundary 577 ps,
+       so the two sides could take 1,154 ps of the 877 ps available.
+     - high
+     - 600 ps on both sides, leaving each tile 277 ps, whose sum fits the
+       cycle.
+     - the tile's timing sign-off with these budgets, flat setup across the
+       boundaries
+     - to run
+   * - DR-11
+     - A tile fed at its M6 pins drops about 0.2% on this kit, while a mesh fed
+       at bump points drops 1.3 to 2.7% at the expected power density, against
+       a split of 1.0% and 2.0%.
+     - medium
+     - 0.5% inside the tile and 2.5% at the top, with the top's sources
+       stated as strap segments under the SoC's bumps.
+     - the IR-drop check of each level at SS, and the project's IR sum
+       script
+     - to run
+   * - DR-12
+     - 80 ps inside a tile plus 20 ps of tile-pin spread is exactly the 100 ps
+       block limit, leaving nothing for the top's flops or the SRAM clock
+       pins, which a stock tree clocked 150 ps early.
+     - medium
+     - A 60 ps skew target inside the tile, and the SRAM clock pins on the
+       register tree, balanced with the top's flops.
+     - the project's skew script at each level and flat
+     - to run
+   * - DR-13
+     - A SELECT could pass a row that the feeder held for lack of credit. The
+       row then ran with the new slot, the SELECT's acknowledge left before it,
+       and a LOAD into the old slot found no row using it, although that row
+       still belonged to it.
+     - high
+     - No row waits between the parser and stripe 0. A row leaves the input
+       buffer only with a free credit, so a packet is executed only after
+       every earlier row has been issued.
+     - ``spf_fabric_tb +test=select``
+     - to run
+   * - DR-14
+     - The skip override kept one "sets" flag and one "consumes" flag per
+       stripe. A stripe that set one bit was kept running because a later
+       stripe consumed a different bit, which cancelled a valid skip.
+     - high
+     - The per-lane effective-mask rule, resolved from stripe 7 back to
+       stripe 0.
+     - ``spf_fabric_tb +test=skip``
+     - to run
+   * - DR-15
+     - After a short reset the top left reset while a row was still in a tile.
+       The row entered the cleared output buffer and returned a credit that had
+       never been spent.
+     - high
+     - The top stays in reset 4 cycles past the synchronized release, after
+       every tile has been cleared.
+     - ``spf_fabric_tb +test=reset``
+     - to run
+   * - DR-16
+     - The scan connections between tiles, live only in shift mode, had no
+       hold budget in that mode.
+     - high
+     - Shift-mode minimum delays on ``scan_in`` and ``scan_out`` in the tile's
+       constraints, so hold is repaired inside the receiving tile.
+     - the tile's shift-mode timing, flat hold at FF in shift across the
+       boundaries
+     - to run
+   * - DR-17
+     - The plan said both that a rejected packet changes nothing and that a
+       STORE of the wrong length leaves its program invalid.
+     - medium
+     - A STORE of the wrong length returns LENGTH and leaves its program
+       invalid, stated as the one exception to the rule that a rejected
+       packet changes nothing.
+     - ``spf_fabric_tb +test=malformed``
+     - to run

@@ -1,0 +1,1082 @@
+===========================
+Stanchion-SPF specification
+===========================
+
+Stanchion-SPF is the predicated pipeline fabric of the DSP, hardened in ASAP7
+at 1,105.92 MHz (904 ps, nine times the 122.88 MHz radio base rate). A row of
+eight 16-bit lanes enters the fabric on the west, passes eight identical
+stripes with a fixed latency and leaves on the east. Every lane operand carries
+a condition bit. A stripe holds eight processing elements, and each element can
+be predicated on a condition bit that an earlier stripe has set. Configuration
+travels in band with the rows as packets, and a stripe whose work a program does
+not need can be skipped to save power.
+
+The design has two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - Stripe tile, hardened
+     - ``spf_stripe``
+     - ``u_stripe0`` to ``u_stripe7``
+     - eight elements, operand crossbar, ``CONTEXTS`` configuration contexts
+   * - Top level
+     - ``spf_fabric``
+     - one
+     - input buffer, parser, configuration store, feeder, context loader,
+       skip controller, output buffer, drain, six SRAMs
+
+The tile is hardened once and placed eight times in a chain from west
+(``u_stripe0``) to east (``u_stripe7``), so every stripe has the same netlist,
+timing and clock insertion delay. ``CONTEXTS`` is 4 in this plan and may be set
+from 2 to 6 after the first synthesis, so that the tile comes nearest 23,500
+cells. Every part of the design that ``CONTEXTS`` sizes must work for each of
+these values. The control input ``ctl_context`` is ``CTX_BITS`` wide, which is
+the base-2 logarithm of ``CONTEXTS`` rounded up.
+
+
+Clock and modes
+===============
+
+The only clock is ``clk`` at both levels. Two modes are timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Period of ``clk``
+     - Use
+   * - ``func``
+     - 0
+     - 904 ps
+     - normal operation and at-speed capture
+   * - ``shift``
+     - 1
+     - 5.0 ns (200 MHz)
+     - scan shift
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps in both modes. Corners are
+the kit's SS (0.63 V, 100 C) for setup, hold, power and IR drop, TT for the
+typical views, and FF for hold, with 5% OCV throughout. ``scan_en`` is held
+constant within a mode and is not timed as a data signal.
+
+The top input ``rst_n`` is asynchronous and active low. The top synchronizes it
+and hands each tile a registered synchronous reset, because no ASAP7 scan flop
+has an asynchronous reset. Only control state is reset (valid bits, pointers,
+credits, enables, flags). Datapath registers, context slots and SRAM contents
+are not reset. Section `Reset`_ gives what a reset does at each level.
+
+
+Data formats
+============
+
+A lane holds a 16-bit Q1.15 two's complement value (from -1 to 1 - 2^-15) and
+one condition bit. Add, subtract, shift left and multiply saturate, so a result
+above 0x7FFF gives 0x7FFF and a result below 0x8000 (as a signed value) gives
+0x8000.
+
+A multiply forms the full 32-bit product, adds 2^14 and takes bits 30:15. This
+rounds to nearest with ties toward plus infinity (for example 1 x 0x4000 gives 1
+and -1 x 0x4000 gives 0, in units of 2^-15). The only product that overflows is
+0x8000 x 0x8000 (-1 times -1), which saturates to 0x7FFF.
+
+A row is packed with lane i in bits 16i+15:16i, in the tile's ``w_data`` and
+``e_data`` as in the stream's ``tdata``, and a condition vector carries lane i
+in bit i.
+
+
+Configuration word
+==================
+
+A configuration word is 64 bits and configures one element in one context.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``imm``
+     - Immediate. Operand B when ``b_imm`` is 1. Its bits 3:0 are the shift
+       amount of SHL and SHR when ``b_imm`` is 1.
+   * - 20:16
+     - ``opcode``
+     - Operation, see `Element semantics`_.
+   * - 23:21
+     - ``src_a``
+     - Lane of the stripe input that is operand A.
+   * - 26:24
+     - ``src_b``
+     - Lane of the stripe input that is operand B when ``b_imm`` is 0.
+   * - 27
+     - ``b_imm``
+     - 1 selects ``imm`` as operand B.
+   * - 30:28
+     - ``pred_src``
+     - Index of the input condition bit that predicates the element.
+   * - 31
+     - ``pred_en``
+     - 1 predicates the element.
+   * - 32
+     - ``pred_sense``
+     - 1 takes the result when the condition bit is 1. 0 takes it when the bit
+       is 0.
+   * - 63:33
+     - reserved
+     - Ignored. A tile stores only bits 32:0 but forwards all 64 bits.
+
+
+Element semantics
+=================
+
+Element e of a stripe sees the stripe's input lanes L[0] to L[7] and input
+condition bits C[0] to C[7]. Its operands are a = L[``src_a``] and
+b = ``imm`` if ``b_imm`` is 1, else L[``src_b``], both signed Q1.15. The shift
+amount s is bits 3:0 of b. The pass-through operand of element e is the pair
+(L[e], C[e]), so a stripe whose elements all pass through is an identity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 42 40
+
+   * - Code
+     - Name
+     - Data out
+     - Condition out
+   * - 0
+     - PASS
+     - L[e]
+     - C[e]
+   * - 1
+     - MOV
+     - a
+     - C[e]
+   * - 2
+     - ADD
+     - a + b, saturated
+     - C[e]
+   * - 3
+     - SUB
+     - a - b, saturated
+     - C[e]
+   * - 4
+     - MIN
+     - smaller of a and b (signed)
+     - C[e]
+   * - 5
+     - MAX
+     - larger of a and b (signed)
+     - C[e]
+   * - 6
+     - SHL
+     - a x 2^s, saturated
+     - C[e]
+   * - 7
+     - SHR
+     - a shifted right arithmetically by s (rounds toward minus infinity)
+     - C[e]
+   * - 8
+     - AND
+     - a AND b, bitwise
+     - C[e]
+   * - 9
+     - OR
+     - a OR b, bitwise
+     - C[e]
+   * - 10
+     - XOR
+     - a XOR b, bitwise
+     - C[e]
+   * - 11
+     - CMPEQ
+     - a
+     - 1 if a = b
+   * - 12
+     - CMPNE
+     - a
+     - 1 if a is not equal to b
+   * - 13
+     - CMPLT
+     - a
+     - 1 if a < b (signed)
+   * - 14
+     - CMPLE
+     - a
+     - 1 if a <= b (signed)
+   * - 15
+     - MUL
+     - a x b, rounded and saturated as in `Data formats`_
+     - C[e]
+   * - 16 to 31
+     - unused
+     - as PASS
+     - as PASS
+
+Multipliers exist only in elements 0, 2, 4 and 6. A word is illegal when its
+opcode is unused (16 to 31) or when it holds MUL for an odd element (1, 3, 5 or
+7). An illegal word acts exactly as PASS. It is never predicated, sets no
+condition bit and consumes none. The opcode that results after this rule is
+called the effective opcode below.
+
+
+Predication and condition bits
+==============================
+
+When ``pred_en`` is 1 and the effective opcode is not PASS, the element looks at
+C[``pred_src``]. If that bit differs from ``pred_sense``, the element outputs
+its pass-through operand (L[e], C[e]) instead of its result. Predication
+selects between values and never stalls or branches.
+
+A lane's condition bit changes only where element e executes a compare that is
+not predicated off. Every other element passes C[e] on with its result. At the
+top, the condition bits at stripe 0's input are all 0, and the condition bits
+that stripe 7 outputs are delivered with the row in ``m_axis_tuser[8:1]``.
+
+
+Stripe skipping
+===============
+
+A program may ask to skip stripes that it does not need. A skipped stripe is an
+identity. It outputs its input lanes and condition bits unchanged, with the same
+five-cycle latency as a running stripe. Its element registers stop through clock
+gates, and only the pass-through registers stay clocked (see `Skip gating`_).
+The skip controller never skips a stripe whose condition bits are still needed
+downstream. It resolves this per lane, from the program's words and its skip
+request, into the program's effective mask, in which bit s is 1 when stripe s
+runs.
+
+This follows the register bypass of a pipeline register by a multiplexer, and
+the stopping of the clock of registers that a mode leaves unused, described in
+"A Design and Evaluation of Low Energy Processor by Variable Stages Pipeline
+Technique", section 3 (related work, the D-FF and multiplexer pipeline register)
+and section 4.3 (the VSP processor in its low-energy mode), and in the thesis
+cited under `References`_, sections 2.3 and 2.4. Unlike those designs, the
+fabric does not merge stages or change its clock. A skipped stripe keeps its
+five registers in the row path, so the latency of every stripe stays five
+cycles, and the skip is decided per program when it is stored, not by a
+workload-driven mode controller.
+
+Effective-mask rule
+-------------------
+
+For each stripe s, derive three 8-bit lane sets from its eight words, looking
+only at elements whose effective opcode is not PASS.
+
+* sets(s) holds lane e when element e is a compare, predicated or not.
+* kills(s) holds lane e when element e is a compare with ``pred_en`` 0.
+* consumes(s) holds lane ``pred_src`` of every element with ``pred_en`` 1.
+
+Then resolve the stripes from stripe 7 back to stripe 0 with a demand set D of
+lanes, which starts empty because the condition bits that leave stripe 7 are not
+a consumer.
+
+1. Stripe s runs when its skip-request bit is 0, or when sets(s) and D share a
+   lane (it sets a bit that a later running stripe still needs).
+2. When stripe s runs, D becomes (D without kills(s)) together with
+   consumes(s). An unpredicated compare ends the demand for its lane, and the
+   bits that the stripe reads are demanded from the stripes before it.
+3. When stripe s is skipped, D is unchanged, because a skipped stripe passes its
+   bits through.
+
+The effective mask holds the stripes that run. The reference model implements
+this rule, and a verifier can apply it by hand. In the example below, the skip
+request is 0x4C (stripes 2, 3 and 6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 18 12 24
+
+   * - Stripe
+     - Words that matter
+     - Skip request
+     - Runs
+     - D after the stripe
+   * - 7
+     - none
+     - 0
+     - yes
+     - empty
+   * - 6
+     - element 6 CMPNE, not predicated
+     - 1
+     - no
+     - empty
+   * - 5
+     - element 0 ADD predicated on bit 3
+     - 0
+     - yes
+     - {3}
+   * - 4
+     - none
+     - 0
+     - yes
+     - {3}
+   * - 3
+     - element 1 CMPEQ predicated on bit 5
+     - 1
+     - no
+     - {3}
+   * - 2
+     - element 3 CMPLT, not predicated
+     - 1
+     - yes (sets 3)
+     - empty
+   * - 1, 0
+     - none
+     - 0
+     - yes
+     - empty
+
+The effective mask is 0xB7. Stripe 3 is skipped although it sets a bit and a
+later stripe consumes one, because the bits differ. If stripe 4 held an
+unpredicated compare in element 3, it would end the demand for bit 3 and
+stripe 2 would be skipped as well (mask 0xB3).
+
+
+Stripe tile
+===========
+
+Pipeline
+--------
+
+A row takes exactly five cycles from the tile's west pins to its east pins, for
+every lane, opcode, context and skip setting. Cycle c below is the cycle in
+which the row is on the west pins, and a register captures at the end of the
+cycle named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 40 36
+
+   * - Register
+     - Captures at end of
+     - Contents
+     - Logic before it
+   * - Control
+     - c - 1
+     - ``ctl_enable``, ``ctl_context`` from the north pins
+     - none
+   * - R1
+     - c
+     - west pins (row, condition bits, valid, last, configuration word)
+     - none (flop to flop with the upstream tile)
+   * - Context
+     - c
+     - the selected slot's fields for all eight elements, and the row's enable
+     - slot multiplexer
+   * - R2
+     - c + 1
+     - two operands per element, pass-through lanes
+     - field decode, 8:1 operand crossbar, Booth recoding
+   * - R3
+     - c + 2
+     - ALU result, multiplier partial sums in carry-save form with the rounding
+       constant, pass-through
+     - ALU, partial products and compression
+   * - R4
+     - c + 3
+     - ALU result, multiplier sum, pass-through
+     - multiplier carry-propagate add
+   * - R5
+     - c + 4
+     - element outputs or pass-through, drives the east pins in cycle c + 5
+     - saturation, predicate select, condition result
+
+The context register lines up with R1, so ``ctl_context`` never reaches the
+crossbar in the cycle in which it arrives. Each field then moves along R2 to R5
+with its row, and every stage uses the configuration of the row that it holds.
+A context change therefore needs no drain. Nothing follows R5, so the east pins
+are flop outputs.
+
+The datapath computes in every cycle whatever ``w_valid`` is. The valid and last
+bits only travel with the row.
+
+Controls
+--------
+
+The row on the west pins in cycle c uses ``ctl_enable`` and ``ctl_context`` as
+they are on the north pins in cycle c - 1. This one-cycle lead is the same at
+every tile. The row's enable is ``ctl_enable`` and (``ctl_context`` <
+``CONTEXTS``), so a context number of ``CONTEXTS`` or more passes the row through
+as a skipped stripe.
+
+Skip gating
+-----------
+
+When a row's enable is 0, R5 takes the pass-through lanes and their condition
+bits, and the element registers (the context register and the operand and
+result registers of R2 to R4) do not capture that row. They are stopped by clock
+gates, one ``spf_clock_gate`` per stage group and never one per flop. Each
+stage's gate enable is the row's own enable as it moves with the row, so a
+stripe that is enabled or skipped between two rows treats each row by its own
+setting. R1, the pass-through lanes in R2 to R4, R5 and the configuration path
+stay clocked. ``spf_clock_gate`` wraps an ICG cell whose test enable is tied to
+``scan_en``, so every gate is open in shift mode.
+
+Configuration chain
+-------------------
+
+The configuration word passes through the tile in one cycle. The fields
+``w_cfg_*`` in cycle c appear on ``e_cfg_*`` in cycle c + 1 from R1, with
+``e_cfg_target`` set to ``w_cfg_target`` shifted right by one bit (bit 7 becomes
+0). At the top, stripe s is therefore addressed by bit s of the target that
+enters stripe 0.
+
+When ``w_cfg_valid`` and ``w_cfg_target[0]`` are 1 and ``w_cfg_slot`` is less
+than ``CONTEXTS`` in cycle c, the tile writes the word into slot ``w_cfg_slot``
+of element ``w_cfg_pe`` at the end of cycle c + 1. A row on the west pins in
+cycle c + 2 or later sees the new word, and a row in cycle c + 1 or earlier sees
+the old one. A slot number of ``CONTEXTS`` or more writes nothing, and the word
+is still forwarded. Each slot is written through a clock gate of its own (per
+slot, or per slot and element).
+
+
+Fabric top
+==========
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - Input buffer
+     - Registers ``s_axis`` and writes every beat, row or configuration, into
+       64 entries held in ``u_inbuf_lo`` and ``u_inbuf_hi`` side by side (128
+       bits), with ``tuser`` and ``tlast`` in flops. It keeps the stream in
+       order and holds rows while a packet waits.
+   * - Parser
+     - Takes beats from the head of the input buffer in stream order, at most
+       one per cycle. It hands rows to the feeder, and checks and carries out
+       configuration packets one at a time.
+   * - Configuration store
+     - ``u_cfgstore_lo`` and ``u_cfgstore_hi``, 256 addresses of 128 bits, eight
+       programs of 32 addresses. Each program's valid bit and effective mask
+       are flops.
+   * - Feeder
+     - Moves a row from the head of the input buffer into the register that
+       drives stripe 0's west pins, at most one per cycle and only with a free
+       output credit.
+   * - Context loader
+     - Carries out a LOAD by streaming the program's 64 words down the
+       configuration chain, one per cycle, while rows go on flowing.
+   * - Skip controller
+     - Computes each program's effective mask as it is stored, keeps each
+       slot's mask, and drives the selected slot and mask into the control
+       chain along the north strip, five registers per tile.
+   * - Output buffer
+     - 64 rows in ``u_outbuf_lo`` and ``u_outbuf_hi``, with last and condition
+       bits in flops.
+   * - Drain
+     - Moves rows from the output buffer into ``m_axis`` through an output
+       stage of three entries, returns one credit per row, and inserts each
+       acknowledge after exactly the rows that preceded its packet.
+
+Streams
+-------
+
+Both streams are 128-bit AXI4-Stream. ``s_axis_tuser[0]`` is 0 on a row beat
+and 1 on a configuration beat. A row beat is one row, and its ``tlast`` travels
+with the row to ``m_axis_tlast`` with no framing meaning. On ``m_axis`` a row
+beat carries stripe 7's lanes in ``m_axis_tdata``, 0 in ``m_axis_tuser[0]`` and
+stripe 7's condition bits in ``m_axis_tuser[8:1]``. An acknowledge beat carries
+1 in ``m_axis_tuser[0]`` (see `Acknowledges`_). Rows leave in the order in which
+they entered.
+
+Flow control
+------------
+
+The feeder holds 64 credits after reset. It spends one for each row that it
+issues, and the drain returns one for each row that it moves out of the output
+buffer, so the output buffer can never overflow and nothing stalls the
+stripes. A row is issued in the cycle in which the feeder register captures it,
+and it is on stripe 0's west pins in the next cycle.
+
+No row waits between the parser and stripe 0. A row leaves the head of the
+input buffer only with a free credit and goes straight into the feeder
+register. A packet at the head is therefore executed only after every earlier
+row has been issued, and a SELECT cannot overtake a row.
+
+One row per cycle is sustained while ``m_axis_tready`` is high when a credit
+comes back in fewer than 64 cycles after it was spent. The loop is budgeted as
+follows, and the RTL must keep its total under 64 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Segment
+     - Cycles
+   * - Feeder register to stripe 0's west pins
+     - 1
+   * - Stripe 0's west pins to stripe 7's east pins
+     - 40
+   * - Output capture register (flop to flop with stripe 7)
+     - 1
+   * - Output buffer write
+     - 1
+   * - Earliest read of the written entry, and the credit's launch
+     - 1
+   * - Credit return registers, east to west along the north strip
+     - at most 16
+   * - Credit counter to the feeder's next issue
+     - 1
+   * - Total
+     - at most 61
+
+Neither buffer reads and writes the same entry in one cycle. The drain's output
+stage has three entries (the read latency of two cycles plus one) and samples
+``m_axis_tready`` through a register. It reads the buffer only while its free
+entries outnumber the reads in flight, so no row is lost when ``m_axis_tready``
+falls.
+
+Control lead
+------------
+
+A SELECT changes the slot and mask that every later row uses, at every tile,
+without draining the fabric. The registers on both paths set the lead.
+
+* Control path. The parser writes the selection register at the end of the
+  cycle x in which it executes the SELECT. That register drives tile 0's
+  ``ctl_context`` and ``ctl_enable`` (mask bit 0) from cycle x + 1. A chain of
+  five registers per tile along the north strip carries slot and mask on, so
+  tile s sees the new selection from cycle x + 1 + 5s.
+* Row path. The parser handles one beat per cycle, so the first row after the
+  SELECT is issued at the end of cycle x + 1 at the earliest and is on stripe
+  0's west pins in cycle x + 2. Each tile adds five registers (R1 to R5), so
+  the row is on tile s's west pins in cycle x + 2 + 5s or later.
+
+A row on tile s's west pins in cycle d uses the north pins of cycle d - 1
+(`Controls`_). The first row after the SELECT reads them in cycle x + 1 + 5s or
+later and sees the new selection. The last row before it was on stripe 0's west
+pins in cycle x at the latest, reads tile s's north pins in cycle x - 1 + 5s at
+the latest and sees the old one. Because both paths have five registers per
+tile, the relation fixed at tile 0 holds unchanged at every tile, and no single
+register drives all eight tiles.
+
+Configuration store
+-------------------
+
+A program is the 64 element words of the eight stripes for one context. Program
+word w configures element w mod 8 of stripe w div 8. Program p occupies
+addresses 32p to 32p + 31, and address 32p + k holds word 2k in
+``u_cfgstore_lo`` (bits 63:0 of the beat) and word 2k + 1 in ``u_cfgstore_hi``
+(bits 127:64). The store has one port, so a STORE never writes while a LOAD
+reads it.
+
+Configuration packets
+---------------------
+
+A packet starts at a configuration beat when no packet is open (the header) and
+ends at the first configuration beat with ``tlast`` set. A row beat that arrives
+while a packet is open ends the packet just before it, which gives that packet
+the wrong length, and is then handled as a row.
+
+.. list-table:: Header beat
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - command
+     - 1 STORE, 2 LOAD, 3 SELECT, any other value illegal
+   * - 10:8
+     - program
+     - program number (STORE, LOAD)
+   * - 18:16
+     - slot
+     - context slot (LOAD, SELECT)
+   * - 31:24
+     - skip request
+     - bit s asks to skip stripe s (STORE)
+   * - 47:32
+     - tag
+     - returned in the acknowledge
+
+Other header bits are ignored.
+
+.. list-table:: Packet lengths
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Command
+     - Beats
+   * - STORE
+     - header and exactly 32 payload beats, ``tlast`` on beat 33
+   * - LOAD
+     - header only, ``tlast`` on the header
+   * - SELECT
+     - header only, ``tlast`` on the header
+
+STORE payload beat k (0 to 31) carries program word 2k in bits 63:0 and word
+2k + 1 in bits 127:64, and is written to address 32p + k as it arrives. Payload
+beats past the 32nd are not written, so a long STORE never reaches the next
+program.
+
+Checks and status
+-----------------
+
+Each packet is checked in the order below when it is executed, and the first
+check that fails sets the status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Code
+     - Status
+     - Condition, checked in this order
+   * - 1
+     - BAD_COMMAND
+     - command is not 1, 2 or 3
+   * - 2
+     - LENGTH
+     - packet length differs from the table above
+   * - 3
+     - RANGE
+     - LOAD or SELECT with a slot of ``CONTEXTS`` or more
+   * - 4
+     - SELECTED
+     - LOAD into the slot that is selected
+   * - 5
+     - INVALID
+     - LOAD of a program that is not valid
+   * - 6
+     - EMPTY
+     - SELECT of a slot that holds no loaded program
+   * - 0
+     - OK
+     - none of the above
+
+A rejected packet changes nothing, with one exception. A STORE clears its
+program's valid bit at its header and sets it only when the packet ends with
+exactly 33 beats. A STORE of the wrong length therefore returns LENGTH and
+leaves its program invalid, with the payload beats that arrived written into
+it. A packet with an illegal command is discarded up to its ``tlast``.
+
+Execution
+---------
+
+STORE (program p, status OK)
+   The program becomes valid, and its effective mask, computed from its 64
+   words and the skip request by the `Effective-mask rule`_, is kept in flops.
+
+LOAD (program p into slot S, status OK)
+   The loader waits until no row in the fabric uses slot S. It keeps a
+   countdown per slot, restarted whenever a row is issued with that slot
+   selected, which covers the 41 cycles from a row's issue until it leaves
+   stripe 7 and the one-cycle control lead. It then sends word w (0 to 63)
+   w cycles after the first word, with ``cfg_slot`` = S, ``cfg_pe`` = w mod 8 and ``cfg_target``
+   = 1 shifted left by w div 8, when the program's effective mask enables stripe
+   w div 8. For a stripe that the mask skips, the word's cycle carries
+   ``cfg_valid`` = 0, so that stripe's slot S is not written. Rows go on flowing
+   with the current selection. Slot S is recorded as loaded, with the program's
+   effective mask. The last word is written into stripe 7 at the end of the
+   72nd cycle, counting the cycle in which the first word is on stripe 0's pins
+   as the first, and the next packet is executed at the earliest in the cycle
+   after. A SELECT therefore never runs a half-written slot, and a STORE never
+   meets the LOAD's reads.
+
+SELECT (slot S, status OK)
+   Slot S and its recorded mask become the selection for every later row
+   (`Control lead`_). Tile s receives ``ctl_context`` = S and ``ctl_enable`` =
+   bit s of the mask.
+
+Waiting for the slot is conservative, because each stripe reads the slot only
+once per row, as the row enters it. The slot's own mask, recorded at LOAD, is
+what a SELECT drives, so a later STORE over the same program never changes which
+stripes of a loaded slot run. Rows behind a waiting packet wait too, so the
+stream stays in order.
+
+Acknowledges
+------------
+
+Each packet gets exactly one acknowledge beat on ``m_axis``. It leaves after
+exactly the rows that preceded the packet in the input stream and before any
+row that follows it. Acknowledges wait in a queue of four entries, each tagged
+with the count of rows issued before its packet, and the drain sends an
+acknowledge when its tag equals the count of rows already sent. The parser
+waits while the queue is full. Acknowledges use neither output buffer entries
+nor credits.
+
+.. list-table:: Acknowledge beat
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Field
+     - Value
+   * - ``m_axis_tuser``
+     - 9'h001
+   * - ``m_axis_tlast``
+     - 1
+   * - ``m_axis_tdata[3:0]``
+     - command as received
+   * - ``m_axis_tdata[7:4]``
+     - status code
+   * - ``m_axis_tdata[10:8]``
+     - program as received
+   * - ``m_axis_tdata[18:16]``
+     - slot as received
+   * - ``m_axis_tdata[31:24]``
+     - the effective mask for STORE OK, the slot's recorded mask for LOAD OK,
+       the mask sent for SELECT OK, and 0 otherwise
+   * - ``m_axis_tdata[47:32]``
+     - tag as received
+   * - all other bits
+     - 0
+
+
+Reset
+=====
+
+Tile reset
+----------
+
+When ``rst_n`` is sampled low at the end of cycle c, the tile clears the
+registered ``ctl_enable``, the enable bit that travels with each row in R1 to
+R4, the row valid bits in R1 to R5 and the configuration valid bit in R1. In
+cycle c + 1 ``e_valid`` and ``e_cfg_valid`` are 0. Rows and configuration words
+on the west pins in cycle c are dropped, and the north pins of cycle c count as
+``ctl_enable`` = 0. Context slots, data, last and condition bits keep their
+values. A row on the west pins in the first cycle with ``rst_n`` high is
+accepted normally. It passes through unchanged, because the enable that it uses
+was cleared. A configuration word in that cycle is written normally.
+
+Fabric reset
+------------
+
+``rst_n`` must stay low for at least two cycles of a running ``clk``. The
+reset synchronizer (``spf_reset_sync``, two flops) gives the synchronized
+reset, which is registered once more per tile in the north strip and drives
+each tile's ``rst_n``. The top's own logic (input buffer pointers, parser,
+feeder, credits, acknowledge queue, output buffer pointers, drain, selection and
+control chain, program and slot flags) is held in reset from the synchronized
+assertion until 4 cycles after the synchronized release. Every tile has then
+been cleared before the top leaves reset, so no row that was in a tile can reach
+the output buffer or return a credit.
+
+A reset drops every row and acknowledge in flight, including a packet that is
+only partly received, which gets no acknowledge. It empties both buffers and the
+acknowledge queue, restores 64 credits, invalidates every program and slot and
+selects none, so every stripe is skipped and rows pass through unchanged with
+condition bits 0. Tile contexts and SRAM contents are kept but cannot be used
+until a new STORE, LOAD and SELECT.
+
+``s_axis_tready`` and ``m_axis_tvalid`` are 0 while the logic behind them is in
+reset. ``s_axis_tready`` rises at most 8 cycles after ``rst_n`` rises, and the
+first beat accepted then is the first beat of a new stream.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 22 12 20
+
+   * - Memory
+     - Instances and wrapper
+     - Macro
+     - Size (um)
+     - Use
+   * - Input buffer
+     - ``u_inbuf_lo``, ``u_inbuf_hi`` (``spf_sram_2p_64x64``)
+     - ``fakeregfile_64x64``, one read and one write port
+     - 8.36 x 28
+     - stream beats
+   * - Configuration store
+     - ``u_cfgstore_lo``, ``u_cfgstore_hi`` (``spf_sram_1p_256x64``)
+     - ``fakeram_256x64``, one port
+     - 16.72 x 42
+     - programs
+   * - Output buffer
+     - ``u_outbuf_lo``, ``u_outbuf_hi`` (``spf_sram_2p_64x64``)
+     - ``fakeregfile_64x64``
+     - 8.36 x 28
+     - rows behind the credits
+
+Every read is registered before any logic. The kit's simulation model of
+``fakeregfile_64x64`` has the wrong ports, so the project writes its own from
+the macro's LEF and Liberty. Both macros have only a typical Liberty, which is
+read with a 10% derate, so every timing and power figure that involves them is
+an estimate. Each macro has its pins on one edge on M4 and blocks M1 to M4 over
+its area.
+
+
+Floorplan
+=========
+
+The sizes below come from the plan's first estimate of cell area. The first
+synthesis replaces that estimate, sets ``CONTEXTS``, and the same derivation then
+gives the outline that the floorplan scripts use.
+
+Tile outline
+------------
+
+The tile is about one wide by three tall at 58% starting utilization.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Quantity
+     - Derivation
+     - First cut
+   * - Cell area A
+     - 23,500 cells with scan flops (from synthesis)
+     - about 2,800 um2
+   * - Core area
+     - A / 0.58
+     - about 4,830 um2
+   * - Width w
+     - square root of (core area / 3)
+     - 40 um
+   * - Height h
+     - 3w
+     - 120 um
+
+The outline is the core, rounded to whole rows (0.27 um) and sites. As an
+example of a replacement, ``CONTEXTS`` = 6 adds about 13% of cell area and
+gives about 42.6 x 128 um.
+
+Lanes are horizontal bands from north (lane 0) to south (lane 7), each about
+15 um tall, and each band's west and east pins lie at its own height. The
+operand crossbar is a column just east of R1, since it is the only logic that
+spans all lanes. Multipliers sit in the even bands, with each element's context
+storage beside it. The west and east pins are on M4, the horizontal layer with a
+48 nm pitch, and every east pin lies on the same track as its west twin. With
+225 pins on each side of a 120 um edge, about one track in eleven is used.
+``clk`` enters at the middle of the north edge, with ``rst_n``, ``scan_en``,
+``ctl_enable`` and ``ctl_context``. Signals route on M1 to M6. The power grid
+has M1 and M2 rails and M5 and M6 straps, with the supply pins on M6.
+
+Die
+---
+
+The die is about three wide by one tall, at 52% starting utilization counting
+the tiles and SRAMs as macros. The eight tiles stand in one row at R0 with
+channels c of 10 um (12 um at most), so every east pin faces its neighbor's west
+twin across a straight wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Quantity
+     - Derivation
+     - First cut
+   * - Row of tiles
+     - 8w + 7c
+     - 390 um
+   * - West column
+     - input buffer, parser, configuration store, feeder, loader, skip
+       controller
+     - 55 um
+   * - East column
+     - output buffer, drain
+     - 35 um
+   * - Die width
+     - row + west column + east column
+     - 480 um
+   * - South strip
+     - keep-out (25 um) and 3 um clearance
+     - 28 um
+   * - North strip
+     - control chain, credit return, reset registers, clock entry
+     - 17 um
+   * - Die height
+     - h + south strip + north strip
+     - 165 um
+
+Counting the eight tiles (38,400 um2), the six SRAMs (2,341 um2) and the top's
+14,000 cells at the tile's mean cell area (about 1,670 um2), the 480 x 165 um
+outline is 53.5% utilized. The first cut therefore adds 10 um to the west
+column, which holds the most logic and the widest macros, for a die of
+490 x 165 um at 52.5%. Recompute both figures when the first synthesis gives
+the cell counts.
+
+The west column's four macros are stacked along the die's west edge (140 um of
+the 165 um), mirrored so that their pins face the logic to the east, and the
+feeder register stands at the column's east side facing tile 0's west pins.
+``s_axis`` enters on the west edge in the band that the stack leaves free on
+M4, next to the input buffer. The output buffer's macros stand along the east
+edge with their pins facing west, and ``m_axis`` leaves on the east edge. ``clk`` enters at the middle of the north edge with
+``rst_n`` and ``scan_en``. The north strip holds the control chain, five
+registers above each tile, and the credit return registers, which run east to
+west.
+
+The keep-out for the SoC's thermal and process monitor is 25 x 25 um on the
+south edge, with its west edge 10 um east of the die's center line (x from
+255 to 280 um on the 490 um die), under the middle of the row. It carries a hard
+placement blockage and routing blockages on M1 to M4. Signals may cross it on
+M5 to M7.
+
+Signals route on M1 to M7, and M8 and M9 carry only the power mesh. M7 straps
+join the mesh to each tile's M6 supply pins. The standard-cell areas of the
+columns and strips have M1 and M2 rails tied to the mesh through strap stacks.
+The channels carry only the straight boundary wires, with no cells.
+
+IR drop
+-------
+
+The drops of the two levels add, so the 3% limit per rail is shared out. The
+tile, fed at its own M6 pins, gets 0.5% (3.2 mV at 0.63 V), and the top, from
+its sources to the tile pins, gets 2.5% (15.8 mV). Most of the margin goes to
+the top because its mesh spans the whole die from sparse feed points, while a
+tile's current travels only from its own pins. Power and drop are taken at SS,
+counting 3 mW per SRAM. The top's sources are the M9 strap segments under the
+SoC's bumps. Until the SoC's bump map is known, they are taken at a 100 um pitch
+in both directions for each supply net.
+
+
+Clock plan
+==========
+
+Tile clock
+----------
+
+``clk`` reaches every flop in the tile within 250 ps of the tile pin, with a
+target of about 170 ps, and within 60 ps of skew. The requirement allows 80 ps
+inside a tile, and the other 20 ps are kept for the top. Because all eight
+tiles are one hardened macro, their internal insertion delay is the same.
+
+Top clock tree
+--------------
+
+A balanced tree from the ``clk`` port in the north strip reaches the eight tile
+clock pins within 20 ps of each other at every corner. The top's own flops and
+the six SRAM clock pins hang on the register tree and are balanced to the tile
+pin arrival plus the tile's mean insertion delay, so that they meet the tile
+flops as tile flops meet each other. The block skew budget then composes as
+60 ps inside a tile, 20 ps of tile-pin spread and 20 ps for the top's flops and
+SRAMs, within the 100 ps limit. For the root-to-flop limit of 595 ps, the tree
+must reach the tile pins within 345 ps, since a tile adds up to 250 ps.
+
+Port budgets
+------------
+
+The tile's port budgets are given against the mean clock arrival inside the
+tile in ``func`` mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Minimum
+     - Maximum
+   * - Inputs (west and north, except ``clk`` and ``scan_en``)
+     - -35 ps
+     - 600 ps
+   * - Outputs (east)
+     - 0 ps
+     - 600 ps
+
+The period leaves 877 ps after setup uncertainty. A 600 ps budget outside the
+tile leaves 277 ps inside, from the mean clock to R1 on the input side and from
+the mean clock to the pin on the output side. Across one boundary the two
+inside shares add to 554 ps, which leaves about 320 ps of the 877 ps for the
+channel wire, the tile-pin spread and OCV on the top's branches. A tile that
+meets both budgets therefore also meets the boundary, although 600 ps plus
+600 ps exceeds the period.
+
+Hold across a boundary is repaired inside the receiving tile. Against the
+receiving tile's mean clock arrival, flat timing at FF can see the data change
+earlier than the tile's own view does, by an early launching flop (up to
+21 ps), the tile-pin spread (up to 20 ps), OCV on the top's clock branches (up
+to 18 ps) and effects seen only flat (up to 6 ps). At least 33 ps of
+clock-to-output and wire come first. These are the estimates of the
+Stanchion-SPF design review, finding DR-09. The data can therefore change up to
+32 ps before the receiving tile's mean clock arrival, and the -35 ps input
+minimum makes the tile hold against that on its west inputs. Every instance
+carries the same repair, and nothing is added in the channels. The 0 ps output
+minimum is met by R5 driving the pins directly. The feeder register and the
+output capture register meet tiles 0 and 7 in the same way, so the fabric has
+nine such boundaries.
+
+In shift mode only the scan connections between tiles are live. The tile's
+shift constraints give ``scan_in`` the same -35 ps input minimum and
+``scan_out`` the same 0 ps output minimum, so hold on the scan wires is also
+repaired inside the receiving tile. At the top, ``scan_in`` and ``scan_out``
+are timed in shift mode only, with 0 ps minimum and 2.5 ns maximum external
+delay, and ``rst_n`` enters the synchronizer on a false path because it is
+asynchronous.
+
+The top's stream ports have 360 ps of external delay on ``s_axis`` (inputs and
+``s_axis_tready``) and 450 ps on ``m_axis`` (outputs and ``m_axis_tready``),
+against the mean clock arrival. Flat timing across the hierarchy is the
+authority. The tile's Liberty views at SS, TT and FF must give the top's worst
+slack within 10 ps of it at each corner.
+
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Item
+     - Budget
+   * - Cells
+     - tile about 23,500 (``CONTEXTS`` = 4, scan flops counted), top about
+       14,000, about 202,000 placed in all
+   * - Period
+     - 904 ps, setup uncertainty 27 ps, hold uncertainty 8 ps, 5% OCV
+   * - Corners
+     - SS for setup, SS and FF for hold
+   * - Stripe latency
+     - exactly 5 cycles, west pins to east pins
+   * - Throughput
+     - one row per cycle sustained (1000 rows per kilocycle)
+   * - Credit loop
+     - under 64 cycles, 64 credits, 64-entry buffers
+   * - Stream ports
+     - ``s_axis`` 360 ps, ``m_axis`` 450 ps
+   * - Tile ports
+     - inputs [-35, 600] ps, outputs [0, 600] ps
+   * - Logic per stage
+     - at most 5% of the period negative at placement, with scan, clock gates,
+       OCV and uncertainty in, or the RTL is restaged
+   * - Clock latency
+     - tile pin to flop at most 250 ps (target 170 ps), root to flop at most
+       595 ps
+   * - Clock skew
+     - 60 ps inside a tile, 20 ps between tile pins, 100 ps across the block
+   * - Utilization
+     - tile 58%, top 52% at the start
+   * - Threshold voltage
+     - LVT by default, SLVT at most 32% of cells
+   * - IR drop
+     - 0.5% in a tile and 2.5% at the top, 3% per rail in all, 3 mW per SRAM
+   * - Pins
+     - every east pin within one track of its west twin
+   * - Channels
+     - 10 um, at most 12 um
+   * - Keep-out
+     - 25 x 25 um, no cells and no routing on M1 to M4
+   * - Scan
+     - eight chains per tile from ``scan_in`` to ``scan_out``, chained through
+       the tiles between the top's own segments, shifted at 200 MHz
+
+
+References
+==========
+
+* "A Design and Evaluation of Low Energy Processor by Variable Stages Pipeline
+  Technique" (in Japanese), sections 3 and 4.3.
+* "Improvement of an evaluation environment for large benchmark programs and
+  evaluation of a variable stages pipeline processor with a fine-grained mode
+  transition controller", master's thesis, Mie University (in Japanese, title
+  translated), sections 2.3 and 2.4.
