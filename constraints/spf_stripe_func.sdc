@@ -1,0 +1,8 @@
+# Stripe tile, functional mode
+
+create_clock -name clk -period 904 [get_ports clk]
+
+# Hold scan_en low, as in mission mode and at-speed capture
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/spf_stripe_interface.sdc
