@@ -1,0 +1,99 @@
+# Flow setup
+
+set block $::env(BLOCK)
+set build_dir $::env(BLOCK_BUILD_DIR)
+set flow_dir flow/$block
+set sdc_file $::env(BLOCK_SDC)
+
+# Read the kit, with the slow corner for setup and the fast one for hold
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEFS) {
+  read_lef $lef
+}
+foreach lef [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}] {
+  read_lef $lef
+}
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+
+# Load a netlist or the database of an earlier stage, with the constraints
+proc load_netlist {netlist} {
+  read_verilog $netlist
+  link_design $::block
+  read_sdc $::sdc_file
+  set_layer_parasitics
+}
+
+proc load_stage {name} {
+  read_db $::build_dir/$name.odb
+  read_sdc $::sdc_file
+  set_layer_parasitics
+}
+
+# Estimate wires with the kit's figures, and clock wires as on M5, where
+# the tree is routed, rather than by the kit's mean over all layers
+proc set_layer_parasitics {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_dont_use $::env(DONT_USE_CELLS)
+  if {[info exists ::env(PNR_HOOK)]} {
+    source $::env(PNR_HOOK)
+  }
+}
+
+# Save a stage as database, DEF and netlist
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+  write_verilog $::build_dir/$name.v
+  puts "saved stage $name in $::build_dir"
+}
+
+# Timing summary; setup binds at the slow corner and hold at the fast one
+proc report_stage_timing {name} {
+  set report $::build_dir/${name}_timing.rpt
+  report_worst_slack -max > $report
+  report_tns -max >> $report
+  report_worst_slack -min >> $report
+  report_tns -min >> $report
+  report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew capacitance fanout} >> $report
+  report_checks -path_delay max -corner slow -from [all_registers] -to [all_registers] -group_path_count 10 >> $report
+  report_checks -path_delay min -corner fast -group_path_count 5 >> $report
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $name \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}
+
+# Cell count, area, utilization and the share of SLVT cells
+proc report_stage_cells {name} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set cells 0
+  set slvt 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP" || [string match ENDCAP* [$master getType]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+  set report [open $::build_dir/${name}_cells.rpt w]
+  puts $report "cells $cells"
+  puts $report "slvt_cells $slvt"
+  puts $report "cell_area_um2 [format %.1f $area]"
+  puts $report "utilization [format %.3f [expr {$area / $core_area}]]"
+  close $report
+  puts [format "%s: %d cells, %.1f%% SLVT, %.1f um2, utilization %.1f%%" $name $cells \
+    [expr {100.0 * $slvt / $cells}] $area [expr {100.0 * $area / $core_area}]]
+}

@@ -1,0 +1,405 @@
+# Floorplan and scan check
+
+set block_name $::env(CHECK_BLOCK)
+set def_file $::env(CHECK_DEF)
+source flow/$block_name/setup.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEFS) {
+  read_lef $lef
+}
+foreach lef [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}] {
+  read_lef $lef
+}
+read_def $def_file
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc fail {text} {
+  puts "check_floorplan FAIL: $text"
+  incr ::failures
+}
+
+proc pass {text} {
+  puts "check_floorplan pass: $text"
+}
+
+proc microns {value} {
+  return [format %.3f [expr {$value / double($::dbu)}]]
+}
+
+# Targets of each level
+switch $block_name {
+  spf_stripe {
+    set aspect_range {2.5 3.5}
+    set sides {
+      west {w_* scan_in*}
+      east {e_* scan_out*}
+      north {clk rst_n scan_en ctl_enable ctl_context*}
+    }
+    set twins {{^w_} e_ {^scan_in} scan_out}
+    set top_signal_layer M6
+    set supply_pin_layer M6
+    set chain_count 8
+    set keepout {}
+  }
+  spf_fabric {
+    set aspect_range {0.25 0.45}
+    set sides {
+      west {s_axis_* scan_in*}
+      east {m_axis_* scan_out*}
+      north {clk rst_n scan_en}
+    }
+    set twins {}
+    set top_signal_layer M7
+    set supply_pin_layer M9
+    set chain_count 8
+    set keepout {25 25 10}
+  }
+  default {
+    puts "check_floorplan FAIL: no targets for $block_name"
+    exit 1
+  }
+}
+
+# Utilization: the starting target, and at most ten points over it once placed
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match ENDCAP* [$master getType]]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+}
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + [$box getDX] * double([$box getDY])}]
+  }
+}
+set core_area [expr {[$core dx] * double([$core dy])}]
+set used [expr {($cell_area + $macro_area) / $core_area}]
+if {$used < $utilization - 0.02 || $used > $utilization + 0.10} {
+  fail "utilization [format %.3f $used] is outside [format %.2f $utilization] to [format %.2f [expr {$utilization + 0.10}]]"
+} else {
+  pass "utilization [format %.3f $used] against a start of $utilization"
+}
+
+# Outline
+set aspect [expr {[$die dy] / double([$die dx])}]
+if {$aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1]} {
+  fail "height over width [format %.2f $aspect] is outside $aspect_range"
+} else {
+  pass "die [microns [$die dx]] x [microns [$die dy]] um, height over width [format %.2f $aspect]"
+}
+
+# Pin sides, from each pin's shape against the die edges
+proc pin_box {bterm} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
+    }
+  }
+  return {}
+}
+
+proc pin_side {shape} {
+  lassign $shape x0 y0 x1 y1
+  if {$x0 <= [$::die xMin]} { return west }
+  if {$x1 >= [$::die xMax]} { return east }
+  if {$y1 >= [$::die yMax]} { return north }
+  if {$y0 <= [$::die yMin]} { return south }
+  return inside
+}
+
+set signal_pins 0
+set wrong_side 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_pins
+  set shape [pin_box $bterm]
+  if {$shape eq ""} {
+    fail "pin $name is not placed"
+    continue
+  }
+  set expected ""
+  dict for {side patterns} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set expected $side
+      }
+    }
+  }
+  set side [pin_side $shape]
+  if {$expected eq "" || $side ne $expected} {
+    fail "pin $name is on the $side side, expected [expr {$expected eq "" ? "none" : $expected}]"
+    incr wrong_side
+  }
+}
+if {!$wrong_side} {
+  pass "$signal_pins signal pins on their sides"
+}
+
+# The clock enters at the middle of the north edge
+set clock_shape [pin_box [$block findBTerm clk]]
+if {$clock_shape ne ""} {
+  set clock_x [expr {([lindex $clock_shape 0] + [lindex $clock_shape 2]) / 2}]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  if {abs($clock_x - $middle) > 2 * $dbu} {
+    fail "clk lies [microns [expr {$clock_x - $middle}]] um from the middle of the north edge"
+  } else {
+    pass "clk at [microns $clock_x] um, the middle is [microns $middle] um"
+  }
+}
+
+# Pin twins: every east pin on the layer of its west twin and within one track of it
+if {[llength $twins]} {
+  set checked 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set twin ""
+    foreach {pattern replacement} $twins {
+      if {[regsub $pattern $name $replacement twin]} {
+        break
+      }
+      set twin ""
+    }
+    if {$twin eq ""} {
+      continue
+    }
+    set twin_term [$block findBTerm $twin]
+    if {$twin_term eq "NULL"} {
+      fail "pin $name has no twin $twin"
+      continue
+    }
+    lassign [pin_box $bterm] x0 y0 x1 y1 layer
+    lassign [pin_box $twin_term] u0 v0 u1 v1 twin_layer
+    set pitch [[$tech findLayer $layer] getPitch]
+    set offset [expr {abs(($y0 + $y1) - ($v0 + $v1)) / 2}]
+    if {$layer ne $twin_layer || $offset > $pitch} {
+      fail "pin $twin is [microns $offset] um from $name on $twin_layer against $layer"
+    }
+    incr checked
+  }
+  pass "$checked pin twins looked at"
+}
+
+# Keep-out on the south edge, east of the middle: a hard blockage, signal routing blocked on M1 to M4
+if {[llength $keepout]} {
+  lassign $keepout width height east_of_middle
+  set x0 [expr {([$die xMin] + [$die xMax]) / 2 + int($east_of_middle * $dbu)}]
+  set x1 [expr {$x0 + int($width * $dbu)}]
+  set y0 [$die yMin]
+  set y1 [expr {$y0 + int($height * $dbu)}]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] <= $y0 && [$box yMax] >= $y1} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    fail "no hard placement blockage covers the keep-out"
+  }
+  foreach level {1 2 3 4} {
+    set found 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq "M$level" && [$box xMin] <= $x0 && [$box xMax] >= $x1 && [$box yMin] <= $y0 && [$box yMax] >= $y1} {
+        set found 1
+      }
+    }
+    if {!$found} {
+      fail "no routing blockage covers the keep-out on M$level"
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      fail "instance [$inst getName] lies in the keep-out"
+    }
+  }
+  pass "keep-out at x [microns $x0] to [microns $x1] um looked at"
+}
+
+# Macro orientation: the hardened tiles all in R0, memories unrotated
+set macros 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  incr macros
+  set orient [$inst getOrient]
+  if {[$master getName] eq "spf_stripe" && $orient ne "R0"} {
+    fail "tile [$inst getName] is in $orient, not R0"
+  } elseif {$orient ni {R0 MY MX R180}} {
+    fail "macro [$inst getName] is rotated ($orient)"
+  }
+}
+pass "$macros macros looked at"
+
+# Routing layers of the flow, and supply pins on their layer
+set top_layer [lindex [split $signal_layers -] end]
+if {$top_layer ne $top_signal_layer} {
+  fail "signal routing ends on $top_layer, not $top_signal_layer"
+} else {
+  pass "signal routing on $signal_layers"
+}
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+  set shape [pin_box $bterm]
+  if {$shape eq ""} {
+    continue
+  }
+  set layer [lindex $shape 4]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    if {$layer ne $supply_pin_layer} {
+      fail "supply pin [$bterm getName] is on $layer, not $supply_pin_layer"
+    }
+  } elseif {[[$tech findLayer $layer] getRoutingLevel] > $top_level} {
+    fail "pin [$bterm getName] is on $layer, above $top_signal_layer"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+      fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+
+# Scan chains: follow each chain from scan_in[i] through buffers and flops to scan_out[i]
+proc is_scan_flop {inst} {
+  return [expr {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"}]
+}
+
+proc is_repeater {inst} {
+  set master [$inst getMaster]
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} { incr inputs }
+    if {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
+  }
+  return [expr {$inputs == 1 && $outputs == 1 && [regexp {^(BUF|INV|HB)} [$master getName]]}]
+}
+
+# Scan inputs and the output port reached from one net, through repeaters
+proc scan_loads {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    if {$current eq "NULL" || [dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[is_scan_flop $inst] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+        lappend found [list block $inst $pin]
+      } elseif {[is_repeater $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend pending [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set all_flops 0
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    incr all_flops
+  } elseif {[string match DFF* [[$inst getMaster] getName]]} {
+    fail "flop [$inst getName] is not a scan flop"
+  }
+}
+set on_chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set in_term [$block findBTerm "scan_in\[$chain\]"]
+  if {$in_term eq "NULL"} {
+    fail "no port scan_in\[$chain\]"
+    continue
+  }
+  set net [$in_term getNet]
+  set length 0
+  set end ""
+  while {1} {
+    set loads [scan_loads $net]
+    set steps [lsearch -all -inline -not -index 0 $loads port]
+    set ports [lsearch -all -inline -index 0 $loads port]
+    if {[llength $steps] > 1} {
+      fail "chain $chain forks after $length flops"
+      break
+    }
+    if {[llength $steps] == 0} {
+      set end [lindex $ports 0 1]
+      if {[lsearch -exact -index 1 $ports "scan_out\[$chain\]"] >= 0} {
+        set end "scan_out\[$chain\]"
+      }
+      break
+    }
+    lassign [lindex $steps 0] kind inst pin
+    if {$kind eq "block"} {
+      regsub {^scan_in} $pin scan_out pin
+      set net [[$inst findITerm $pin] getNet]
+      continue
+    }
+    if {[dict exists $on_chains [$inst getName]]} {
+      fail "flop [$inst getName] is on chains [dict get $on_chains [$inst getName]] and $chain"
+      break
+    }
+    dict set on_chains [$inst getName] $chain
+    incr length
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$end ne "scan_out\[$chain\]"} {
+    fail "chain $chain ends at '$end' after $length flops, not at scan_out\[$chain\]"
+  } else {
+    pass "chain $chain from scan_in\[$chain\] to scan_out\[$chain\] holds $length flops"
+  }
+}
+if {[dict size $on_chains] != $all_flops} {
+  fail "[expr {$all_flops - [dict size $on_chains]}] of $all_flops scan flops are on no chain"
+} else {
+  pass "all $all_flops scan flops are on a chain"
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures failed in $def_file"
+  exit 1
+}
+puts "check_floorplan: all passed in $def_file"
