@@ -1,0 +1,58 @@
+{
+  "top": "spf_fabric",
+  "files": [
+    "rtl/spf_pkg.sv",
+    "rtl/spf_clock_gate.sv",
+    "rtl/spf_stripe_xbar.sv",
+    "rtl/spf_stripe_alu.sv",
+    "rtl/spf_stripe_mul.sv",
+    "rtl/spf_stripe_ctx.sv",
+    "rtl/spf_stripe_pe.sv",
+    "rtl/spf_stripe.sv",
+    "rtl/spf_reset_sync.sv",
+    "rtl/spf_sram_2p_64x64.sv",
+    "rtl/spf_sram_1p_256x64.sv",
+    "rtl/spf_fabric_inbuf.sv",
+    "rtl/spf_fabric_parser.sv",
+    "rtl/spf_fabric_skip.sv",
+    "rtl/spf_fabric_feeder.sv",
+    "rtl/spf_fabric_loader.sv",
+    "rtl/spf_fabric_ctl_chain.sv",
+    "rtl/spf_fabric_credit_stage.sv",
+    "rtl/spf_fabric_outbuf.sv",
+    "rtl/spf_fabric_ackq.sv",
+    "rtl/spf_fabric_drain.sv",
+    "rtl/spf_fabric.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.904, "target_ns": 0.904}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "spf_fabric_tb",
+    "files": ["tb/spf_fabric_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/fabric"],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=skip",
+      "+test=store_overwrite",
+      "+test=acks",
+      "+test=tready",
+      "+test=select",
+      "+test=malformed",
+      "+test=reset",
+      "+test=reset_pulse",
+      "+test=random_1",
+      "+test=random_2",
+      "+test=random_3"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/spf_fabric_model.py",
+  "macros": ["fakeregfile_64x64", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/spf_fabric/block.mk", "sdc": ["constraints/spf_fabric_func.sdc"]},
+  "goal": {"figure": "bench_rows_per_kcycle", "claimed": 1000},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,44 @@
+{
+  "top": "spf_stripe",
+  "files": [
+    "rtl/spf_pkg.sv",
+    "rtl/spf_clock_gate.sv",
+    "rtl/spf_stripe_xbar.sv",
+    "rtl/spf_stripe_alu.sv",
+    "rtl/spf_stripe_mul.sv",
+    "rtl/spf_stripe_ctx.sv",
+    "rtl/spf_stripe_pe.sv",
+    "rtl/spf_stripe.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.904, "target_ns": 0.904}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "spf_stripe_tb",
+    "files": ["tb/spf_stripe_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases/stripe"],
+    "seconds": 10,
+    "plusargs": [
+      "+test=latency",
+      "+test=opcodes",
+      "+test=predicate",
+      "+test=skip",
+      "+test=contexts",
+      "+test=slots",
+      "+test=config_chain",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/spf_stripe_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/spf_stripe/block.mk", "sdc": ["constraints/spf_stripe_func.sdc"]},
+  "goal": {"figure": "bench_max_stripe_latency_cycles", "claimed": 5},
+  "lineage": {"kind": "own", "documents": []}
+}
