@@ -1,0 +1,25 @@
+// Two-port 64 x 64 SRAM wrapper
+
+module spf_sram_2p_64x64 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  fakeregfile_64x64 u_macro (
+    .rdata_out(read_data),
+    .wdata_in(write_data),
+    .raddr_in(read_address),
+    .waddr_in(write_address),
+    .wmask_in({64{1'b1}}),
+    .wen_in(write_enable),
+    .ren_in(read_enable),
+    .wclk(clk),
+    .rclk(clk)
+  );
+
+endmodule
