@@ -1,0 +1,97 @@
+# Fabric top level
+
+BLOCKS += spf_fabric
+ALL_TARGETS += fabric-place
+
+FABRIC_DIR := $(BUILD_DIR)/spf_fabric
+FABRIC_VIEWS := $(FABRIC_DIR)/views
+FABRIC_TILE_DIR := $(BUILD_DIR)/spf_stripe
+FABRIC_RTL := $(PKG_RTL) $(RTL_DIR)/spf_clock_gate.sv $(RTL_DIR)/spf_reset_sync.sv \
+	$(RTL_DIR)/spf_sram_2p_64x64.sv $(RTL_DIR)/spf_sram_1p_256x64.sv \
+	$(sort $(wildcard $(RTL_DIR)/spf_fabric*.sv))
+FABRIC_SDC := constraints/spf_fabric.sdc constraints/spf_fabric_interface.sdc
+FABRIC_SETUP := flow/common/setup.tcl flow/common/scan.tcl flow/spf_fabric/setup.tcl
+
+# The memories have a typical view only, read at every corner with the
+# derate that the constraints set
+FABRIC_SRAM_LEFS := $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeram_256x64.lef
+FABRIC_SRAM_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram_256x64.lib
+
+# Provisional tile views from the tile's placed database
+FABRIC_TILE_LEF := $(FABRIC_VIEWS)/spf_stripe.lef
+FABRIC_TILE_SLOW_LIB := $(FABRIC_VIEWS)/spf_stripe_ss.lib
+FABRIC_TILE_FAST_LIB := $(FABRIC_VIEWS)/spf_stripe_ff.lib
+FABRIC_TILE_STAGE ?= 3_place
+
+# Settings that every stage of the top reads
+fabric_env = BLOCK=spf_fabric BLOCK_BUILD_DIR=$(FABRIC_DIR) BLOCK_SDC=constraints/spf_fabric.sdc \
+	BLOCK_LEFS="$(FABRIC_SRAM_LEFS) $(FABRIC_TILE_LEF)" \
+	SLOW_LIBS="$(SLOW_LIBS) $(FABRIC_SRAM_LIBS) $(FABRIC_TILE_SLOW_LIB)" \
+	FAST_LIBS="$(FAST_LIBS) $(FABRIC_SRAM_LIBS) $(FABRIC_TILE_FAST_LIB)"
+
+fabric_tile_view_env = TILE_BUILD_DIR=$(FABRIC_TILE_DIR) TILE_STAGE=$(FABRIC_TILE_STAGE) VIEWS_DIR=$(FABRIC_VIEWS) \
+	TILE_SDC=constraints/spf_stripe.sdc
+
+# Tile views, one corner a session
+$(FABRIC_TILE_LEF) $(FABRIC_TILE_SLOW_LIB) &: $(FABRIC_TILE_DIR)/$(FABRIC_TILE_STAGE).odb flow/spf_fabric/tile_views.tcl
+	@mkdir -p $(FABRIC_VIEWS)
+	$(fabric_tile_view_env) VIEW_CORNER=SS VIEW_LIBS="$(SLOW_LIBS)" \
+	  $(PNR) flow/spf_fabric/tile_views.tcl 2>&1 | tee $(FABRIC_VIEWS)/tile_views_ss.log
+
+$(FABRIC_TILE_FAST_LIB): $(FABRIC_TILE_DIR)/$(FABRIC_TILE_STAGE).odb flow/spf_fabric/tile_views.tcl
+	@mkdir -p $(FABRIC_VIEWS)
+	$(fabric_tile_view_env) VIEW_CORNER=FF VIEW_LIBS="$(FAST_LIBS)" \
+	  $(PNR) flow/spf_fabric/tile_views.tcl 2>&1 | tee $(FABRIC_VIEWS)/tile_views_ff.log
+
+# Synthesis, with the tiles and memories as library cells
+$(FABRIC_DIR)/1_synth.v: $(FABRIC_RTL) $(FABRIC_SDC) tools/synth.tcl $(FABRIC_TILE_SLOW_LIB)
+	@mkdir -p $(FABRIC_DIR)
+	SYNTH_TOP=spf_fabric SYNTH_RTL="$(FABRIC_RTL)" SYNTH_SDC=constraints/spf_fabric.sdc \
+	SYNTH_OUT_DIR=$(FABRIC_DIR) SLOW_LIBS="$(SLOW_LIBS) $(FABRIC_SRAM_LIBS) $(FABRIC_TILE_SLOW_LIB)" \
+	  $(SYNTHESIZE) 2>&1 | tee $(FABRIC_DIR)/1_synth.log
+
+FABRIC_VIEW_FILES := $(FABRIC_TILE_LEF) $(FABRIC_TILE_SLOW_LIB) $(FABRIC_TILE_FAST_LIB)
+
+# Outline and scan flops
+$(FABRIC_DIR)/2_1_floorplan.odb: $(FABRIC_DIR)/1_synth.v $(FABRIC_VIEW_FILES) $(FABRIC_SETUP) $(FABRIC_SDC) \
+  flow/spf_fabric/floorplan.tcl
+	$(fabric_env) $(PNR) flow/spf_fabric/floorplan.tcl 2>&1 | tee $(FABRIC_DIR)/2_1_floorplan.log
+
+# Tiles, memories, keep-out, fences and taps
+$(FABRIC_DIR)/2_2_macros.odb: $(FABRIC_DIR)/2_1_floorplan.odb flow/spf_fabric/macros.tcl
+	$(fabric_env) $(PNR) flow/spf_fabric/macros.tcl 2>&1 | tee $(FABRIC_DIR)/2_2_macros.log
+
+# Power grid
+$(FABRIC_DIR)/2_3_pdn.odb: $(FABRIC_DIR)/2_2_macros.odb flow/spf_fabric/pdn.tcl
+	$(fabric_env) $(PNR) flow/spf_fabric/pdn.tcl 2>&1 | tee $(FABRIC_DIR)/2_3_pdn.log
+
+# Pins
+$(FABRIC_DIR)/2_4_pins.odb: $(FABRIC_DIR)/2_3_pdn.odb flow/spf_fabric/pins.tcl
+	$(fabric_env) $(PNR) flow/spf_fabric/pins.tcl 2>&1 | tee $(FABRIC_DIR)/2_4_pins.log
+
+# Global placement, scan stitching and repair
+$(FABRIC_DIR)/3_1_global_place.odb: $(FABRIC_DIR)/2_4_pins.odb flow/spf_fabric/place.tcl
+	$(fabric_env) $(PNR) flow/spf_fabric/place.tcl 2>&1 | tee $(FABRIC_DIR)/3_1_global_place.log
+
+# Detailed placement and the timing report at the slow corner
+$(FABRIC_DIR)/3_place.odb $(FABRIC_DIR)/3_place.def &: $(FABRIC_DIR)/3_1_global_place.odb flow/spf_fabric/detail_place.tcl
+	$(fabric_env) $(PNR) flow/spf_fabric/detail_place.tcl 2>&1 | tee $(FABRIC_DIR)/3_place.log
+
+# Layout picture
+$(FABRIC_DIR)/3_place.png: $(FABRIC_DIR)/3_place.def flow/common/picture.tcl
+	$(fabric_env) PICTURE_DEF=$< PICTURE_FILE=$@ $(PICTURE) flow/common/picture.tcl 2>&1 | tee $(FABRIC_DIR)/picture.log
+
+fabric-views: $(FABRIC_VIEW_FILES)
+fabric-synth: $(FABRIC_DIR)/1_synth.v
+fabric-floorplan: $(FABRIC_DIR)/2_4_pins.odb
+fabric-place: $(FABRIC_DIR)/3_place.odb $(FABRIC_DIR)/3_place.png
+
+.PHONY: fabric-views fabric-synth fabric-floorplan fabric-place
+
+# Trial global route of the placed design, for congestion only
+$(FABRIC_DIR)/3_route_trial.log: $(FABRIC_DIR)/3_place.odb flow/spf_fabric/route_trial.tcl
+	$(fabric_env) $(PNR) flow/spf_fabric/route_trial.tcl 2>&1 | tee $@.tmp && mv $@.tmp $@
+
+fabric-route-trial: $(FABRIC_DIR)/3_route_trial.log
+
+.PHONY: fabric-route-trial

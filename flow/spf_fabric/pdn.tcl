@@ -1,0 +1,68 @@
+# Fabric top level power grid
+
+source flow/common/setup.tcl
+source $flow_dir/setup.tcl
+load_stage 2_2_macros
+
+# Connect the supplies of cells, tiles and memories
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Set the M7 straps at a quarter of the tile pitch: three pairs over each tile
+# and one in each channel, all clear of the tile edges, where a strap that
+# only grazes a tile's M6 pins gets no via
+set block_db [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tile_x {}
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] eq "spf_stripe"} {
+    lappend tile_x [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  }
+}
+set tile_x [lsort -real $tile_x]
+set strap_pitch [expr {([lindex $tile_x 1] - [lindex $tile_x 0]) / 4}]
+set core_x0 [expr {[[$block_db getCoreArea] xMin] / double($dbu)}]
+set strap_offset [expr {fmod([lindex $tile_x 0] - $core_x0 + 4.5, $strap_pitch)}]
+
+# Rails and the M5 and M6 straps over the cell rows, the M7 straps that also
+# cross the tiles, and the M8 and M9 mesh, whose straps are the block's pins
+define_pdn_grid -name fabric_grid -voltage_domains CORE -pins M9
+add_pdn_stripe -grid fabric_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid fabric_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid fabric_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid fabric_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid fabric_grid -layer M7 -width 0.544 -spacing 0.256 -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid fabric_grid -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid fabric_grid -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid fabric_grid -layers {M1 M2}
+add_pdn_connect -grid fabric_grid -layers {M2 M5}
+add_pdn_connect -grid fabric_grid -layers {M5 M6}
+
+# Space the cuts of the upper vias apart, since the default arrays break the
+# via spacing rules of V6 and V8
+add_pdn_connect -grid fabric_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid fabric_grid -layers {M7 M8}
+add_pdn_connect -grid fabric_grid -layers {M8 M9} -cut_pitch 0.114
+
+# Join each tile's M6 supply pins to the M7 straps above it
+define_pdn_grid -macro -name tile_grid -cells {spf_stripe} -voltage_domains CORE -halo 0
+add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch 0.078
+
+# Cross the memories' M4 supply pins with straps of their own up to M7, since
+# the narrow ones can fall between two M7 pairs of the main grid
+define_pdn_grid -macro -name sram_grid -cells {fakeregfile_64x64 fakeram_256x64} -voltage_domains CORE \
+  -halo $macro_halo -grid_over_boundary
+add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid sram_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid sram_grid -layer M7 -width 0.544 -spacing 0.256 -pitch 4.32 -offset 1.08
+add_pdn_connect -grid sram_grid -layers {M4 M5}
+add_pdn_connect -grid sram_grid -layers {M5 M6}
+add_pdn_connect -grid sram_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram_grid -layers {M7 M8}
+
+pdngen
+global_connect
+
+save_stage 2_3_pdn

@@ -1,0 +1,45 @@
+# Fabric top level settings
+
+# Outline
+set utilization 0.52
+set channel_width 10.0
+set channel_width_max 12.0
+set west_column 55.0
+set east_column 35.0
+set south_strip 28.0
+set north_strip 17.0
+set core_margin 2.16
+
+# Tiles stand on a grid that keeps their rows, their M4 pins and their M5 pins
+# on the top's own rows and tracks
+set tile_grid_x 0.432
+set tile_grid_y 2.16
+
+# Memories sit on the M4 track pitch, so that their pins are on track
+set sram_grid_y 0.048
+set macro_halo 1.08
+
+# Keep-out for the SoC's monitor, on the south edge
+set keepout_size 25.0
+set keepout_offset 10.0
+set keepout_layers {M1 M2 M3 M4}
+
+# Control and credit groups above each tile
+set group_margin 1.08
+
+# Pins
+set side_pin_layer M4
+set north_pin_layer M5
+set north_pin_step 4
+
+# Scan
+set scan_enable_port scan_en
+set scan_buffer BUFx2_ASAP7_75t_L
+set scan_column_width 4.32
+
+# Routing, with M1 left to the cells' pins and M8 and M9 to the power mesh
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.55
