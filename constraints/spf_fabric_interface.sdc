@@ -48,8 +48,13 @@ set_input_delay {*}$outside -max 450 $output_ready
 set_input_delay {*}$outside -min 0 $output_ready
 
 # Scan ports take the output stream's budget in both modes; shift has the slack to spare
-set_input_delay {*}$outside -max 450 [concat $scan_inputs [get_ports scan_en]]
-set_input_delay {*}$outside -min 0 [concat $scan_inputs [get_ports scan_en]]
+set_input_delay {*}$outside -max 450 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+
+# scan_en is a static test control that settles cycles before a shift or a capture,
+# so only its tree across the die is budgeted, not an outside path
+set_input_delay {*}$outside -max 100 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max 450 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 

@@ -106,6 +106,8 @@ module spf_fabric
   /* verilator lint_off UNUSEDSIGNAL */
   logic [STRIPES:0]                      chain_cfg_valid;
   logic [STRIPES:0][CFG_TARGET_BITS-1:0] chain_cfg_target;
+  // Bit 7 of the target leaves every tile as a constant 0, so later tiles take a tie
+  // there and no tile input waits on an output that has no timing arc
   logic [STRIPES:0][CFG_SLOT_BITS-1:0]   chain_cfg_slot;
   logic [STRIPES:0][CFG_PE_BITS-1:0]     chain_cfg_pe;
   logic [STRIPES:0][CFG_BITS-1:0]        chain_cfg_data;
@@ -538,7 +540,7 @@ module spf_fabric
     .w_data(chain_data[1]),
     .w_cond(chain_cond[1]),
     .w_cfg_valid(chain_cfg_valid[1]),
-    .w_cfg_target(chain_cfg_target[1]),
+    .w_cfg_target({1'b0, chain_cfg_target[1][CFG_TARGET_BITS-2:0]}),
     .w_cfg_slot(chain_cfg_slot[1]),
     .w_cfg_pe(chain_cfg_pe[1]),
     .w_cfg_data(chain_cfg_data[1]),
@@ -566,7 +568,7 @@ module spf_fabric
     .w_data(chain_data[2]),
     .w_cond(chain_cond[2]),
     .w_cfg_valid(chain_cfg_valid[2]),
-    .w_cfg_target(chain_cfg_target[2]),
+    .w_cfg_target({1'b0, chain_cfg_target[2][CFG_TARGET_BITS-2:0]}),
     .w_cfg_slot(chain_cfg_slot[2]),
     .w_cfg_pe(chain_cfg_pe[2]),
     .w_cfg_data(chain_cfg_data[2]),
@@ -594,7 +596,7 @@ module spf_fabric
     .w_data(chain_data[3]),
     .w_cond(chain_cond[3]),
     .w_cfg_valid(chain_cfg_valid[3]),
-    .w_cfg_target(chain_cfg_target[3]),
+    .w_cfg_target({1'b0, chain_cfg_target[3][CFG_TARGET_BITS-2:0]}),
     .w_cfg_slot(chain_cfg_slot[3]),
     .w_cfg_pe(chain_cfg_pe[3]),
     .w_cfg_data(chain_cfg_data[3]),
@@ -622,7 +624,7 @@ module spf_fabric
     .w_data(chain_data[4]),
     .w_cond(chain_cond[4]),
     .w_cfg_valid(chain_cfg_valid[4]),
-    .w_cfg_target(chain_cfg_target[4]),
+    .w_cfg_target({1'b0, chain_cfg_target[4][CFG_TARGET_BITS-2:0]}),
     .w_cfg_slot(chain_cfg_slot[4]),
     .w_cfg_pe(chain_cfg_pe[4]),
     .w_cfg_data(chain_cfg_data[4]),
@@ -650,7 +652,7 @@ module spf_fabric
     .w_data(chain_data[5]),
     .w_cond(chain_cond[5]),
     .w_cfg_valid(chain_cfg_valid[5]),
-    .w_cfg_target(chain_cfg_target[5]),
+    .w_cfg_target({1'b0, chain_cfg_target[5][CFG_TARGET_BITS-2:0]}),
     .w_cfg_slot(chain_cfg_slot[5]),
     .w_cfg_pe(chain_cfg_pe[5]),
     .w_cfg_data(chain_cfg_data[5]),
@@ -678,7 +680,7 @@ module spf_fabric
     .w_data(chain_data[6]),
     .w_cond(chain_cond[6]),
     .w_cfg_valid(chain_cfg_valid[6]),
-    .w_cfg_target(chain_cfg_target[6]),
+    .w_cfg_target({1'b0, chain_cfg_target[6][CFG_TARGET_BITS-2:0]}),
     .w_cfg_slot(chain_cfg_slot[6]),
     .w_cfg_pe(chain_cfg_pe[6]),
     .w_cfg_data(chain_cfg_data[6]),
@@ -706,7 +708,7 @@ module spf_fabric
     .w_data(chain_data[7]),
     .w_cond(chain_cond[7]),
     .w_cfg_valid(chain_cfg_valid[7]),
-    .w_cfg_target(chain_cfg_target[7]),
+    .w_cfg_target({1'b0, chain_cfg_target[7][CFG_TARGET_BITS-2:0]}),
     .w_cfg_slot(chain_cfg_slot[7]),
     .w_cfg_pe(chain_cfg_pe[7]),
     .w_cfg_data(chain_cfg_data[7]),

@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 }
 foreach first $macros {
   foreach second $macros {
-    if {$first ne $second && [[$first getBBox] overlaps [$second getBBox]] && [$first getName] < [$second getName]} {
+    if {$first ne $second && [[[$first getBBox] getBox] overlaps [[$second getBBox] getBox]] && [$first getName] < [$second getName]} {
       fail "macros [$first getName] and [$second getName] overlap"
     }
   }
