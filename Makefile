@@ -23,3 +23,4 @@ clean:
 
 .PHONY: all clean
 include ci.mk
+include scripts/checks.mk

@@ -298,7 +298,7 @@ proc is_repeater {inst} {
     if {[$mterm getIoType] eq "INPUT"} { incr inputs }
     if {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
   }
-  return [expr {$inputs == 1 && $outputs == 1 && [regexp {^(BUF|INV|HB)} [$master getName]]}]
+  return [expr {$inputs == 1 && $outputs == 1 && [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]}]
 }
 
 # Scan inputs and the output port reached from one net, through repeaters

@@ -1,0 +1,71 @@
+# Scan shift and four-state checks
+
+include tools/sim.mk
+
+CHECKS_DIR := $(BUILD_DIR)/checks
+SCAN_CELLS_DIR := $(CHECKS_DIR)/cells
+SCAN_CHAINS := 8
+
+# Netlists with stitched chains. The top's tiles are read from the tile netlist.
+STRIPE_SCAN_NETLIST ?= $(BUILD_DIR)/spf_stripe/3_place.v
+FABRIC_SCAN_NETLIST ?= $(BUILD_DIR)/spf_fabric/3_place.v
+FABRIC_TILE_NETLIST ?= $(STRIPE_SCAN_NETLIST)
+SRAM_MODELS := $(RTL_DIR)/macros/fakeregfile_64x64.v $(PLATFORM_DIR)/verilog/fakeram_256x64.v
+
+$(SCAN_CELLS_DIR)/done: scripts/scan_shift/cell_models.sh
+	scripts/scan_shift/cell_models.sh $(SCAN_CELLS_DIR)
+	touch $@
+
+# Trace the chains of a netlist, then shift a pattern through each of them:
+# $(call scan_shift,DIR,TOP,NETLISTS,MODELS). Both steps run whatever the
+# first finds, and either one fails the check.
+define scan_shift
+	@rm -rf $(1) && mkdir -p $(1)
+	@status=0; \
+	for netlist in $(3); do \
+	  [ -f $$netlist ] || { echo "check-scan $(2): no netlist $$netlist"; status=1; }; \
+	done; \
+	python3 scripts/scan_shift/scan_chains.py --top $(2) --chains $(SCAN_CHAINS) --tie-high rst_n \
+	  $(addprefix --netlist ,$(3)) --cell-models $(SCAN_CELLS_DIR)/*.v --out $(1) 2>&1 | tee $(1)/trace.log || status=1; \
+	printf '%s\n' $(1)/scan_shift_dut.sv scripts/scan_shift/scan_shift_tb.sv $(3) $(4) $(SCAN_CELLS_DIR)/*.v > $(1)/files.f; \
+	$(call simulate_netlist,$(1)/files.f,scan_shift_tb,$(1)) 2>&1 | tee $(1)/shift.log || status=1; \
+	grep -q '^scan_shift: PASS' $(1)/shift.log || status=1; \
+	if [ $$status -eq 0 ]; then echo "check-scan $(2): PASS"; else echo "check-scan $(2): FAIL"; fi; \
+	exit $$status
+endef
+
+check-scan-stripe: $(SCAN_CELLS_DIR)/done
+	$(call scan_shift,$(CHECKS_DIR)/scan_stripe,spf_stripe,$(STRIPE_SCAN_NETLIST))
+
+check-scan-fabric: $(SCAN_CELLS_DIR)/done
+	$(call scan_shift,$(CHECKS_DIR)/scan_fabric,spf_fabric,$(FABRIC_SCAN_NETLIST) $(FABRIC_TILE_NETLIST),$(SRAM_MODELS))
+
+.PHONY: check-scan-stripe check-scan-fabric
+
+# RTL of the four-state check, which can be pointed at a modified copy
+XPROP_RTL_DIR ?= $(RTL_DIR)
+CLOCK_GATE_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XPROP_STRIPE_FILES = $(XPROP_RTL_DIR)/spf_pkg.sv $(XPROP_RTL_DIR)/spf_clock_gate.sv \
+	$(sort $(wildcard $(XPROP_RTL_DIR)/spf_stripe*.sv)) $(CLOCK_GATE_MODEL) tb/spf_stripe_xcheck_tb.sv
+XPROP_FABRIC_FILES = $(XPROP_RTL_DIR)/spf_pkg.sv $(XPROP_RTL_DIR)/spf_clock_gate.sv $(XPROP_RTL_DIR)/spf_reset_sync.sv \
+	$(XPROP_RTL_DIR)/spf_sram_2p_64x64.sv $(XPROP_RTL_DIR)/spf_sram_1p_256x64.sv \
+	$(sort $(wildcard $(XPROP_RTL_DIR)/spf_fabric*.sv)) $(sort $(wildcard $(XPROP_RTL_DIR)/spf_stripe*.sv)) \
+	$(SRAM_MODELS) $(CLOCK_GATE_MODEL) tb/spf_fabric_xcheck_tb.sv
+
+# Run one four-state testbench into the shell's status: $(call xprop_run,DIR,TOP,FILES)
+define xprop_run
+	mkdir -p $(1); \
+	printf '%s\n' $(3) > $(1)/files.f; \
+	$(call simulate,$(1)/files.f,$(2),$(1)) 2>&1 | tee $(1)/sim.log || status=1; \
+	grep -q '^XCHECK PASS' $(1)/sim.log || status=1;
+endef
+
+check-xprop:
+	@rm -rf $(CHECKS_DIR)/xprop_stripe $(CHECKS_DIR)/xprop_fabric
+	@status=0; \
+	$(call xprop_run,$(CHECKS_DIR)/xprop_stripe,spf_stripe_xcheck_tb,$(XPROP_STRIPE_FILES)) \
+	$(call xprop_run,$(CHECKS_DIR)/xprop_fabric,spf_fabric_xcheck_tb,$(XPROP_FABRIC_FILES)) \
+	if [ $$status -eq 0 ]; then echo "check-xprop: PASS"; else echo "check-xprop: FAIL"; fi; \
+	exit $$status
+
+.PHONY: check-xprop
