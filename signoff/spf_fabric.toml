@@ -20,3 +20,10 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "fakeram_256x64"
+
+# scan chains are stitched after the floorplan; the RTL has the ports only
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -31,3 +31,16 @@ input_ns = [-0.035, 0.600]
 output_ns = [0.0, 0.600]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
+
+# scan chains are stitched after the floorplan; the RTL has the ports only
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# the target shifts right by one bit on its way through the tile
+[[allow]]
+what = "constant_output"
+names = ["e_cfg_target[7]"]
+reason = "bit 7 of the configuration target leaves every tile as 0, since each tile shifts the target right by one"
