@@ -46,3 +46,7 @@ define check_equivalence
 	sed -e 's|@LIBERTY_FILES@|$(subst $() ,$(comma) ,$(SLOW_LIBS))|' -e 's|@TOP@|$(1)|g' tools/equiv_job.yaml > $(3)/job.yaml
 	cd $(3) && $(EQCHECK) --config job.yaml 2>&1 | tee run.log
 endef
+
+# GDS: the routed DEF with the kit's cell layouts, by KLayout's Python module
+PYTHON_EXE ?= python3
+GDS_MERGE = $(PYTHON_EXE) scripts/gds_merge.py
