@@ -97,3 +97,28 @@ proc report_stage_cells {name} {
   puts [format "%s: %d cells, %.1f%% SLVT, %.1f um2, utilization %.1f%%" $name $cells \
     [expr {100.0 * $slvt / $cells}] $area [expr {100.0 * $area / $core_area}]]
 }
+
+# Setup and hold at each corner, in ps
+proc report_corner_timing {name} {
+  set report [open $::build_dir/${name}_corners.rpt w]
+  puts $report "corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps"
+  foreach scene [sta::scenes] {
+    set values {}
+    foreach kind {max min} {
+      lappend values [sta::time_sta_ui [sta::worst_slack_scene $scene $kind]]
+      lappend values [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $kind]]
+    }
+    set line [format "%s %.1f %.1f %.1f %.1f" [$scene name] {*}$values]
+    puts $report $line
+    puts "$name: $line"
+  }
+  close $report
+}
+
+# Extract the routed wires and time with them. The SPEF is written and read
+# back, since the router's session times nothing from a bare extraction.
+proc load_extraction {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::build_dir/$name.spef
+  read_spef $::build_dir/$name.spef
+}

@@ -57,3 +57,74 @@ stripe-equiv: $(STRIPE_DIR)/3_place.v $(STRIPE_RTL) tools/equiv_job.yaml tools/s
 	$(call check_equivalence,spf_stripe,$(STRIPE_DIR)/3_place.v,$(STRIPE_EQUIV_DIR),$(realpath $(STRIPE_DIR))/stages,$(STRIPE_RTL))
 
 .PHONY: stripe-equiv
+
+# Clock tree, then setup and hold repair against the built tree
+$(STRIPE_DIR)/4_cts.odb $(STRIPE_DIR)/4_cts.def &: $(STRIPE_DIR)/3_place.odb $(STRIPE_SCRIPTS)
+	$(stripe_env) $(PNR) flow/spf_stripe/cts.tcl 2>&1 | tee $(STRIPE_DIR)/4_cts.log
+
+# Global and detailed routing
+$(STRIPE_DIR)/5_route.odb $(STRIPE_DIR)/5_route.def &: $(STRIPE_DIR)/4_cts.odb $(STRIPE_SCRIPTS)
+	$(stripe_env) $(PNR) flow/spf_stripe/route.tcl 2>&1 | tee $(STRIPE_DIR)/5_route.log
+
+# Hold and setup repair on the extracted routes, and routing of the changes
+$(STRIPE_DIR)/5_eco.odb $(STRIPE_DIR)/5_eco.def $(STRIPE_DIR)/5_eco.v &: $(STRIPE_DIR)/5_route.odb $(STRIPE_SCRIPTS)
+	$(stripe_env) $(PNR) flow/spf_stripe/eco.tcl 2>&1 | tee $(STRIPE_DIR)/5_eco.log
+
+# Fill, checks and the final database
+$(STRIPE_DIR)/6_final.odb $(STRIPE_DIR)/6_final.def $(STRIPE_DIR)/6_final.v &: $(STRIPE_DIR)/5_eco.odb $(STRIPE_SCRIPTS)
+	$(stripe_env) $(PNR) flow/spf_stripe/finish.tcl 2>&1 | tee $(STRIPE_DIR)/6_final.log
+
+# GDS, with the kit's cell layouts merged in
+$(STRIPE_DIR)/6_final.gds: $(STRIPE_DIR)/6_final.def scripts/gds_merge.py
+	$(GDS_MERGE) $< $@ 2>&1 | tee $(STRIPE_DIR)/6_gds.log
+
+$(STRIPE_DIR)/6_final.png: $(STRIPE_DIR)/6_final.def flow/common/picture.tcl
+	$(stripe_env) PICTURE_DEF=$< PICTURE_FILE=$@ $(PICTURE) flow/common/picture.tcl 2>&1 | tee $(STRIPE_DIR)/picture_final.log
+
+# Registers coloured by lane, against their lane bands
+$(STRIPE_DIR)/%_lanes.png: $(STRIPE_DIR)/%.def flow/spf_stripe/lane_picture.py
+	python3 flow/spf_stripe/lane_picture.py $< $@ $(SC_LEFS) | tee $(basename $@).rpt
+
+stripe-cts: $(STRIPE_DIR)/4_cts.odb
+stripe-route: $(STRIPE_DIR)/5_route.odb
+stripe-eco: $(STRIPE_DIR)/5_eco.odb
+stripe-final: $(STRIPE_DIR)/6_final.odb $(STRIPE_DIR)/6_final.gds $(STRIPE_DIR)/6_final.png
+stripe-lanes: $(STRIPE_DIR)/3_place_lanes.png
+
+.PHONY: stripe-cts stripe-route stripe-eco stripe-final stripe-lanes
+
+# Hand-off views from the routed tile, one corner a session
+STRIPE_VIEWS := $(STRIPE_DIR)/views
+
+$(STRIPE_VIEWS)/spf_stripe_ss.lib $(STRIPE_VIEWS)/spf_stripe_ss.spef $(STRIPE_VIEWS)/spf_stripe.lef &: $(STRIPE_DIR)/6_final.odb flow/spf_stripe/views.tcl
+	@mkdir -p $(STRIPE_VIEWS)
+	$(stripe_env) VIEW_CORNER=SS VIEW_LIBS="$(SLOW_LIBS)" $(PNR) flow/spf_stripe/views.tcl 2>&1 | tee $(STRIPE_VIEWS)/views_ss.log
+
+$(STRIPE_VIEWS)/spf_stripe_tt.lib $(STRIPE_VIEWS)/spf_stripe_tt.spef &: $(STRIPE_DIR)/6_final.odb flow/spf_stripe/views.tcl
+	@mkdir -p $(STRIPE_VIEWS)
+	$(stripe_env) VIEW_CORNER=TT VIEW_LIBS="$(TYPICAL_LIBS)" $(PNR) flow/spf_stripe/views.tcl 2>&1 | tee $(STRIPE_VIEWS)/views_tt.log
+
+$(STRIPE_VIEWS)/spf_stripe_ff.lib $(STRIPE_VIEWS)/spf_stripe_ff.spef &: $(STRIPE_DIR)/6_final.odb flow/spf_stripe/views.tcl
+	@mkdir -p $(STRIPE_VIEWS)
+	$(stripe_env) VIEW_CORNER=FF VIEW_LIBS="$(FAST_LIBS)" $(PNR) flow/spf_stripe/views.tcl 2>&1 | tee $(STRIPE_VIEWS)/views_ff.log
+
+STRIPE_VIEW_FILES := $(addprefix $(STRIPE_VIEWS)/spf_stripe_,ss.lib tt.lib ff.lib ss.spef tt.spef ff.spef) $(STRIPE_VIEWS)/spf_stripe.lef
+
+stripe-views: $(STRIPE_VIEW_FILES) $(STRIPE_DIR)/6_final.gds
+
+# Clock insertion delay and skew of the routed tile at each corner
+stripe-clock-report: $(STRIPE_VIEW_FILES) scripts/clock_report.tcl
+	CLOCK_DEF=$(STRIPE_DIR)/6_final.def CLOCK_SPEF_DIR=$(STRIPE_VIEWS) CLOCK_SDC=constraints/spf_stripe_func.sdc \
+	CLOCK_REPORT=$(STRIPE_DIR)/clock_report.rpt \
+	$(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(STRIPE_DIR)/clock_report.log
+
+.PHONY: stripe-views stripe-clock-report
+
+# Equivalence of the routed netlist with the RTL. The netlist before fill is
+# compared, since fill cells are the only difference and the job knows only taps.
+STRIPE_FINAL_EQUIV_DIR = $(realpath $(STRIPE_DIR))/equiv_final
+
+stripe-equiv-final: $(STRIPE_DIR)/5_eco.v $(STRIPE_RTL) tools/equiv_job.yaml tools/strip_output.py
+	$(call check_equivalence,spf_stripe,$(STRIPE_DIR)/5_eco.v,$(STRIPE_FINAL_EQUIV_DIR),$(realpath $(STRIPE_DIR))/stages,$(STRIPE_RTL))
+
+.PHONY: stripe-equiv-final

@@ -2,13 +2,46 @@
 
 source flow/common/setup.tcl
 source flow/common/scan.tcl
+source flow/common/anchor.tcl
 source $flow_dir/setup.tcl
 load_stage 2_floorplan
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Anchor the R1 registers beside the west pins and the R5 registers beside the
+# east pins, each at its pin's height, so that every lane's logic gathers in its
+# own band between them. Regions were not used because they fence the cells hard.
+set core [[ord::get_db_block] getCoreArea]
+set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+set anchor_inset [expr {$anchor_inset_sites * $site_width}]
+set anchor_step [expr {$anchor_column_sites * $site_width}]
+set west_ports [lmap term [[ord::get_db_block] getBTerms] {expr {[string match w_* [$term getName]] ? $term : [continue]}}]
+set east_ports [lmap term [[ord::get_db_block] getBTerms] {expr {[string match e_* [$term getName]] ? $term : [continue]}}]
+set anchors [anchor_port_flops $west_ports [expr {[$core xMin] + $anchor_inset}] $anchor_step {_r1(\\?\[|\$)}]
+puts "anchor: [llength $anchors] R1 registers beside the west pins"
+set east_anchors [anchor_port_flops $east_ports [expr {[$core xMax] - $anchor_inset}] [expr {-$anchor_step}] {_r5(\\?\[|\$)}]
+puts "anchor: [llength $east_anchors] R5 registers beside the east pins"
+lappend anchors {*}$east_anchors
+
 # Place once without timing, so that the chains can follow the flops' places
 global_placement -density $place_density
+
+# Gather each element's registers into its lane band, keeping their order, and
+# hold them there while the logic between them is placed
+set band_height [expr {[$core dy] / $lanes}]
+set band_registers {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^u_(pe|ctx)$lane\\." [$inst getName]] && [is_flop $inst] && [$inst getPlacementStatus] ne "FIRM"} {
+      lappend registers $inst
+    }
+  }
+  set band_top [expr {[$core yMax] - $lane * $band_height}]
+  gather_in_band $registers [expr {int($band_top - $band_height)}] [expr {int($band_top)}]
+  lappend band_registers {*}$registers
+  puts "anchor: [llength $registers] registers of lane $lane in their band"
+}
 
 # Stitch one chain for each lane band, in equal shares from north to south
 set flops {}
@@ -29,6 +62,12 @@ buffer_ports
 
 # Place again for timing, from the start
 global_placement -timing_driven -density $place_density
+
+# Free the lane registers and spread the die evenly again from where it stands,
+# with the pin registers still held
+release_anchors $band_registers
+global_placement -timing_driven -incremental -density $place_density
+release_anchors $anchors
 
 # Repair slew, load and setup on estimated wires
 estimate_parasitics -placement

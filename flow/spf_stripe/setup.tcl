@@ -22,3 +22,21 @@ set clock_layers M4-M6
 
 # Placement
 set place_density 0.68
+
+# Lane anchors: R1 and R5 registers stand in columns this many sites inside
+# the core edge, past the end caps
+set anchor_inset_sites 4
+set anchor_column_sites 30
+
+# Clock tree: BUFx12 throughout, skew held to half the tile's 60 ps so that
+# routing and the corners have room
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+
+# Repair after the tree. Hold is padded by 6 ps, the most by which a tile's
+# hold was seen to read worse in flat timing than alone.
+set setup_margin 5
+set hold_margin 6
+
+# Global routing: a quarter of each layer's tracks kept back for the router
+set routing_adjustment 0.25
