@@ -1,0 +1,10 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
+first-synthesis-c4,0d5d158,spf_stripe,synthesis,,,,,,1913,12054,CONTEXTS 4 (flow synthesis before CONTEXTS was set)
+first-synthesis-c6,0d5d158,spf_stripe,synthesis,,,,,,2084,12470,CONTEXTS 6
+stripe-place-1,7540745,spf_stripe,placement,17.9,0,-36.9,,,2472,13835,ideal clock; hold repaired after the tree
+stripe-place-2,dfc1b49-dirty,spf_stripe,placement,11.2,0,-37.0,,,2473,13888,lane anchors; ideal clock; 79% of lane registers in band (36% before)
+stripe-cts-1,dfc1b49-dirty,spf_stripe,cts,5.2,0,6.1,,,2756,16687,func mode; SS insertion 216-234 ps; 2510 hold buffers
+stripe-route-1,dfc1b49-dirty,spf_stripe,route,8.6,0,5.5,0,0,2774,16893,func mode on extracted wires; no global route overflow
+stripe-final-1,dfc1b49-dirty,spf_stripe,final,8.6,0,5.5,0,0,2774,16893,filled; clock_report SS 201.7-222.2 ps skew 20.5 ps
+stripe-signoff-1,dfc1b49-dirty,spf_stripe,signoff,9.5,,5.3,,0,2774,16893,SIGNOFF FAIL: gatesim equiv rtl structure record; IR 0.498% of 0.5%
+stripe-signoff-2,2957aa0-dirty,spf_stripe,signoff,9.5,,5.3,,0,2774,16893,SIGNOFF OPEN: 26 passed; open gatesim (all runs end at 0 s) and record
