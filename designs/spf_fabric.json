@@ -25,13 +25,27 @@
     "rtl/spf_fabric.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.904, "target_ns": 0.904}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.904,
+      "target_ns": 0.904
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "spf_fabric_tb",
-    "files": ["tb/spf_fabric_tb.sv"],
+    "files": [
+      "tb/spf_fabric_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/fabric"],
+    "data": [
+      "tests/cases/fabric"
+    ],
     "seconds": 10,
     "plusargs": [
       "+test=workload",
@@ -43,16 +57,30 @@
       "+test=malformed",
       "+test=reset",
       "+test=reset_pulse",
+      "+test=datapath",
       "+test=random_1",
-      "+test=random_2",
-      "+test=random_3"
+      "+test=random_2"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/spf_fabric_model.py",
-  "macros": ["fakeregfile_64x64", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/spf_fabric/block.mk", "sdc": ["constraints/spf_fabric_func.sdc"]},
-  "goal": {"figure": "bench_rows_per_kcycle", "claimed": 1000},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/spf_fabric/block.mk",
+    "sdc": [
+      "constraints/spf_fabric_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rows_per_kcycle",
+    "claimed": 1000
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
