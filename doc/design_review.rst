@@ -10,8 +10,11 @@ show were kept. Findings DR-01 to DR-12 come from that review. A second reading
 of the plan found DR-13 to DR-17. Every case below held for the plan as
 written, and every fix is part of the Stanchion-SPF specification.
 
-The Status column shows whether the covering test or run has been done. None of
-them has run yet, and their results will be entered here after the runs.
+The Status column gives the result of the covering test or run. Testbench
+results are those of commit 8afc75a, where both testbenches pass all their
+runs, and layout results name their run. The figures are in the Stanchion-SPF
+verification plan, section Results. Checks of the top level's layout and of
+flat timing are still to run, because the top is not yet hardened.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +40,7 @@ them has run yet, and their results will be entered here after the runs.
        SELECT drives the slot's mask. A LOAD into the selected slot is
        rejected.
      - ``spf_fabric_tb +test=skip``
-     - to run
+     - pass
    * - DR-02
      - With rows backed up, the stream holds STORE P, LOAD P into slot 1,
        SELECT 1, rows, and STORE P' over P. P' was written at once, so the
@@ -49,7 +52,7 @@ them has run yet, and their results will be entered here after the runs.
        while a LOAD reads the store.
      - ``spf_fabric_tb +test=store_overwrite``, under back-pressure, row by
        row against the model
-     - to run
+     - pass
    * - DR-03
      - STORE, LOAD and SELECT back to back before the first row need three
        acknowledges at one point in the row order, and a marker on a row entry
@@ -60,7 +63,7 @@ them has run yet, and their results will be entered here after the runs.
        rows issued before their packet, and the drain sends each after exactly
        those rows. The parser waits while the queue is full.
      - ``spf_fabric_tb +test=acks``
-     - to run
+     - pass
    * - DR-04
      - A SELECT drained the stripes for about 45 cycles and a LOAD for about
        115. At one row per cycle the 64-entry input buffer overflowed at the
@@ -72,18 +75,19 @@ them has run yet, and their results will be entered here after the runs.
        uses.
      - ``spf_fabric_tb +test=workload``, context switches in mid-stream
        losing only the packets' own beats
-     - to run
+     - pass
    * - DR-05
      - Behind a registered SRAM read, two rows are in flight when
        ``m_axis_tready`` falls. An output register and one skid register hold
        two, and the third was lost, or the drain delivered two rows in three
        cycles.
      - high
-     - An output stage of three entries (read latency plus one) with
-       registered ``m_axis_tready``, reading only while its free entries
-       outnumber the reads in flight.
+     - An output stage of three entries (read latency plus one). The drain
+       decides its reads from the stage's registered occupancy, reading only
+       while its free entries outnumber the reads in flight, and
+       ``m_axis_tready`` moves only the output stage.
      - ``spf_fabric_tb +test=tready`` and ``+test=workload``
-     - to run
+     - pass
    * - DR-06
      - The new control reached stripe 0's registers two to three cycles after
        the controller's register, so a row issued one or two cycles after a
@@ -94,7 +98,7 @@ them has run yet, and their results will be entered here after the runs.
        tile, so the first row after a SELECT sees the new selection at every
        tile.
      - ``spf_fabric_tb +test=select``, ``spf_stripe_tb +test=contexts``
-     - to run
+     - pass
    * - DR-07
      - A STORE cut short by ``tlast`` left a half-new program that a later
        LOAD used. A mask stored as a 33rd word wrapped program 7 onto program
@@ -106,7 +110,7 @@ them has run yet, and their results will be entered here after the runs.
        LOAD or SELECT of anything not valid are rejected with a status.
      - ``spf_fabric_tb +test=malformed``, ``spf_stripe_tb +test=slots``, the
        four-state simulation after reset
-     - to run
+     - pass
    * - DR-08
      - A 490 um die left about 100 um for both columns, so each tile could
        widen by only 1 to 2.5 um. Scan flops and ``CONTEXTS`` = 6 would need
@@ -116,7 +120,7 @@ them has run yet, and their results will be entered here after the runs.
        synthesis, from an area estimate that counts scan flops.
      - the first-synthesis run record, deriving the outline from counted
        cells
-     - to run
+     - done (``first-synthesis-c6``)
    * - DR-09
      - With a 0 ps input minimum the tile checked only a late receiving flop.
        Flat at FF, an early launching flop (up to 21 ps), the tile-pin spread
@@ -138,7 +142,7 @@ them has run yet, and their results will be entered here after the runs.
        cycle.
      - the tile's timing sign-off with these budgets, flat setup across the
        boundaries
-     - to run
+     - tile met (``stripe-signoff-1``), flat to run
    * - DR-11
      - A tile fed at its M6 pins drops about 0.2% on this kit, while a mesh fed
        at bump points drops 1.3 to 2.7% at the expected power density, against
@@ -148,7 +152,7 @@ them has run yet, and their results will be entered here after the runs.
        stated as strap segments under the SoC's bumps.
      - the IR-drop check of each level at SS, and the project's IR sum
        script
-     - to run
+     - tile met (``stripe-signoff-1``), top and sum to run
    * - DR-12
      - 80 ps inside a tile plus 20 ps of tile-pin spread is exactly the 100 ps
        block limit, leaving nothing for the top's flops or the SRAM clock
@@ -157,7 +161,7 @@ them has run yet, and their results will be entered here after the runs.
      - A 60 ps skew target inside the tile, and the SRAM clock pins on the
        register tree, balanced with the top's flops.
      - the project's skew script at each level and flat
-     - to run
+     - tile met (``stripe-final-1``), top and flat to run
    * - DR-13
      - A SELECT could pass a row that the feeder held for lack of credit. The
        row then ran with the new slot, the SELECT's acknowledge left before it,
@@ -168,7 +172,7 @@ them has run yet, and their results will be entered here after the runs.
        buffer only with a free credit, so a packet is executed only after
        every earlier row has been issued.
      - ``spf_fabric_tb +test=select``
-     - to run
+     - pass
    * - DR-14
      - The skip override kept one "sets" flag and one "consumes" flag per
        stripe. A stripe that set one bit was kept running because a later
@@ -177,7 +181,7 @@ them has run yet, and their results will be entered here after the runs.
      - The per-lane effective-mask rule, resolved from stripe 7 back to
        stripe 0.
      - ``spf_fabric_tb +test=skip``
-     - to run
+     - pass
    * - DR-15
      - After a short reset the top left reset while a row was still in a tile.
        The row entered the cleared output buffer and returned a credit that had
@@ -185,8 +189,8 @@ them has run yet, and their results will be entered here after the runs.
      - high
      - The top stays in reset 4 cycles past the synchronized release, after
        every tile has been cleared.
-     - ``spf_fabric_tb +test=reset``
-     - to run
+     - ``spf_fabric_tb +test=reset`` and ``+test=reset_pulse``
+     - pass
    * - DR-16
      - The scan connections between tiles, live only in shift mode, had no
        hold budget in that mode.
@@ -195,7 +199,7 @@ them has run yet, and their results will be entered here after the runs.
        constraints, so hold is repaired inside the receiving tile.
      - the tile's shift-mode timing, flat hold at FF in shift across the
        boundaries
-     - to run
+     - tile met (``stripe-signoff-1``), flat to run
    * - DR-17
      - The plan said both that a rejected packet changes nothing and that a
        STORE of the wrong length leaves its program invalid.
@@ -204,4 +208,4 @@ them has run yet, and their results will be entered here after the runs.
        invalid, stated as the one exception to the rule that a rejected
        packet changes nothing.
      - ``spf_fabric_tb +test=malformed``
-     - to run
+     - pass

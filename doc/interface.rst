@@ -19,7 +19,8 @@ Stripe tile ports
 =================
 
 The tile's module header lists the ports in the order of this table.
-``CTX_BITS`` is the base-2 logarithm of ``CONTEXTS`` rounded up.
+``CTX_BITS`` is the base-2 logarithm of ``CONTEXTS`` rounded up, which is 3 with
+``CONTEXTS`` at 6.
 
 .. list-table::
    :header-rows: 1
@@ -308,10 +309,17 @@ Throughput and latency
 ----------------------
 
 With ``m_axis_tready`` held at 1 and only rows in the stream, the fabric
-delivers one row per cycle and ``s_axis_tready`` stays at 1. A packet costs its
-own beats. A LOAD may also hold the stream while it waits for its slot, and the
-packet after a LOAD waits until the LOAD has finished. The latency from
-``s_axis`` to ``m_axis`` is not fixed by this interface.
+delivers one row per cycle and ``s_axis_tready`` stays at 1. The latency from
+``s_axis`` to ``m_axis`` is not fixed by this interface. In scratch simulations
+of the RTL a row takes 50 cycles from its ``s_axis`` handshake to its
+``m_axis`` beat with ``m_axis_tready`` high.
+
+A packet costs at least its own beats. In the same simulations a SELECT costs
+one cycle. A STORE costs its 33 beats and about 11 cycles more while its
+effective mask is resolved stripe by stripe, and later beats wait during that
+time. A LOAD waits until 48 cycles have passed since the last row issued with
+its slot, and the rows behind it go on flowing meanwhile. Every packet after a
+LOAD waits until the LOAD's last word has been written into stripe 7.
 
 
 Requests that meet
@@ -338,10 +346,11 @@ address or resource.
        after a STORE runs after the STORE's last beat and loads the new
        program.
    * - LOAD and rows that use its slot
-     - The LOAD waits until no row in the fabric uses the slot, and the stream
-       behind it waits too. A LOAD into the selected slot is rejected with
-       SELECTED and writes nothing. Rows that follow the LOAD flow while it
-       streams, with the current selection.
+     - The LOAD waits until no row in the fabric uses the slot. A LOAD into
+       the selected slot is rejected with SELECTED and writes nothing. Rows
+       that follow the LOAD flow while it waits and while it streams, with the
+       current selection, and the next packet waits until the LOAD has
+       finished.
    * - LOAD into a loaded slot that is not selected
      - Allowed. The slot's words and mask are replaced, and only rows after a
        later SELECT of the slot use them.
@@ -388,10 +397,11 @@ Tile reset
 
 When ``rst_n`` is sampled low at the end of cycle c, ``e_valid`` and
 ``e_cfg_valid`` are 0 from cycle c + 1. Every row in the tile and every row or
-word on the west pins in cycle c is dropped. A word that entered in cycle c - 1
-is still forwarded in cycle c and written at the end of cycle c. The registered
-``ctl_enable`` is cleared, context slots keep their words, and ``e_data``,
-``e_cond`` and ``e_last`` are not reset.
+word on the west pins in cycle c is dropped, and such a word is never written
+into a slot. A word that entered in cycle c - 1 is already in R1 in cycle c, so
+it is still forwarded in cycle c and written at the end of cycle c. The
+registered ``ctl_enable`` is cleared, context slots keep their words, and
+``e_data``, ``e_cond`` and ``e_last`` are not reset.
 
 ``e_valid`` stays 0 until a row that enters after the reset reaches the east
 pins. A row on the west pins in the first cycle with ``rst_n`` high is accepted
@@ -404,9 +414,11 @@ Fabric reset
 
 ``rst_n`` must stay low for at least two cycles with ``clk`` running.
 ``s_axis_tready`` and ``m_axis_tvalid`` fall to 0 within 4 cycles after
-``rst_n`` falls, when the synchronized reset reaches the top's logic. A beat
-taken on ``s_axis`` before then is dropped by the reset, and a beat that leaves
-on ``m_axis`` before then has left.
+``rst_n`` falls, when the synchronized reset reaches the top's logic. Measured
+on the RTL, ``s_axis_tready`` is 0 from the 3rd rising edge of ``clk`` after
+``rst_n`` falls and ``m_axis_tvalid`` from the 4th. A beat taken on
+``s_axis`` before then is dropped by the reset, and a beat that leaves on
+``m_axis`` before then has left.
 
 The reset drops every row and acknowledge in flight. A packet that was only
 partly taken gets no acknowledge. Every program and slot becomes invalid, no
@@ -414,8 +426,10 @@ slot is selected, and the feeder again holds 64 credits. The tiles are cleared
 first, and the top stays in reset 4 cycles longer, so no row that was in a tile
 appears on ``m_axis`` after the reset.
 
-``s_axis_tready`` rises at most 8 cycles after ``rst_n`` rises, and a beat can
-be taken in that first cycle. That beat starts a new stream, so a configuration
+``s_axis_tready`` rises on the 7th rising edge of ``clk`` after ``rst_n``
+rises (two synchronizer flops, the 4 extra cycles of the top and the ready
+register), as measured on the RTL, and a beat is taken in that cycle when
+``s_axis_tvalid`` is 1. That beat starts a new stream, so a configuration
 beat is a header. Rows before the first successful SELECT leave unchanged with
 condition bits 0, a LOAD before any STORE returns INVALID, and a SELECT before
 any LOAD returns EMPTY.

@@ -32,11 +32,18 @@ The design has two levels.
 
 The tile is hardened once and placed eight times in a chain from west
 (``u_stripe0``) to east (``u_stripe7``), so every stripe has the same netlist,
-timing and clock insertion delay. ``CONTEXTS`` is 4 in this plan and may be set
-from 2 to 6 after the first synthesis, so that the tile comes nearest 23,500
-cells. Every part of the design that ``CONTEXTS`` sizes must work for each of
-these values. The control input ``ctl_context`` is ``CTX_BITS`` wide, which is
-the base-2 logarithm of ``CONTEXTS`` rounded up.
+timing and clock insertion delay.
+
+``CONTEXTS`` is 6. The plan allowed 2 to 6 and asked for the value that brings
+the tile nearest 23,500 cells. In the first synthesis the tile had 12,054 cells
+at 4 contexts (run ``first-synthesis-c4``) and 12,470 at 6
+(``first-synthesis-c6``), and a scratch synthesis of the same RTL gave 10,315,
+11,264 and 11,925 cells at 2, 4 and 6. Every value lies far below the plan's
+figure, so the largest accepted value comes nearest. Every part of the design
+that ``CONTEXTS`` sizes must still work for any value from 2 to 6. The control
+input ``ctl_context`` is ``CTX_BITS`` wide, the base-2 logarithm of
+``CONTEXTS`` rounded up, which is 3. The context numbers 6 and 7 can therefore
+be driven, and they pass the row through (see `Controls`_).
 
 
 Clock and modes
@@ -404,8 +411,8 @@ Controls
 The row on the west pins in cycle c uses ``ctl_enable`` and ``ctl_context`` as
 they are on the north pins in cycle c - 1. This one-cycle lead is the same at
 every tile. The row's enable is ``ctl_enable`` and (``ctl_context`` <
-``CONTEXTS``), so a context number of ``CONTEXTS`` or more passes the row through
-as a skipped stripe.
+``CONTEXTS``), so a context number of ``CONTEXTS`` or more (6 or 7) passes the
+row through as a skipped stripe.
 
 Skip gating
 -----------
@@ -534,11 +541,16 @@ follows, and the RTL must keep its total under 64 cycles.
    * - Total
      - at most 61
 
+In scratch simulations of the RTL the loop takes 52 cycles.
+
 Neither buffer reads and writes the same entry in one cycle. The drain's output
-stage has three entries (the read latency of two cycles plus one) and samples
-``m_axis_tready`` through a register. It reads the buffer only while its free
-entries outnumber the reads in flight, so no row is lost when ``m_axis_tready``
-falls.
+stage has three entries (the read latency of two cycles plus one). The drain
+decides each buffer read from the stage's registered occupancy and reads only
+while the free entries outnumber the reads in flight, so a stall is seen one
+cycle late and the third entry takes the read that is still in flight.
+``m_axis_tready`` moves only the output stage (its pointers and the clock gate
+of its output registers), through one gate and not through a flop. No row is
+lost when ``m_axis_tready`` falls.
 
 Control lead
 ------------
@@ -672,22 +684,24 @@ Execution
 STORE (program p, status OK)
    The program becomes valid, and its effective mask, computed from its 64
    words and the skip request by the `Effective-mask rule`_, is kept in flops.
+   The mask is resolved one stripe at a time after the last payload beat, and
+   later beats wait until it is known.
 
 LOAD (program p into slot S, status OK)
    The loader waits until no row in the fabric uses slot S. It keeps a
-   countdown per slot, restarted whenever a row is issued with that slot
-   selected, which covers the 41 cycles from a row's issue until it leaves
-   stripe 7 and the one-cycle control lead. It then sends word w (0 to 63)
-   w cycles after the first word, with ``cfg_slot`` = S, ``cfg_pe`` = w mod 8 and ``cfg_target``
-   = 1 shifted left by w div 8, when the program's effective mask enables stripe
-   w div 8. For a stripe that the mask skips, the word's cycle carries
-   ``cfg_valid`` = 0, so that stripe's slot S is not written. Rows go on flowing
-   with the current selection. Slot S is recorded as loaded, with the program's
-   effective mask. The last word is written into stripe 7 at the end of the
-   72nd cycle, counting the cycle in which the first word is on stripe 0's pins
-   as the first, and the next packet is executed at the earliest in the cycle
-   after. A SELECT therefore never runs a half-written slot, and a STORE never
-   meets the LOAD's reads.
+   countdown of 48 cycles per slot, restarted whenever a row is issued with
+   that slot selected, which covers the 41 cycles from a row's issue until it
+   leaves stripe 7 and the one-cycle control lead. It then sends word w (0 to
+   63) w cycles after the first word, with ``cfg_slot`` = S, ``cfg_pe`` =
+   w mod 8 and ``cfg_target`` = 1 shifted left by w div 8, when the program's
+   effective mask enables stripe w div 8. For a stripe that the mask skips, the
+   word's cycle carries ``cfg_valid`` = 0, so that stripe's slot S is not
+   written. Rows go on flowing with the current selection. Slot S is recorded
+   as loaded, with the program's effective mask. The last word is written into
+   stripe 7 at the end of the 72nd cycle, counting the cycle in which the first
+   word is on stripe 0's pins as the first, and the next packet is executed at
+   the earliest in the cycle after. A SELECT therefore never runs a
+   half-written slot, and a STORE never meets the LOAD's reads.
 
 SELECT (slot S, status OK)
    Slot S and its recorded mask become the selection for every later row
@@ -710,6 +724,11 @@ with the count of rows issued before its packet, and the drain sends an
 acknowledge when its tag equals the count of rows already sent. The parser
 waits while the queue is full. Acknowledges use neither output buffer entries
 nor credits.
+
+A LOAD's acknowledge is queued when its header is checked, so it can leave on
+``m_axis`` before the LOAD's words have been written. LOAD OK reports that the
+LOAD was accepted, not that it has finished. Every later packet waits until the
+LOAD's last word has been written into stripe 7.
 
 .. list-table:: Acknowledge beat
    :header-rows: 1
@@ -746,13 +765,16 @@ Tile reset
 
 When ``rst_n`` is sampled low at the end of cycle c, the tile clears the
 registered ``ctl_enable``, the enable bit that travels with each row in R1 to
-R4, the row valid bits in R1 to R5 and the configuration valid bit in R1. In
-cycle c + 1 ``e_valid`` and ``e_cfg_valid`` are 0. Rows and configuration words
-on the west pins in cycle c are dropped, and the north pins of cycle c count as
-``ctl_enable`` = 0. Context slots, data, last and condition bits keep their
-values. A row on the west pins in the first cycle with ``rst_n`` high is
-accepted normally. It passes through unchanged, because the enable that it uses
-was cleared. A configuration word in that cycle is written normally.
+R4, the row valid bits in R1 to R5, the configuration valid bit in R1 and the
+slot write enable in R1 (``w_cfg_valid`` and ``w_cfg_target[0]`` as
+registered). In cycle c + 1 ``e_valid`` and ``e_cfg_valid`` are 0. Rows and
+configuration words on the west pins in cycle c are dropped, so such a word is
+never written, and the north pins of cycle c count as ``ctl_enable`` = 0. A word
+that is already in R1 in cycle c is still written at the end of cycle c.
+Context slots, data, last and condition bits keep their values. A row on the
+west pins in the first cycle with ``rst_n`` high is accepted normally. It
+passes through unchanged, because the enable that it uses was cleared. A
+configuration word in that cycle is written normally.
 
 Fabric reset
 ------------
@@ -775,8 +797,9 @@ condition bits 0. Tile contexts and SRAM contents are kept but cannot be used
 until a new STORE, LOAD and SELECT.
 
 ``s_axis_tready`` and ``m_axis_tvalid`` are 0 while the logic behind them is in
-reset. ``s_axis_tready`` rises at most 8 cycles after ``rst_n`` rises, and the
-first beat accepted then is the first beat of a new stream.
+reset, and the first beat accepted afterwards is the first beat of a new
+stream. The Stanchion-SPF interface, section Fabric reset, gives the cycles in
+which both ports fall and rise.
 
 
 Memories
@@ -818,46 +841,58 @@ its area.
 Floorplan
 =========
 
-The sizes below come from the plan's first estimate of cell area. The first
-synthesis replaces that estimate, sets ``CONTEXTS``, and the same derivation then
-gives the outline that the floorplan scripts use.
+The tile's outline is derived from its first synthesis at ``CONTEXTS`` = 6
+(run ``first-synthesis-c6``), and the die from the tile's outline. The
+floorplan scripts carry out both derivations on the netlist, so they follow any
+later change of cell area.
 
 Tile outline
 ------------
 
-The tile is about one wide by three tall at 58% starting utilization.
+The tile is about one wide by three tall at 58% starting utilization, with a
+whole number of rows in each of the eight lane bands.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 24 52 24
 
    * - Quantity
      - Derivation
-     - First cut
+     - Value
    * - Cell area A
-     - 23,500 cells with scan flops (from synthesis)
-     - about 2,800 um2
+     - synthesized cells (2,084 um2) and the area that the scan flops add
+       (268 um2)
+     - 2,352 um2
    * - Core area
      - A / 0.58
-     - about 4,830 um2
-   * - Width w
-     - square root of (core area / 3)
-     - 40 um
-   * - Height h
-     - 3w
-     - 120 um
+     - 4,055 um2
+   * - Rows
+     - height of a core three times as tall as wide (square root of three
+       times the core area, 110.3 um), in rows of 0.27 um, rounded up to a
+       multiple of eight
+     - 416, 52 per lane band
+   * - Core height h
+     - rows x 0.27 um
+     - 112.32 um
+   * - Core width
+     - core area / h, rounded up to whole sites of 0.054 um
+     - 36.13 um
+   * - Die
+     - core and a margin of 1.08 um on each side
+     - 38.29 x 114.48 um
 
-The outline is the core, rounded to whole rows (0.27 um) and sites. As an
-example of a replacement, ``CONTEXTS`` = 6 adds about 13% of cell area and
-gives about 42.6 x 128 um.
+This replaces the plan's first cut of about 40 x 120 um, which assumed
+2,800 um2 of cells. After routing the tile contains 16,893 cells, 2,510 of them
+hold buffers (run ``stripe-route-1``), at 69.1% utilization
+(``stripe-signoff-1``).
 
-Lanes are horizontal bands from north (lane 0) to south (lane 7), each about
-15 um tall, and each band's west and east pins lie at its own height. The
+Lanes are horizontal bands from north (lane 0) to south (lane 7), each 52 rows
+(14.04 um) tall, and each band's west and east pins lie at its own height. The
 operand crossbar is a column just east of R1, since it is the only logic that
 spans all lanes. Multipliers sit in the even bands, with each element's context
 storage beside it. The west and east pins are on M4, the horizontal layer with a
 48 nm pitch, and every east pin lies on the same track as its west twin. With
-225 pins on each side of a 120 um edge, about one track in eleven is used.
+225 pins on each side of a 114 um edge, about one track in ten is used.
 ``clk`` enters at the middle of the north edge, with ``rst_n``, ``scan_en``,
 ``ctl_enable`` and ``ctl_context``. Signals route on M1 to M6. The power grid
 has M1 and M2 rails and M5 and M6 straps, with the supply pins on M6.
@@ -867,61 +902,69 @@ Die
 
 The die is about three wide by one tall, at 52% starting utilization counting
 the tiles and SRAMs as macros. The eight tiles stand in one row at R0 with
-channels c of 10 um (12 um at most), so every east pin faces its neighbor's west
-twin across a straight wire.
+channels of about 10 um (12 um at most), so every east pin faces its
+neighbor's west twin across a straight wire. The tiles stand on a grid of
+0.432 um by 2.16 um, which keeps their rows and pins on the top's own rows and
+tracks. The figures below are those of the top-level floorplan
+(``make fabric-place``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 24 52 24
 
    * - Quantity
      - Derivation
-     - First cut
+     - Value
+   * - Tile pitch p
+     - tile width (38.286 um) and a 10 um channel, rounded up to the 0.432 um
+       grid, which gives a channel of 10.098 um
+     - 48.384 um
    * - Row of tiles
-     - 8w + 7c
-     - 390 um
+     - 7p + tile width
+     - 376.97 um
    * - West column
      - input buffer, parser, configuration store, feeder, loader, skip
-       controller
-     - 55 um
+       controller. 55 um, widened with the east column in proportion until the
+       core is 52% filled.
+     - 70.848 um
    * - East column
-     - output buffer, drain
-     - 35 um
+     - output buffer, drain. 35 um, widened in proportion.
+     - 44.658 um
    * - Die width
      - row + west column + east column
-     - 480 um
+     - 492.48 um
    * - South strip
-     - keep-out (25 um) and 3 um clearance
-     - 28 um
+     - keep-out (25 um) and 3 um clearance, rounded up to the 2.16 um grid
+     - 28.08 um
    * - North strip
-     - control chain, credit return, reset registers, clock entry
-     - 17 um
+     - control chain, credit return, reset registers, clock entry (17 um),
+       rounded up to whole rows
+     - 17.01 um
    * - Die height
-     - h + south strip + north strip
-     - 165 um
+     - south strip + tile height (114.48 um) + north strip
+     - 159.57 um
+   * - Core
+     - die less a margin of 2.16 um on each side
+     - 488.16 x 155.25 um
 
-Counting the eight tiles (38,400 um2), the six SRAMs (2,341 um2) and the top's
-14,000 cells at the tile's mean cell area (about 1,670 um2), the 480 x 165 um
-outline is 53.5% utilized. The first cut therefore adds 10 um to the west
-column, which holds the most logic and the widest macros, for a die of
-490 x 165 um at 52.5%. Recompute both figures when the first synthesis gives
-the cell counts.
+At this size the tiles, the six SRAMs and the top's cells with their scan flops
+fill 52.0% of the core. The first cut of about 490 x 165 um is replaced.
 
 The west column's four macros are stacked along the die's west edge (140 um of
-the 165 um), mirrored so that their pins face the logic to the east, and the
-feeder register stands at the column's east side facing tile 0's west pins.
-``s_axis`` enters on the west edge in the band that the stack leaves free on
-M4, next to the input buffer. The output buffer's macros stand along the east
-edge with their pins facing west, and ``m_axis`` leaves on the east edge. ``clk`` enters at the middle of the north edge with
-``rst_n`` and ``scan_en``. The north strip holds the control chain, five
-registers above each tile, and the credit return registers, which run east to
-west.
+the 155 um core height), mirrored so that their pins face the logic to the
+east, and the feeder register stands at the column's east side facing tile 0's
+west pins. ``s_axis`` enters on the west edge in the band that the stack leaves
+free on M4, next to the input buffer. The output buffer's macros stand along
+the east edge with their pins facing west, and ``m_axis`` leaves on the east
+edge. ``clk`` enters at the middle of the north edge with ``rst_n`` and
+``scan_en``. The north strip holds the control chain, five registers above each
+tile, and the credit return registers, which run east to west.
 
 The keep-out for the SoC's thermal and process monitor is 25 x 25 um on the
 south edge, with its west edge 10 um east of the die's center line (x from
-255 to 280 um on the 490 um die), under the middle of the row. It carries a hard
-placement blockage and routing blockages on M1 to M4. Signals may cross it on
-M5 to M7.
+256.24 to 281.24 um and y from 0 to 25 um), under the middle of the row. It
+carries a hard placement blockage and routing blockages on M1 to M4. Signals
+may cross it on M5 to M7.
 
 Signals route on M1 to M7, and M8 and M9 carry only the power mesh. M7 straps
 join the mesh to each tile's M6 supply pins. The standard-cell areas of the
@@ -1030,8 +1073,9 @@ Budgets
    * - Item
      - Budget
    * - Cells
-     - tile about 23,500 (``CONTEXTS`` = 4, scan flops counted), top about
-       14,000, about 202,000 placed in all
+     - planned as tile about 23,500 (``CONTEXTS`` = 4, scan flops counted),
+       top about 14,000, about 202,000 placed in all. The tile as built is far
+       smaller (see `Tile outline`_).
    * - Period
      - 904 ps, setup uncertainty 27 ps, hold uncertainty 8 ps, 5% OCV
    * - Corners

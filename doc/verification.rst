@@ -9,8 +9,9 @@ specification by someone other than the RTL's author, which checks the
 streams. Beside the sign-off, a few scripts of the project's own cover what the
 sign-off command does not measure.
 
-Nothing in this plan has run yet. Every table has a Status column, and a result
-is entered there only with the run that produced it.
+Every Status column gives a result only with the run that produced it, and
+the figures are gathered under `Results`_. Testbench, coverage, mutant and
+script results are those of commit 8afc75a, and layout results name their run.
 
 
 Reference model and vectors
@@ -23,15 +24,17 @@ and effective mask. The Stanchion-SPF specification, sections Element
 semantics and Stripe skipping, states the same rules, and the model is the
 reference where a test needs a value.
 
-The fabric's stream behaviour is modelled on top of it. The stream model takes
-the input beats one at a time in order, as the Stanchion-SPF interface, section
-Output stream, allows. It executes each packet with the checks in their order,
-keeps programs, slots and the selection, and applies the stripes to each row.
-Its output is the expected sequence of row and acknowledge beats, which does
-not depend on the timing of ``s_axis_tvalid`` or ``m_axis_tready``. A
-testbench can therefore vary both freely and compare beat by beat.
+The tile model is a register-level model of one stripe built on it, which
+carries unknown values for every register that a reset leaves alone. The
+stream model takes the fabric's input beats one at a time in order, as the
+Stanchion-SPF interface, section Output stream, allows. It executes each packet
+with the checks in their order, keeps programs, slots and the selection, and
+applies the stripes to each row. Its output is the expected sequence of row and
+acknowledge beats, which does not depend on the timing of ``s_axis_tvalid`` or
+``m_axis_tready``. The fabric testbench can therefore vary both freely and
+compare beat by beat.
 
-A generator script beside the model writes the vectors into ``tests/cases/`` as
+A generator script for each level writes the vectors into ``tests/cases/`` as
 hex text that the benches read with ``$readmemh``. Each file names its
 generator on its first line and is committed with it. The random runs read
 files generated with their seed.
@@ -45,33 +48,36 @@ files generated with their seed.
      - Status
    * - Element model
      - configuration word, element, stripe, effective mask
-     - written, not yet exercised by a bench
+     - in use at both levels
+   * - Tile model
+     - registers of one stripe, unknown values, reset
+     - in use
    * - Stream model
      - packets, checks, programs, slots, selection, acknowledge order
-     - not written
-   * - Vector generator and ``tests/cases/``
-     - one file set per run and seed
-     - not written
+     - in use
+   * - Vector generators and ``tests/cases/``
+     - one vector file per tile run, an input and an expected file per fabric
+       run
+     - committed
 
 
 Testbenches
 ===========
 
-Both benches are self-checking. Each runs once per ``+test=NAME`` (random runs
-add ``+seed=N``), prints its progress, ends with ``BENCH PASS`` or
+Both benches are self-checking. Each runs once per ``+test=NAME`` (the tile's
+random runs add ``+seed=N``), prints its progress, ends with ``BENCH PASS`` or
 ``BENCH FAIL``, and has a watchdog. They use no DPI, write no files, override no
-parameter and do not reach inside the design. Each bench has at most twelve
-runs, all of them together under 10 s, and runs under Verilator
-(``--binary --timing``) and the team's simulator. The sign-off repeats the runs
-on the netlists and under mutation, and a mutant that survives gets a better
-test.
+parameter and do not reach inside the design. Each bench has twelve runs, all
+of them together under 10 s, and runs under Verilator (``--binary --timing``)
+and the simulator. The sign-off repeats the runs on the netlists and under
+mutation, and a mutant that survives gets a better test.
 
 Tile testbench
 --------------
 
 ``spf_stripe_tb`` drives the tile's pins and compares ``e_data``, ``e_cond``,
 ``e_valid``, ``e_last`` and every ``e_cfg_`` output in every cycle, valid or
-not, from the fifth cycle after reset.
+not, wherever the tile model knows the value.
 
 .. list-table::
    :header-rows: 1
@@ -86,53 +92,54 @@ not, from the fifth cycle after reset.
        appear on the east pins exactly five cycles later. Prints
        ``FIGURE stripe_latency_cycles``.
      - none
-     - not run
+     - pass
    * - ``opcodes``
      - Every opcode on every element, operands at the Q1.15 limits, shift
        amounts 0 to 15 from ``imm`` and from lanes, multiply ties and
        -1 x -1, MUL on odd elements and unused opcodes acting as PASS,
        reserved bits set.
      - none
-     - not run
+     - pass
    * - ``predicate``
      - ``pred_en``, ``pred_sense`` and every ``pred_src``, compares predicated
        on and off, PASS words with ``pred_en`` set.
      - none
-     - not run
+     - pass
    * - ``skip``
      - ``ctl_enable`` changing between consecutive rows, each row treated by
        its own setting, skipped rows leaving unchanged.
      - none
-     - not run
+     - pass
    * - ``contexts``
-     - ``ctl_context`` changing on every row across all slots, with the
+     - ``ctl_context`` changing on every row across all six slots, with the
        one-cycle lead at the north pins and no drain.
      - DR-04, DR-06
-     - not run
+     - pass
    * - ``slots``
-     - ``w_cfg_slot`` from ``CONTEXTS`` to 7 writes nothing and is forwarded.
-       ``ctl_context`` of ``CONTEXTS`` or more passes the row through, which
-       can be driven only when ``CONTEXTS`` is not a power of two.
+     - ``w_cfg_slot`` of 6 and 7 writes nothing and is forwarded.
+       ``ctl_context`` of 6 and 7 passes the row through.
      - DR-07
-     - not run
+     - pass
    * - ``config_chain``
      - Forwarding with the target shifted, words with ``w_cfg_target[0]`` = 0,
        the write at the end of cycle c + 1, a row in cycle c + 1 reading the
        old word and one in cycle c + 2 the new one, back-to-back words into
        one slot.
      - none
-     - not run
+     - pass
    * - ``reset``
-     - Reset in mid-traffic with rows and words in flight, ``e_valid`` and
-       ``e_cfg_valid`` at 0 in the next cycle, the first row after reset
+     - Resets of one to five cycles in mid-traffic with rows and words in
+       flight, ``e_valid`` and ``e_cfg_valid`` at 0 in the next cycle, a word
+       on the west pins in a reset cycle never written, a word already in R1
+       in the first reset cycle still written, the first row after reset
        passing unchanged, the first word after reset written, slots kept.
      - none
-     - not run
-   * - ``random`` with ``+seed=1`` and ``+seed=2``
-     - Random words, controls, rows and configuration traffic against the
-       model.
+     - pass
+   * - ``random`` with ``+seed=1`` to ``+seed=4``
+     - Random words, controls, rows, short resets and configuration traffic
+       against the model, with slot numbers past the last context.
      - none
-     - not run
+     - pass
 
 Fabric testbench
 ----------------
@@ -157,7 +164,7 @@ both ports, that no beat is lost or repeated, and that ``s_axis_tready`` and
        beats. Prints ``FIGURE rows_per_kcycle`` and gives the activity for
        power.
      - DR-04, DR-05
-     - not run
+     - pass
    * - ``skip``
      - The sequence of DR-01. A skip-requested stripe kept running because a
        later stripe consumes its bit. A skip-requested stripe that sets a bit
@@ -165,49 +172,64 @@ both ports, that no beat is lost or repeated, and that ``s_axis_tready`` and
        example in the specification, mask 0xB7). Row results and the masks in
        the acknowledges.
      - DR-01, DR-14
-     - not run
+     - pass
    * - ``store_overwrite``
      - STORE P, LOAD P into slot 1, SELECT 1, rows, STORE P' over P, under
        ``m_axis_tready`` back-pressure, every row against the model.
      - DR-02
-     - not run
+     - pass
    * - ``acks``
      - Packets before the first row, packets back to back, more than four
        packets while ``m_axis`` stalls so that the acknowledge queue fills,
        and long back-pressure with 64 rows in the output buffer.
      - DR-03
-     - not run
+     - pass
    * - ``tready``
      - ``m_axis_tready`` random, with one-cycle gaps and with long stalls,
        and gaps in ``s_axis_tvalid``.
      - DR-05
-     - not run
+     - pass
    * - ``select``
      - A row in the first cycle after a SELECT. SELECTs back to back with no
        row and with one row between. A SELECT behind a row that waits for a
        credit, followed by a LOAD into the old slot.
      - DR-06, DR-13
-     - not run
+     - pass
    * - ``malformed``
      - Every status code. STOREs short, long and cut by a row, then a LOAD of
        that program (INVALID). An illegal command discarded up to its
-       ``tlast``. LOAD and SELECT with a slot of ``CONTEXTS`` or more or with
-       the wrong length. Cases where two checks fail, to check their order.
+       ``tlast``. LOAD and SELECT with a slot of 6 or 7 or with the wrong
+       length. Cases where two checks fail, to check their order.
      - DR-07, DR-17
-     - not run
+     - pass
    * - ``reset``
-     - Reset in mid-traffic with rows in the tiles, a packet partly taken,
-       acknowledges queued and ``m_axis`` stalled. A two-cycle reset pulse.
-       ``s_axis_tready`` rising at most 8 cycles after ``rst_n`` rises, a beat
-       taken in that first cycle, no stray row afterwards, and no row lost or
-       repeated when the output then stalls until both buffers are full.
+     - Reset in mid-traffic inside an open STORE, with rows in the tiles and
+       ``m_axis`` stalled, then a row as the first beat of the new stream and
+       packets that must find no program or slot. Reset with acknowledges
+       queued. A two-cycle reset with rows in the stripes, then more rows
+       than credits under a stall. ``s_axis_tready`` rising after the
+       release, with a beat taken in that cycle.
      - DR-15
-     - not run
-   * - ``random`` with ``+seed=1`` and ``+seed=2``
+     - pass
+   * - ``reset_pulse``
+     - Two-cycle resets under a long output stall, with the rows at four
+       depths in the fabric, each followed by more than 64 rows under the
+       stall. A two-cycle reset while rows leave on ``m_axis``.
+     - DR-15
+     - pass
+   * - ``datapath``
+     - One stripe under test per program, over every slot, behind a stripe of
+       compares that sets the condition bits. Every field of every element
+       takes complementary values across the programs. Programs of left and
+       right shifts that undo each other, so that every stripe sees rows of
+       every magnitude.
+     - none
+     - pass
+   * - ``random_1``, ``random_2``
      - Random streams of rows and packets, with random ``s_axis_tvalid`` and
        ``m_axis_tready``, against the stream model.
      - none
-     - not run
+     - pass
 
 
 Figures
@@ -224,24 +246,28 @@ Figures
    * - ``FIGURE stripe_latency_cycles N``
      - Every tile run that carries rows prints the largest latency it
        measured, in cycles from a row on the west pins to the same row on
-       the east pins. The bench fails on any value other than 5.
+       the east pins. Any other latency than 5 fails the run as a mismatch,
+       because the bench compares the east pins with the tile model in every
+       cycle.
      - at most 5
-     - not run
+     - runs pass, value not recorded
    * - ``FIGURE rows_per_kcycle N``
      - The workload run counts the R rows delivered in a window of the stream
        that holds no configuration packet, with ``m_axis_tready`` held at 1.
        With t1 and t2 the cycles in which the first and the last of them are
-       taken on ``m_axis``, N is 1000 x R / (t2 - t1 + 1), rounded down.
+       taken on ``m_axis``, N is 1000 x R / (t2 - t1 + 1), rounded down. The
+       bench prints N but does not fail on it, so only the sign-off's goal
+       check holds it to the limit.
      - at least 1000
-     - not run
+     - not checked
 
 
 Scripts beside the sign-off
 ===========================
 
 The sign-off command checks each level against its limits. The scripts below
-cover the targets that it does not measure. None of them has been written or
-run yet.
+cover the targets that it does not measure. A status other than "to run" is
+given only where a result has been recorded.
 
 .. list-table::
    :header-rows: 1
@@ -256,57 +282,175 @@ run yet.
        the scan-inserted netlist, and checks that it reaches ``scan_out``
        after exactly the chain's length.
      - tile, top
-     - not run
+     - tile pass, top to run
    * - Four-state reset
      - A short simulation with every register unknown at the start. After
        reset, no control output is unknown (``e_valid`` and ``e_cfg_valid`` of
        the tile, ``s_axis_tready`` and ``m_axis_tvalid`` of the top).
      - tile, top
-     - not run
+     - pass
    * - Flat timing
      - Setup at SS and hold at SS and FF, in ``func`` and ``shift``, on the
        flattened top with the tiles' parasitics, reported at each of the nine
        boundaries. The top's worst slack with the tile's Liberty at SS, TT
        and FF must lie within 10 ps of the flat figure at each corner.
      - top
-     - not run
+     - to run
    * - Pin twins
      - Every east pin on the same layer as its west twin and within one
        track of it, and every pin on its side.
      - tile
-     - not run
+     - no result recorded
    * - Utilization
      - Placement utilization against the starting 58% (tile) and 52% (top).
      - tile, top
-     - not run
+     - no result recorded
    * - SLVT share
      - SLVT cells at most 32% of all cells.
      - tile, top
-     - not run
+     - no result recorded
    * - Keep-out
      - The 25 x 25 um keep-out at its position, with no cell inside and no
        wire or via on M1 to M4.
      - top
-     - not run
+     - to run
    * - IR drop per level
      - The tile's drop at most 0.5% and the top's at most 2.5%, taken from
        each level's sign-off, and their sum at most 3% per rail.
      - tile, top
-     - not run
+     - tile pass, top and sum to run
    * - Skew against the plan
      - Tile pin to flop at most 250 ps (target 170 ps) and 60 ps of skew in
        the tile, tile pins within 20 ps at every corner, root to flop at most
        595 ps, 100 ps of skew across the block, and the top's flops and SRAM
        clock pins balanced with the tiles.
      - tile, top, flat
-     - not run
+     - tile pass, top and flat to run
    * - Stage slack at placement
      - No stage more than 5% of the period negative at placement, with scan,
        clock gates, OCV and uncertainty in.
      - tile, top
-     - not run
+     - no result recorded
    * - Floorplan and scan in CI
      - On the placed design and the flow's settings: utilization, keep-out,
        pin sides, macro orientation, scan chains and routing layers.
      - tile, top
-     - not run
+     - no result recorded
+
+
+Results
+=======
+
+Function
+--------
+
+Both testbenches pass all twelve runs in Verilator and in the simulator at
+commit 8afc75a. The figures below are from the same commit, and the bars are
+those of the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - Check
+     - Tile
+     - Top
+     - Bar
+   * - Sign-off bench check (``--only lock,design,bench``)
+     - 15 of 15
+     - 15 of 15
+     - every item
+   * - Line and branch coverage
+     - 100%
+     - 100%
+     - 90%
+   * - Mutants caught, drawn over all modules
+     - 30 of 30
+     - 30 of 30
+     - 26 of 30
+   * - Mutants caught, drawn in control logic
+     - 19 of 20
+     - 17 of 20
+     - 14 of 20
+   * - Gate-level runs, synthesized and routed netlists
+     - 24 of 24
+     - to run
+     - every run
+   * - Four-state reset check
+     - pass
+     - pass
+     -
+   * - Scan shift check
+     - pass on the placed tile
+     - to run
+     -
+
+The scan shift check found eight chains in the placed tile, seven of 460 flops
+and one of 454, none of them inverted. The one surviving mutant of the tile and
+the three of the top stay open until better tests catch them. In the tile's
+first sign-off (``stripe-signoff-1``) the survivor lay in the context-range
+compare that feeds the enable of the R1 clock gate.
+
+Tile layout
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - Figure
+     - Value
+     - Limit
+     - Run
+   * - Setup slack, ``func``, SS
+     - +9.5 ps
+     - 0
+     - ``stripe-signoff-1``
+   * - Hold slack, ``func``, FF
+     - +5.3 ps
+     - 0
+     - ``stripe-signoff-1``
+   * - Timing in ``shift``
+     - setup +4,105 ps at SS, hold met
+     - 0
+     - ``stripe-signoff-1``
+   * - Static IR drop
+     - 0.498%
+     - 0.5%
+     - ``stripe-signoff-1``
+   * - Clock insertion, SS
+     - 201.7 to 222.2 ps
+     - 250 ps
+     - ``stripe-final-1``
+   * - Clock insertion, TT
+     - 147.3 to 164.3 ps
+     - 250 ps
+     - ``stripe-final-1``
+   * - Clock insertion, FF
+     - 116.3 to 131.3 ps
+     - 250 ps
+     - ``stripe-final-1``
+   * - Clock skew, SS, TT and FF
+     - 20.5, 17.0 and 15.0 ps
+     - 60 ps
+     - ``stripe-final-1``
+
+The clock figures come from the project's clock report on the routed tile. The
+insertion at SS lies above the target of about 170 ps, although within the
+limit. The IR drop passes by 0.002 points, so any change to the tile's power or
+grid must be checked against it again. In ``stripe-signoff-1`` the gate-level
+runs did not pass, so that sign-off ended open. They pass at commit 8afc75a,
+but no complete sign-off run of the tile has been recorded since.
+
+Open items
+----------
+
+* The fabric bench fails only when ``s_axis_tready`` rises more than 8 cycles
+  after ``rst_n`` rises. It prints the cycle that it measures, but it would not
+  catch a rise one cycle later than the 7th rising edge that the Stanchion-SPF
+  interface, section Fabric reset, states.
+* ``FIGURE rows_per_kcycle`` has not yet been held to its limit by a sign-off
+  run of the top.
+* The top is not hardened. Its layout checks, gate-level runs, scan shift
+  check, IR drop, skew and whole sign-off are to run, and so are flat setup and
+  hold across the boundaries in both modes.
