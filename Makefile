@@ -24,3 +24,5 @@ clean:
 .PHONY: all clean
 include ci.mk
 include scripts/checks.mk
+include scripts/hier.mk
+include signoff.mk

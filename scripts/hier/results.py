@@ -1,0 +1,192 @@
+"""Hierarchy timing results"""
+
+import json
+import os
+import sys
+
+PS = 1e12
+TILES = [f"u_stripe{index}" for index in range(8)]
+
+# Clock of each mode, in ps
+PERIOD = {"func": 904.0, "shift": 5000.0}
+SETUP_UNCERTAINTY = 27.0
+HOLD_UNCERTAINTY = 8.0
+
+# Boundary index: launching side, receiving side
+BOUNDARIES = [("top", TILES[0])] + list(zip(TILES, TILES[1:])) + [(TILES[-1], "top")]
+
+
+class CheckError(Exception):
+    """A result that is missing or can't be read, which fails the check."""
+
+
+def session_dir(build_dir, view, mode, corner):
+    return os.path.join(build_dir, f"{view}_{mode}_{corner}")
+
+
+def read_summary(build_dir, view, mode, corner):
+    path = os.path.join(session_dir(build_dir, view, mode, corner), "summary.txt")
+    if not os.path.exists(path):
+        raise CheckError(f"no session result {path}")
+    summary = {"inputs": {}}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "input" and len(words) == 5:
+                summary["inputs"][words[1]] = f"{words[2]} ({words[3]} {words[4]})"
+            elif words[0].endswith("_ps"):
+                summary[words[0]] = float(words[1])
+            elif len(words) == 2:
+                summary[words[0]] = words[1]
+            else:
+                raise CheckError(f"unparsed line in {path}: {line.strip()}")
+    for key in ("setup_wns_ps", "hold_wns_ps", "reference"):
+        if key not in summary:
+            raise CheckError(f"{path} has no {key}")
+    return summary
+
+
+def read_checks(build_dir, view, mode, corner, name):
+    path = os.path.join(session_dir(build_dir, view, mode, corner), f"{name}.json")
+    if not os.path.exists(path):
+        raise CheckError(f"no path report {path}")
+    with open(path) as handle:
+        try:
+            checks = json.load(handle)["checks"]
+        except (ValueError, KeyError) as error:
+            raise CheckError(f"can't read {path}: {error}") from error
+    if not checks:
+        raise CheckError(f"{path} holds no path")
+    return checks
+
+
+def boundary_coverage(build_dir, view, mode, corner, index, checks):
+    """Boundary pins that no reported path crosses."""
+    path = os.path.join(session_dir(build_dir, view, mode, corner), f"boundary{index}_pins.txt")
+    if not os.path.exists(path):
+        raise CheckError(f"no pin list {path}")
+    with open(path) as handle:
+        pins = [line.strip() for line in handle if line.strip()]
+    if not pins:
+        raise CheckError(f"{path} lists no pin")
+    crossed = {pin for check in checks for point in check["source_path"] for pin in point.get("hier_pins", [])}
+    return pins, [pin for pin in pins if pin not in crossed]
+
+
+def worst(checks):
+    return min(checks, key=lambda check: check["slack"])
+
+
+def owner(pin):
+    head = pin.split("/", 1)[0]
+    return head if head in TILES else "top"
+
+
+def read_clock_pins(build_dir, mode, corner):
+    """Clock arrivals of the flat session: {kind: [(pin, owner, cell, mid_ps, early_ps, late_ps)]}."""
+    path = os.path.join(session_dir(build_dir, "flat", mode, corner), "clock_pins.txt")
+    if not os.path.exists(path):
+        raise CheckError(f"no clock arrivals {path}")
+    found = {"register": [], "memory": [], "tile_entry": []}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 5 or words[0] not in found:
+                raise CheckError(f"unparsed line in {path}: {line.strip()}")
+            kind, pin, cell = words[:3]
+            try:
+                early, late = float(words[3]), float(words[4])
+            except ValueError as error:
+                raise CheckError(f"no clock arrival at {pin} in {path}") from error
+            found[kind].append((pin, owner(pin), cell, (early + late) / 2, early, late))
+    if not found["register"] or len(found["tile_entry"]) < len(TILES):
+        raise CheckError(f"{path} lacks registers or tile clock entries")
+    return found
+
+
+def mean_arrivals(clock_pins):
+    """Mean of the mid arrivals of each owner's registers, as the port budgets count them."""
+    sums = {}
+    for _pin, where, _cell, mid, _early, _late in clock_pins["register"]:
+        total, count = sums.get(where, (0.0, 0))
+        sums[where] = (total + mid, count + 1)
+    means = {where: total / count for where, (total, count) in sums.items()}
+    missing = [where for where in TILES + ["top"] if where not in means]
+    if missing:
+        raise CheckError(f"no registers found for {', '.join(missing)}")
+    return means
+
+
+def crossing(check, launcher, receiver):
+    """Arrivals at the last pin on the launching side and the first on the receiving side, in ps."""
+    points = check["source_path"]
+    for index, point in enumerate(points):
+        if owner(point["pin"]) == receiver and index > 0:
+            before = [p for p in points[:index] if owner(p["pin"]) == launcher]
+            if not before:
+                return None
+            return before[-1]["arrival"] * PS, point["arrival"] * PS
+    return None
+
+
+def split_boundary(check, launcher, receiver, means, mode):
+    """Split a boundary path into the launching side, the wire and the receiving side.
+
+    Each side counts from its own owner's mean clock arrival, so that for setup
+    slack = (period - uncertainty) - out - wire - inside - (mean_launch - mean_receive) + crpr
+    and for hold
+    slack = out + wire + inside + (mean_launch - mean_receive) - uncertainty + crpr.
+    """
+    found = crossing(check, launcher, receiver)
+    if found is None:
+        return None
+    leave, enter = found
+    capture = check["target_clock_path"][-1]["arrival"] * PS
+    end = check["data_arrival_time"] * PS
+    margin = check["margin"] * PS
+    # The report gives the pessimism removed with the sign of its effect on
+    # the required time, so take its size as the credit to either check
+    crpr = abs(check["crpr"]) * PS
+    slack = check["slack"] * PS
+    spread = means[launcher] - means[receiver]
+    out = leave - means[launcher]
+    wire = enter - leave
+    if check["path_type"] == "max":
+        inside = (end - enter) + margin - (capture - means[receiver])
+        rebuilt = PERIOD[mode] - SETUP_UNCERTAINTY - out - wire - inside - spread + crpr
+    else:
+        inside = (end - enter) - margin - (capture - means[receiver])
+        rebuilt = out + wire + inside + spread - HOLD_UNCERTAINTY + crpr
+    return {
+        "start": check["startpoint"],
+        "end": check["endpoint"],
+        "slack": slack,
+        "out": out,
+        "wire": wire,
+        "inside": inside,
+        "spread": spread,
+        "crpr": crpr,
+        "rebuilt": rebuilt,
+    }
+
+
+def inputs_line(summary):
+    return ", ".join(summary["inputs"].values())
+
+
+def finish(name, failures, figures):
+    verdict = "FAIL" if failures else "PASS"
+    print(f"{name}: {verdict} {figures}")
+    for failure in failures:
+        print(f"{name}: miss: {failure}")
+    sys.exit(1 if failures else 0)
+
+
+def run(name, body):
+    try:
+        body()
+    except CheckError as error:
+        print(f"{name}: FAIL {error}")
+        sys.exit(1)

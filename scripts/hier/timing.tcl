@@ -1,0 +1,260 @@
+# Top timing, flat or on the tile's views
+
+set view $::env(HIER_VIEW)
+set mode $::env(HIER_MODE)
+set corner $::env(HIER_CORNER)
+set out_dir $::env(HIER_OUT)
+set reference_file $::env(HIER_REFERENCE)
+set tiles {u_stripe0 u_stripe1 u_stripe2 u_stripe3 u_stripe4 u_stripe5 u_stripe6 u_stripe7}
+set started [clock seconds]
+file mkdir $out_dir
+
+proc progress {text} {
+  puts [format "timing %s %s %s (%3d s): %s" $::view $::mode $::corner [expr {[clock seconds] - $::started}] $text]
+}
+
+set inputs {}
+proc require_file {name {role ""}} {
+  if {![file exists $name]} {
+    puts "timing FAIL: no file $name"
+    exit 1
+  }
+  if {$role ne ""} {
+    lappend ::inputs $role $name [clock format [file mtime $name] -format {%Y-%m-%d %H:%M:%S}]
+  }
+}
+
+# Read the cells of this corner, and the tile's timing model when it stands in
+set libs $::env(HIER_LIBS)
+if {$view eq "views"} {
+  lappend libs $::env(HIER_TILE_LIB)
+}
+foreach lib $libs {
+  require_file $lib
+  read_liberty $lib
+}
+if {$view eq "views"} {
+  require_file $::env(HIER_TILE_LIB) tile_lib
+}
+progress "read [llength $libs] libraries"
+
+# Read and link the netlists
+set netlists [list top_netlist $::env(HIER_TOP_NETLIST)]
+if {$view eq "flat"} {
+  lappend netlists tile_netlist $::env(HIER_TILE_NETLIST)
+}
+foreach {role netlist} $netlists {
+  require_file $netlist $role
+  read_verilog $netlist
+  progress "read $netlist ([clock format [file mtime $netlist] -format %H:%M:%S])"
+}
+if {![link_design spf_fabric]} {
+  puts "timing FAIL: spf_fabric does not link"
+  exit 1
+}
+if {$view eq "flat" && [llength [get_cells -quiet u_stripe0/*]] == 0} {
+  puts "timing FAIL: u_stripe0 has no cells, so the tile netlist did not link in"
+  exit 1
+}
+
+# Read the parasitics of each level, the tile's once for every instance
+require_file $::env(HIER_TOP_SPEF) top_spef
+read_spef $::env(HIER_TOP_SPEF)
+progress "read $::env(HIER_TOP_SPEF)"
+if {$view eq "flat"} {
+  require_file $::env(HIER_TILE_SPEF) tile_spef
+  foreach tile $tiles {
+    read_spef -path $tile $::env(HIER_TILE_SPEF)
+  }
+  progress "read $::env(HIER_TILE_SPEF) for [llength $tiles] tiles"
+}
+
+# Stop on a driver without parasitics that drives a load, and on a net whose
+# extraction misses some of its loads. Unloaded outputs, such as a half
+# adder's unused carry, have no net to annotate.
+report_parasitic_annotation -report_unannotated > $out_dir/annotation.rpt
+set input [open $out_dir/annotation.rpt]
+set missing 0
+set section ""
+foreach line [split [read $input] "\n"] {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partial]} {
+    set section [expr {$partial eq "" ? "whole" : "partial"}]
+    if {$section eq "partial" && $count > 0} {
+      puts "timing FAIL: $count drivers have loads that their extraction does not reach"
+      incr missing
+    }
+    continue
+  }
+  if {$section ne "whole" || ![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    puts "timing FAIL: unannotated driver $name is not a pin"
+    incr missing
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL"} {
+    continue
+  }
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    puts "timing FAIL: $name drives loads without parasitics"
+    incr missing
+  }
+}
+close $input
+if {$missing} {
+  exit 1
+}
+
+# Read the constraints. The views session places the port budgets as sign-off
+# does and records the register it takes as the mean arrival. The flat session
+# takes that same register, because the mean over the tiles' registers would
+# move every port budget and the two sessions would no longer compare.
+set ::clock_tree_built 1
+if {$view eq "views"} {
+  read_sdc $::env(HIER_SDC)
+  set chosen [array names ::clock_arrival::chosen clk,*]
+  if {[llength $chosen] != 1} {
+    puts "timing FAIL: the constraints did not choose one register for the mean arrival ($chosen)"
+    exit 1
+  }
+  set reference [string range [lindex $chosen 0] 4 end]
+  set output [open $reference_file w]
+  puts $output $reference
+  close $output
+  progress "mean arrival at $reference"
+} else {
+  require_file $reference_file
+  set input [open $reference_file]
+  set reference [string trim [read $input]]
+  close $input
+  if {[llength [get_pins -quiet $reference]] != 1} {
+    puts "timing FAIL: reference register $reference is not in the flat design"
+    exit 1
+  }
+
+  # Copy the constraints with their sourced files inline and the reference fixed.
+  # Shift leaves scan_en free here: held at 1 it stops the clock at every
+  # clock gate in this timer, which would leave the gated registers and
+  # three of the eight scan links between the tiles untimed.
+  proc copy_constraints {source_file output reference} {
+    set input [open $source_file]
+    set text [string map [list "\\\n" " "] [read $input]]
+    close $input
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*source\s+(constraints/\S+)} $line -> included]} {
+        copy_constraints $included $output $reference
+        continue
+      }
+      if {$::mode eq "shift" && [regexp {^\s*set_case_analysis\s+1\s+\[get_ports scan_en\]} $line]} {
+        puts $output "# $line"
+        continue
+      }
+      set line [string map [list {[at_mean_arrival clk]} "\[list -clock clk -reference_pin \[get_pins {$reference}\]\]"] $line]
+      puts $output $line
+    }
+  }
+  set session_sdc $out_dir/session.sdc
+  set output [open $session_sdc w]
+  copy_constraints $::env(HIER_SDC) $output $reference
+  close $output
+  if {[catch {exec grep -c -- "-reference_pin" $session_sdc} count] || $count < 1} {
+    puts "timing FAIL: no port budget in $session_sdc takes the reference register"
+    exit 1
+  }
+  read_sdc $session_sdc
+  progress "mean arrival fixed at $reference"
+}
+set_propagated_clock [all_clocks]
+
+# Worst slack over the whole design
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+progress [format "worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+report_checks -path_delay max -format json > $out_dir/worst_max.json
+report_checks -path_delay min -format json > $out_dir/worst_min.json
+
+# Worst slack through any tile port
+set tile_ports {}
+foreach tile $tiles {
+  foreach pattern {w_* e_* scan_in* scan_out* ctl_* rst_n scan_en} {
+    set tile_ports [concat $tile_ports [get_pins -quiet $tile/$pattern]]
+  }
+}
+if {[llength $tile_ports] == 0} {
+  puts "timing FAIL: no tile ports found"
+  exit 1
+}
+report_checks -path_delay max -through $tile_ports -format json > $out_dir/ports_max.json
+report_checks -path_delay min -through $tile_ports -format json > $out_dir/ports_min.json
+progress "[llength $tile_ports] tile ports"
+
+# Boundaries from west to east: into each tile's west pins, and out of the
+# last tile's east pins. Shift times the scan links between the tiles.
+if {$view eq "flat"} {
+  if {$mode eq "shift"} {
+    set west_pattern scan_in*
+    set east_pattern scan_out*
+  } else {
+    set west_pattern w_*
+    set east_pattern e_*
+  }
+  set boundaries {}
+  foreach tile $tiles {
+    lappend boundaries [get_pins $tile/$west_pattern]
+  }
+  lappend boundaries [get_pins [lindex $tiles end]/$east_pattern]
+  set index 0
+  foreach pins $boundaries {
+    set output [open $out_dir/boundary${index}_pins.txt w]
+    foreach pin $pins {
+      puts $output [get_full_name $pin]
+    }
+    close $output
+    foreach delay {max min} {
+      report_checks -path_delay $delay -through $pins -group_path_count 5000 -endpoint_path_count 1 \
+        -format json > $out_dir/boundary${index}_$delay.json
+    }
+    progress "boundary $index through [llength $pins] pins"
+    incr index
+  }
+
+  # Clock arrivals at every register, memory and tile entry, early and late
+  set output [open $out_dir/clock_pins.txt w]
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    puts $output "register [get_full_name $pin] $cell [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
+    incr count
+  }
+  foreach memory [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+    foreach pin [get_pins -of_objects $memory -filter "is_clock == 1"] {
+      puts $output "memory [get_full_name $pin] [get_property $memory ref_name] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
+    }
+  }
+  foreach tile $tiles {
+    foreach pin [get_pins -of_objects [get_nets $tile/clk] -filter "direction == input"] {
+      if {![get_property $pin is_hierarchical] && [string match $tile/* [get_full_name $pin]]} {
+        puts $output "tile_entry [get_full_name $pin] $tile [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
+      }
+    }
+  }
+  close $output
+  progress "clock arrivals at $count registers"
+}
+
+# Summary for the checks
+set output [open $out_dir/summary.txt w]
+puts $output "view $view"
+puts $output "mode $mode"
+puts $output "corner $corner"
+puts $output "reference $reference"
+foreach {role name time} $inputs {
+  puts $output "input $role $name $time"
+}
+puts $output [format "setup_wns_ps %.3f" $setup]
+puts $output [format "hold_wns_ps %.3f" $hold]
+close $output
+progress "done"

@@ -1,0 +1,22 @@
+# Whole sign-off
+
+SIGNOFF_DIR := $(BUILD_DIR)/signoff_all
+FINAL_STRIPE_NETLIST := $(BUILD_DIR)/spf_stripe/6_final.v
+FINAL_FABRIC_NETLIST := $(BUILD_DIR)/spf_fabric/6_final.v
+
+# Both levels to GDS and the tile's views, then the sign-off of the tile and of
+# the top, then the project's own checks on the final layouts. Every step runs
+# even when an earlier one fails, and the summary counts them.
+signoff: stripe-final stripe-views fabric-final
+	scripts/run_steps.sh $(SIGNOFF_DIR) \
+	  "stripe-signoff=signoff run signoff/spf_stripe.toml" \
+	  "fabric-signoff=signoff run signoff/spf_fabric.toml" \
+	  "stripe-clock=$(MAKE) stripe-clock-report" \
+	  "fabric-clock=$(MAKE) fabric-clock-report" \
+	  "stripe-floorplan=$(MAKE) stripe-check-floorplan" \
+	  "stripe-scan-shift=$(MAKE) check-scan-stripe STRIPE_SCAN_NETLIST=$(FINAL_STRIPE_NETLIST)" \
+	  "fabric-scan-shift=$(MAKE) check-scan-fabric FABRIC_SCAN_NETLIST=$(FINAL_FABRIC_NETLIST) FABRIC_TILE_NETLIST=$(FINAL_STRIPE_NETLIST)" \
+	  "four-state-reset=$(MAKE) check-xprop" \
+	  "hierarchy=$(MAKE) check-hier"
+
+.PHONY: signoff
