@@ -65,6 +65,7 @@
   "spec": "doc/spec.rst",
   "model": "model/spf_fabric_model.py",
   "macros": [
+    "spf_stripe",
     "fakeregfile_64x64",
     "fakeram_256x64"
   ],

@@ -8,3 +8,8 @@ stripe-route-1,dfc1b49-dirty,spf_stripe,route,8.6,0,5.5,0,0,2774,16893,func mode
 stripe-final-1,dfc1b49-dirty,spf_stripe,final,8.6,0,5.5,0,0,2774,16893,filled; clock_report SS 201.7-222.2 ps skew 20.5 ps
 stripe-signoff-1,dfc1b49-dirty,spf_stripe,signoff,9.5,,5.3,,0,2774,16893,SIGNOFF FAIL: gatesim equiv rtl structure record; IR 0.498% of 0.5%
 stripe-signoff-2,2957aa0-dirty,spf_stripe,signoff,9.5,,5.3,,0,2774,16893,SIGNOFF OPEN: 26 passed; open gatesim (all runs end at 0 s) and record
+fabric-cts-1,e9abcef-dirty,spf_fabric,cts,93.1,0,6.7,,,2492,16204,tile views of stripe-final-1; H-tree to tiles plus 2 delay buffers; 2119 hold buffers; area without tiles and memories
+fabric-route-1,e9abcef-dirty,spf_fabric,route,137.8,0,8.1,0,30,2642,18265,extracted; all 30 violations VDD-VSS spacing on the M8 and M9 mesh
+fabric-final-1,e9abcef-dirty,spf_fabric,final,137.4,0,8.2,0,0,2642,18265,mesh straps 1 um apart; IR 16.1% VDD and 23.0% VSS in a partial sign-off
+fabric-final-2,e9abcef-dirty,spf_fabric,final,129.0,0,8.4,0,0,2634,18127,dense M5 to M9 and memory grid; clock report SS top sinks -17.0 ps from target; block skew 40.1 ps
+stripe-signoff-3,39b99da,spf_stripe,signoff,9.5,,5.3,0,0,2774,16893,SIGNOFF PASS: 28 passed

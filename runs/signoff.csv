@@ -1,0 +1,14 @@
+name,figure,value
+spf_stripe,bench_stripe_latency_cycles,5
+spf_stripe,cell_area_um2,2774.43
+spf_stripe,core_area_um2,4057.67
+spf_stripe,die_area_um2,4382.98
+spf_stripe,excepted_endpoints,0
+spf_stripe,exceptions,2
+spf_stripe,hold_slack_ns,0.005266
+spf_stripe,period_ns,0.904
+spf_stripe,power_mw,8.52123
+spf_stripe,setup_slack_ns,0.009542
+spf_stripe,synth_cells,12470
+spf_stripe,timed_endpoints,15200
+spf_stripe,wire_length_um,82587.8
