@@ -2,7 +2,7 @@
 """GDS of a routed block
 
 Usage: gds_merge.py DEF GDS, with PLATFORM_DIR, TECH_LEF, SC_LEFS and
-optionally GDS_FILES in the environment
+optionally GDS_FILES and GDS_ALLOW_EMPTY in the environment
 """
 
 import os
@@ -54,12 +54,17 @@ def main():
     top = tops[0]
     print(f"gds_merge: read {def_file}, top cell {top.name}")
 
-    # Every placed cell must have a drawn layout
+    # Every placed cell must have a drawn layout. The kit ships the memories
+    # as abstracts only, so the cells named in GDS_ALLOW_EMPTY stay empty.
+    allowed = set(os.environ.get("GDS_ALLOW_EMPTY", "").split())
     empty = []
     for index in top.each_child_cell():
         cell = layout.cell(index)
         if cell.is_empty() or cell.is_ghost_cell():
-            empty.append(cell.name)
+            if cell.name in allowed:
+                print(f"gds_merge: {cell.name} has no layout and is kept as an empty cell")
+            else:
+                empty.append(cell.name)
     if empty:
         fail(f"{len(empty)} cells have no layout: {' '.join(sorted(empty)[:20])}")
 
