@@ -20,3 +20,12 @@ signoff: stripe-final stripe-views fabric-final
 	  "hierarchy=$(MAKE) check-hier"
 
 .PHONY: signoff
+
+# Pictures of the routed levels for the README, written into doc/images
+doc-pictures: $(BUILD_DIR)/spf_stripe/6_final.def $(BUILD_DIR)/spf_fabric/6_final.def scripts/doc_picture.tcl
+	$(fabric_env) PICTURE_DEF=$(BUILD_DIR)/spf_fabric/6_final.def PICTURE_FILE=doc/images/spf_fabric.png \
+	  PICTURE_RESOLUTION=0.4 $(PICTURE) scripts/doc_picture.tcl
+	$(stripe_env) BLOCK_LEFS= PICTURE_DEF=$(BUILD_DIR)/spf_stripe/6_final.def PICTURE_FILE=doc/images/spf_stripe.png \
+	  PICTURE_RESOLUTION=0.2 $(PICTURE) scripts/doc_picture.tcl
+
+.PHONY: doc-pictures
