@@ -13,3 +13,4 @@ fabric-route-1,e9abcef-dirty,spf_fabric,route,137.8,0,8.1,0,30,2642,18265,extrac
 fabric-final-1,e9abcef-dirty,spf_fabric,final,137.4,0,8.2,0,0,2642,18265,mesh straps 1 um apart; IR 16.1% VDD and 23.0% VSS in a partial sign-off
 fabric-final-2,e9abcef-dirty,spf_fabric,final,129.0,0,8.4,0,0,2634,18127,dense M5 to M9 and memory grid; clock report SS top sinks -17.0 ps from target; block skew 40.1 ps
 stripe-signoff-3,39b99da,spf_stripe,signoff,9.5,,5.3,0,0,2774,16893,SIGNOFF PASS: 28 passed
+scan-shift-final,65298e7,both,final,,,,,,,,scan shift PASS on both routed netlists: chains 460/454 (tile) and 4127/4074 (top)
