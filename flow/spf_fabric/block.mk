@@ -17,28 +17,39 @@ FABRIC_SETUP := flow/common/setup.tcl flow/common/scan.tcl flow/spf_fabric/setup
 FABRIC_SRAM_LEFS := $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeram_256x64.lef
 FABRIC_SRAM_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram_256x64.lib
 
-# Provisional tile views from the tile's placed database
-FABRIC_TILE_LEF := $(FABRIC_VIEWS)/spf_stripe.lef
-FABRIC_TILE_SLOW_LIB := $(FABRIC_VIEWS)/spf_stripe_ss.lib
-FABRIC_TILE_FAST_LIB := $(FABRIC_VIEWS)/spf_stripe_ff.lib
+# Tile views: the tile's hand-off views, or provisional ones written here from
+# an earlier stage of the tile (FABRIC_TILE_VIEWS=$(FABRIC_VIEWS), with
+# FABRIC_TILE_STAGE naming that stage)
+FABRIC_TILE_VIEWS ?= $(FABRIC_TILE_DIR)/views
 FABRIC_TILE_STAGE ?= 3_place
+FABRIC_TILE_LEF := $(FABRIC_TILE_VIEWS)/spf_stripe.lef
+FABRIC_TILE_SLOW_LIB := $(FABRIC_TILE_VIEWS)/spf_stripe_ss.lib
+FABRIC_TILE_TYPICAL_LIB := $(FABRIC_TILE_VIEWS)/spf_stripe_tt.lib
+FABRIC_TILE_FAST_LIB := $(FABRIC_TILE_VIEWS)/spf_stripe_ff.lib
+FABRIC_TILE_GDS ?= $(FABRIC_TILE_DIR)/6_final.gds
 
 # Settings that every stage of the top reads
 fabric_env = BLOCK=spf_fabric BLOCK_BUILD_DIR=$(FABRIC_DIR) BLOCK_SDC=constraints/spf_fabric.sdc \
 	BLOCK_LEFS="$(FABRIC_SRAM_LEFS) $(FABRIC_TILE_LEF)" \
 	SLOW_LIBS="$(SLOW_LIBS) $(FABRIC_SRAM_LIBS) $(FABRIC_TILE_SLOW_LIB)" \
+	TYPICAL_LIBS="$(TYPICAL_LIBS) $(FABRIC_SRAM_LIBS) $(FABRIC_TILE_TYPICAL_LIB)" \
 	FAST_LIBS="$(FAST_LIBS) $(FABRIC_SRAM_LIBS) $(FABRIC_TILE_FAST_LIB)"
 
 fabric_tile_view_env = TILE_BUILD_DIR=$(FABRIC_TILE_DIR) TILE_STAGE=$(FABRIC_TILE_STAGE) VIEWS_DIR=$(FABRIC_VIEWS) \
 	TILE_SDC=constraints/spf_stripe.sdc
 
-# Tile views, one corner a session
-$(FABRIC_TILE_LEF) $(FABRIC_TILE_SLOW_LIB) &: $(FABRIC_TILE_DIR)/$(FABRIC_TILE_STAGE).odb flow/spf_fabric/tile_views.tcl
+# Provisional tile views, one corner a session
+$(FABRIC_VIEWS)/spf_stripe.lef $(FABRIC_VIEWS)/spf_stripe_ss.lib &: $(FABRIC_TILE_DIR)/$(FABRIC_TILE_STAGE).odb flow/spf_fabric/tile_views.tcl
 	@mkdir -p $(FABRIC_VIEWS)
 	$(fabric_tile_view_env) VIEW_CORNER=SS VIEW_LIBS="$(SLOW_LIBS)" \
 	  $(PNR) flow/spf_fabric/tile_views.tcl 2>&1 | tee $(FABRIC_VIEWS)/tile_views_ss.log
 
-$(FABRIC_TILE_FAST_LIB): $(FABRIC_TILE_DIR)/$(FABRIC_TILE_STAGE).odb flow/spf_fabric/tile_views.tcl
+$(FABRIC_VIEWS)/spf_stripe_tt.lib: $(FABRIC_TILE_DIR)/$(FABRIC_TILE_STAGE).odb flow/spf_fabric/tile_views.tcl
+	@mkdir -p $(FABRIC_VIEWS)
+	$(fabric_tile_view_env) VIEW_CORNER=TT VIEW_LIBS="$(TYPICAL_LIBS)" \
+	  $(PNR) flow/spf_fabric/tile_views.tcl 2>&1 | tee $(FABRIC_VIEWS)/tile_views_tt.log
+
+$(FABRIC_VIEWS)/spf_stripe_ff.lib: $(FABRIC_TILE_DIR)/$(FABRIC_TILE_STAGE).odb flow/spf_fabric/tile_views.tcl
 	@mkdir -p $(FABRIC_VIEWS)
 	$(fabric_tile_view_env) VIEW_CORNER=FF VIEW_LIBS="$(FAST_LIBS)" \
 	  $(PNR) flow/spf_fabric/tile_views.tcl 2>&1 | tee $(FABRIC_VIEWS)/tile_views_ff.log
@@ -50,7 +61,7 @@ $(FABRIC_DIR)/1_synth.v: $(FABRIC_RTL) $(FABRIC_SDC) tools/synth.tcl $(FABRIC_TI
 	SYNTH_OUT_DIR=$(FABRIC_DIR) SLOW_LIBS="$(SLOW_LIBS) $(FABRIC_SRAM_LIBS) $(FABRIC_TILE_SLOW_LIB)" \
 	  $(SYNTHESIZE) 2>&1 | tee $(FABRIC_DIR)/1_synth.log
 
-FABRIC_VIEW_FILES := $(FABRIC_TILE_LEF) $(FABRIC_TILE_SLOW_LIB) $(FABRIC_TILE_FAST_LIB)
+FABRIC_VIEW_FILES := $(FABRIC_TILE_LEF) $(FABRIC_TILE_SLOW_LIB) $(FABRIC_TILE_TYPICAL_LIB) $(FABRIC_TILE_FAST_LIB)
 
 # Outline and scan flops
 $(FABRIC_DIR)/2_1_floorplan.odb: $(FABRIC_DIR)/1_synth.v $(FABRIC_VIEW_FILES) $(FABRIC_SETUP) $(FABRIC_SDC) \
@@ -95,3 +106,52 @@ $(FABRIC_DIR)/3_route_trial.log: $(FABRIC_DIR)/3_place.odb flow/spf_fabric/route
 fabric-route-trial: $(FABRIC_DIR)/3_route_trial.log
 
 .PHONY: fabric-route-trial
+
+# Clock tree: the register tree, the memories on it, the tile tree, their
+# balance, and setup and hold repair against the built trees
+FABRIC_CLOCK_SCRIPTS := flow/spf_fabric/clock.tcl flow/spf_fabric/clock_arrivals.tcl
+
+$(FABRIC_DIR)/4_cts.odb $(FABRIC_DIR)/4_cts.def $(FABRIC_DIR)/4_cts.v &: $(FABRIC_DIR)/3_place.odb $(FABRIC_CLOCK_SCRIPTS) \
+  $(FABRIC_SETUP)
+	$(fabric_env) $(PNR) flow/spf_fabric/clock.tcl 2>&1 | tee $(FABRIC_DIR)/4_cts.log
+
+# Global and detailed routing, with repair on the global routes
+$(FABRIC_DIR)/5_route.odb $(FABRIC_DIR)/5_route.def &: $(FABRIC_DIR)/4_cts.odb flow/spf_fabric/route.tcl
+	$(fabric_env) $(PNR) flow/spf_fabric/route.tcl 2>&1 | tee $(FABRIC_DIR)/5_route.log
+
+# Fill, checks, the final database and its extraction
+$(FABRIC_DIR)/6_final.odb $(FABRIC_DIR)/6_final.def $(FABRIC_DIR)/6_final.v $(FABRIC_DIR)/6_final.spef &: \
+  $(FABRIC_DIR)/5_route.odb flow/spf_fabric/finish.tcl
+	$(fabric_env) $(PNR) flow/spf_fabric/finish.tcl 2>&1 | tee $(FABRIC_DIR)/6_final.log
+
+# GDS, with the kit's cell layouts and the tile's layout merged in. The kit
+# has no layout of the memories, so they stay empty cells, which the sign-off
+# decks take as black boxes.
+FABRIC_GDS_FILES = $(foreach flavour,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(FABRIC_TILE_GDS)
+
+$(FABRIC_DIR)/6_final.gds: $(FABRIC_DIR)/6_final.def $(FABRIC_TILE_GDS) scripts/gds_merge.py
+	SC_LEFS="$(SC_LEFS) $(FABRIC_SRAM_LEFS) $(FABRIC_TILE_LEF)" GDS_FILES="$(FABRIC_GDS_FILES)" \
+	GDS_ALLOW_EMPTY="fakeram_256x64 fakeregfile_64x64" \
+	  $(GDS_MERGE) $< $@ 2>&1 | tee $(FABRIC_DIR)/6_gds.log
+
+# Routed layout picture, supplies hidden
+$(FABRIC_DIR)/6_final.png: $(FABRIC_DIR)/6_final.def flow/spf_fabric/picture.tcl
+	$(fabric_env) PICTURE_DEF=$< PICTURE_FILE=$@ $(PICTURE) flow/spf_fabric/picture.tcl 2>&1 | tee $(FABRIC_DIR)/picture_final.log
+
+fabric-cts: $(FABRIC_DIR)/4_cts.odb
+fabric-route: $(FABRIC_DIR)/5_route.odb
+fabric-final: $(FABRIC_DIR)/6_final.odb $(FABRIC_DIR)/6_final.gds $(FABRIC_DIR)/6_final.png $(FABRIC_DIR)/6_final_clock.rpt
+
+.PHONY: fabric-cts fabric-route fabric-final
+
+# Clock arrivals at the tiles, memories and registers at every corner, on the
+# extracted final layout. Estimated wires are not judged, because the router
+# and the open tool price the clock wires apart by up to 30 ps.
+$(FABRIC_DIR)/6_final_clock.rpt: $(FABRIC_DIR)/6_final.def $(FABRIC_DIR)/6_final.spef scripts/top_clock_report.tcl \
+  flow/spf_fabric/clock_arrivals.tcl
+	$(fabric_env) CLOCK_DEF=$< CLOCK_SDC=constraints/spf_fabric_func.sdc CLOCK_SPEF=$(FABRIC_DIR)/6_final.spef \
+	  CLOCK_REPORT=$@ $(OPENROAD) scripts/top_clock_report.tcl 2>&1 | tee $(FABRIC_DIR)/6_final_clock.log
+
+fabric-clock-report: $(FABRIC_DIR)/6_final_clock.rpt
+
+.PHONY: fabric-clock-report

@@ -27,15 +27,19 @@ set core_x0 [expr {[[$block_db getCoreArea] xMin] / double($dbu)}]
 set strap_offset [expr {fmod([lindex $tile_x 0] - $core_x0 + 4.5, $strap_pitch)}]
 
 # Rails and the M5 and M6 straps over the cell rows, the M7 straps that also
-# cross the tiles, and the M8 and M9 mesh, whose straps are the block's pins
+# cross the tiles, and the M8 and M9 mesh, whose straps are the block's pins.
+# The SoC feeds the mesh only at bumps 100 um apart, and the memories at the
+# die's edges draw most of the current, so the mesh is as dense as the kit
+# allows (straps of the widest 2 um at the 1 um spacing of wide wires) and the
+# M5 and M6 straps are twice the usual density.
 define_pdn_grid -name fabric_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid fabric_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid fabric_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid fabric_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid fabric_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid fabric_grid -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid fabric_grid -layer M6 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid fabric_grid -layer M7 -width 0.544 -spacing 0.256 -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid fabric_grid -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid fabric_grid -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid fabric_grid -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid fabric_grid -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid fabric_grid -layers {M1 M2}
 add_pdn_connect -grid fabric_grid -layers {M2 M5}
 add_pdn_connect -grid fabric_grid -layers {M5 M6}
@@ -50,13 +54,14 @@ add_pdn_connect -grid fabric_grid -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -macro -name tile_grid -cells {spf_stripe} -voltage_domains CORE -halo 0
 add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch 0.078
 
-# Cross the memories' M4 supply pins with straps of their own up to M7, since
-# the narrow ones can fall between two M7 pairs of the main grid
+# Cross the memories' M4 supply pins with dense straps of their own up to M7,
+# since the narrow memories can fall between two M7 pairs of the main grid and
+# each one draws as much current as a few thousand cells
 define_pdn_grid -macro -name sram_grid -cells {fakeregfile_64x64 fakeram_256x64} -voltage_domains CORE \
   -halo $macro_halo -grid_over_boundary
-add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
-add_pdn_stripe -grid sram_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid sram_grid -layer M7 -width 0.544 -spacing 0.256 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
+add_pdn_stripe -grid sram_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid sram_grid -layer M7 -width 0.544 -spacing 0.256 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M6}
 add_pdn_connect -grid sram_grid -layers {M6 M7} -cut_pitch 0.078

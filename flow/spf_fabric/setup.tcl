@@ -43,3 +43,18 @@ set clock_layers M4-M7
 
 # Placement
 set place_density 0.55
+
+# Clock tree. The tiles get a binary tree of their own in the north strip,
+# whose buffers stand over the channels, clear of the control fences.
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set tile_tree_buffer BUFx12_ASAP7_75t_L
+set tile_tree_height 2.16
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+
+# Repair after the tree
+set setup_margin 5
+set hold_margin 6
+
+# Global routing: a quarter of each layer's tracks kept back for the router
+set routing_adjustment 0.25

@@ -39,12 +39,27 @@ set view_sdc $views_dir/spf_stripe_views_$corner_name.sdc
 set out [open $view_sdc w]
 copy_without_drivers $::env(TILE_SDC) $out
 close $out
-read_sdc $view_sdc
 
-# Time the placed tile on estimated wires
+# Time a tile without a tree on estimated wires with ideal clocks. A tile
+# with a tree is timed with it, so that the model carries its insertion
+# delay, and on extracted wires once it is routed.
+set routed [expr {[llength [lsearch -all -inline -not -exact [lmap net [[ord::get_db_block] getNets] {$net getWire}] NULL]] > 0}]
+if {$::env(TILE_STAGE) ne "3_place"} {
+  set ::clock_tree_built 1
+}
+read_sdc $view_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$::env(TILE_STAGE) ne "3_place"} {
+  set_propagated_clock [all_clocks]
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $views_dir/spf_stripe_$corner_name.spef
+  read_spef $views_dir/spf_stripe_$corner_name.spef
+} else {
+  estimate_parasitics -placement
+}
 report_worst_slack -max
 report_worst_slack -min
 

@@ -1,0 +1,217 @@
+# Fabric top level clock tree
+
+source flow/common/setup.tcl
+source $flow_dir/setup.tcl
+source $flow_dir/clock_arrivals.tcl
+load_stage 3_place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block_db [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set clock_net [[$block_db findBTerm clk] getNet]
+
+proc place_buffer {master_name name x y input output} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+# Take the tiles and memories off the clock before the tree is built, since
+# the tree builder would give them a macro tree of their own, apart from the
+# registers
+lassign [clock_sinks] tile_pins memory_pins register_pins
+foreach iterm [concat $tile_pins $memory_pins] {
+  $iterm disconnect
+}
+puts "clock: [llength $register_pins] registers, [llength $memory_pins] memory clock pins, [llength $tile_pins] tiles"
+
+# Build the register tree
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+  -sink_clustering_buffer $clock_buffer -max_skew $clock_max_skew
+set register_roots {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend register_roots $iterm
+  }
+}
+
+# Give each memory a clock buffer of its own beside its clock pins, driven
+# from the parent of the nearest ungated leaf, so that the memory is clocked
+# with the registers around it. Its clock pins load a leaf as much as 40
+# register clock pins would.
+proc ungated {net} {
+  while {$net ne $::clock_net} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ne $::clock_buffer} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+
+set leaves {}
+foreach net [$block_db getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![ungated $net]} {
+    continue
+  }
+  set driver ""
+  set drives_register 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+      set drives_register 1
+    }
+  }
+  if {$driver ne "" && $drives_register} {
+    lappend leaves [list $driver {*}[$driver getLocation]]
+  }
+}
+
+set memory_buffers {}
+foreach inst [lsort -unique [lmap iterm $memory_pins {$iterm getInst}]] {
+  set pins [lmap iterm $memory_pins {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf driver leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  set box [$inst getBBox]
+  set outward [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+  set buffer_x [expr {$x / double($dbu) + $outward * ($macro_halo + 1.5)}]
+  set parent [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block_db clk_[$inst getName]]
+  $net setSigType CLOCK
+  lappend memory_buffers [place_buffer $clock_buffer clkbuf_[$inst getName] $buffer_x [expr {$y / double($dbu)}] $parent $net]
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  puts [format "clock: %s on a buffer beside it, fed from %s, whose leaf is %.1f um away" [$inst getName] \
+    [$parent getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Build the tile tree as a binary tree over the tile clock pins from west to
+# east. Each buffer stands in the north strip midway over the pins that it
+# serves, so that the branches of a level have the same length.
+set tile_pins [lsort -real -index 0 [lmap iterm $tile_pins {
+  lassign [$iterm getAvgXY] found x y
+  list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm
+}]]
+set tree_y [expr {[lindex $tile_pins 0 1] + $tile_tree_height}]
+set tile_tree_insts {}
+set tile_tree_nets {}
+proc build_tile_tree {pins input level index} {
+  set x [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2.0}]
+  set net [odb::dbNet_create [ord::get_db_block] clk_tiles_${level}_$index]
+  $net setSigType CLOCK
+  lappend ::tile_tree_nets $net
+  lappend ::tile_tree_insts [place_buffer $::tile_tree_buffer clk_tiles_buf_${level}_$index $x $::tree_y $input $net]
+  if {[llength $pins] <= 2} {
+    foreach pin $pins {
+      [lindex $pin 2] connect $net
+    }
+    return
+  }
+  set half [expr {[llength $pins] / 2}]
+  build_tile_tree [lrange $pins 0 [expr {$half - 1}]] $net [expr {$level + 1}] [expr {2 * $index}]
+  build_tile_tree [lrange $pins $half end] $net [expr {$level + 1}] [expr {2 * $index + 1}]
+}
+build_tile_tree $tile_pins $clock_net 0 0
+set tile_root [$block_db findInst clk_tiles_buf_0_0]
+
+# Legalize the new buffers and hold the tile tree where it stands
+detailed_placement
+foreach inst $tile_tree_insts {
+  $inst setPlacementStatus FIRM
+}
+
+# Time the trees with the constraints that count from the built tree
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# Return how much later the registers are clocked than the tile pins plus
+# the tile's mean insertion delay, as the mean of the slow and fast corners
+set tile_libs [list slow [lindex $::env(SLOW_LIBS) end] fast [lindex $::env(FAST_LIBS) end]]
+proc register_lag {} {
+  lassign [clock_sinks] tiles memories registers
+  set lags {}
+  foreach {scene lib} $::tile_libs {
+    set tile_arrival [mean [arrivals $tiles $scene]]
+    set slew [mean [lmap iterm $tiles {get_property [iterm_pin $iterm] slew_max}]]
+    set insertion [mean [tile_insertion $lib $slew]]
+    set register_arrival [mean [arrivals [concat $registers $memories] $scene]]
+    set lag [expr {$register_arrival - $tile_arrival - $insertion}]
+    puts [format "clock: %s: tile pins at %.1f ps, tile insertion %.1f ps, registers and memories at %.1f ps, lag %.1f ps" \
+      $scene $tile_arrival $insertion $register_arrival $lag]
+    lappend lags $lag
+  }
+  return [mean $lags]
+}
+
+# Delay the earlier tree at its root, one buffer at a time, until the lag is
+# under half a buffer's delay
+set chain_roots $register_roots
+set chain_name clk_register_delay
+set lag [register_lag]
+if {$lag > 0} {
+  set chain_roots [list [$tile_root findITerm A]]
+  set chain_name clk_tile_delay
+}
+set chain {}
+set step_delay 0.0
+while {abs($lag) > max(5.0, $step_delay / 2) && [llength $chain] < 20} {
+  set buffer [insert_buffer -buffer_cell $clock_delay_buffer \
+    -load_pins [lmap iterm $chain_roots {iterm_pin $iterm}] \
+    -buffer_name ${chain_name}_[llength $chain] -net_name ${chain_name}_net_[llength $chain]]
+  lappend chain [get_full_name $buffer]
+  detailed_placement
+  estimate_parasitics -placement
+  set next [register_lag]
+  set step_delay [expr {abs($lag - $next)}]
+  puts [format "clock: %s moves the lag from %.1f to %.1f ps" [lindex $chain end] $lag $next]
+  set lag $next
+}
+set_dont_touch [concat $chain [lmap inst $tile_tree_insts {$inst getName}]]
+set_dont_touch [lmap net $tile_tree_nets {$net getName}]
+puts [format "clock: %d delay buffers ahead of the %s, lag %.1f ps" [llength $chain] \
+  [expr {$chain_name eq "clk_tile_delay" ? "tile tree" : "register tree"}] $lag]
+report_clock_skew
+report_corner_timing 4_cts_tree
+
+# Repair setup, then hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize and connect the new cells
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+register_lag
+report_clock_skew
+report_corner_timing 4_cts
+report_stage_timing 4_cts
+report_stage_cells 4_cts
+save_stage 4_cts
+
+# Report the functional mode too, with scan_en held low as sign-off holds it
+set_case_analysis 0 [get_ports $scan_enable_port]
+report_corner_timing 4_cts_func
