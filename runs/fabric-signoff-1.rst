@@ -86,3 +86,30 @@ tile was counted without power of its own (58.5 mW for the top, against
 A third run was stopped after 14 minutes, because ``signoff/pending`` still
 held the design row when it started, while the design description had by then
 listed the tile among the macros (``nothing fails under the pending row``).
+
+Last run
+--------
+
+The last whole run (``-j 6 --record``, 37 minutes) came after the tile's own
+run had passed on the same GDS::
+
+   SIGNOFF OPEN spf_fabric (not signed off): 28 passed; open: ir
+
+====================  ========================================================
+Item                  Result
+====================  ========================================================
+Setup, func           +138.7 ps at SS, +220.6 ps at TT, +265.7 ps at FF
+Hold, func            +26.9 ps at SS, +16.1 ps at TT, +8.5 ps at FF
+Port skew, func       5.6 ps at SS (limit 45.2 ps), 283 port registers
+Clock slew at TT      28.4 ps (limit 60 ps)
+DRC                   pass on 160 of 800 windows
+LVS                   pass, the tile traced to its pins
+levels                pass
+Drop                  2.77% on VDD and 3.20% on VSS (limit 2.5%), open
+Power                 126.7 mW, each tile counting 8.52 mW of its own run
+====================  ========================================================
+
+The figures are in ``runs/signoff.csv``. The drop stands in
+``signoff/pending`` with its figures. The DRC deck ran on a fifth of the
+die's windows, so the other 640 were not checked in this run, and the
+memories' timing and power rest on their typical views and are estimates.

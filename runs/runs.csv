@@ -14,3 +14,6 @@ fabric-final-1,e9abcef-dirty,spf_fabric,final,137.4,0,8.2,0,0,2642,18265,mesh st
 fabric-final-2,e9abcef-dirty,spf_fabric,final,129.0,0,8.4,0,0,2634,18127,dense M5 to M9 and memory grid; clock report SS top sinks -17.0 ps from target; block skew 40.1 ps
 stripe-signoff-3,39b99da,spf_stripe,signoff,9.5,,5.3,0,0,2774,16893,SIGNOFF PASS: 28 passed
 scan-shift-final,65298e7,both,final,,,,,,,,scan shift PASS on both routed netlists: chains 460/454 (tile) and 4127/4074 (top)
+fabric-signoff-1,e9abcef-dirty,spf_fabric,signoff,138.7,,8.5,0,0,2634,18127,SIGNOFF FAIL: design equiv rtl crossings ir drc lvs levels record; drc and lvs from a GDS merge that broke the tile's vias
+fabric-signoff-2,39b99da-dirty,spf_fabric,signoff,138.7,,8.5,0,0,2634,18127,SIGNOFF OPEN: 26 passed; open design ir levels; tile counted without power (tile run restarted)
+fabric-signoff-4,5ba3b57-dirty,spf_fabric,signoff,138.7,,8.5,0,0,2634,18127,SIGNOFF OPEN: 28 passed; open ir (VDD 2.77% VSS 3.20% of 2.5%); run 3 stopped for a stale pending row
