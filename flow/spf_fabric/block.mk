@@ -1,7 +1,7 @@
 # Fabric top level
 
 BLOCKS += spf_fabric
-ALL_TARGETS += fabric-place
+ALL_TARGETS += fabric-place fabric-final fabric-handoff
 
 FABRIC_DIR := $(BUILD_DIR)/spf_fabric
 FABRIC_VIEWS := $(FABRIC_DIR)/views
@@ -155,3 +155,11 @@ $(FABRIC_DIR)/6_final_clock.rpt: $(FABRIC_DIR)/6_final.def $(FABRIC_DIR)/6_final
 fabric-clock-report: $(FABRIC_DIR)/6_final_clock.rpt
 
 .PHONY: fabric-clock-report
+
+# Abstract, netlist and pin order of the top for integration
+$(FABRIC_DIR)/handoff/spf_fabric.lef: $(FABRIC_DIR)/6_final.odb flow/spf_fabric/abstract.tcl
+	$(fabric_env) $(PNR) flow/spf_fabric/abstract.tcl 2>&1 | tee $(FABRIC_DIR)/abstract.log
+
+fabric-handoff: $(FABRIC_DIR)/handoff/spf_fabric.lef $(FABRIC_DIR)/6_final.gds
+
+.PHONY: fabric-handoff

@@ -1,7 +1,7 @@
 # Stripe tile
 
 BLOCKS += spf_stripe
-ALL_TARGETS += stripe-place
+ALL_TARGETS += stripe-place stripe-final stripe-views
 
 STRIPE_DIR := $(BUILD_DIR)/spf_stripe
 STRIPE_RTL := $(PKG_RTL) $(RTL_DIR)/spf_clock_gate.sv $(sort $(wildcard $(RTL_DIR)/spf_stripe*.sv))
