@@ -282,7 +282,7 @@ given only where a result has been recorded.
        the scan-inserted netlist, and checks that it reaches ``scan_out``
        after exactly the chain's length.
      - tile, top
-     - tile pass, top to run
+     - pass on both routed netlists (``scan-shift-final``)
    * - Four-state reset
      - A short simulation with every register unknown at the start. After
        reset, no control output is unknown (``e_valid`` and ``e_cfg_valid`` of
@@ -295,47 +295,51 @@ given only where a result has been recorded.
        boundaries. The top's worst slack with the tile's Liberty at SS, TT
        and FF must lie within 10 ps of the flat figure at each corner.
      - top
-     - to run
+     - boundaries pass; views against flat miss at SS over the whole design
+       (``hier-flat-timing-1``)
    * - Pin twins
      - Every east pin on the same layer as its west twin and within one
        track of it, and every pin on its side.
      - tile
-     - no result recorded
+     - pass, 225 of 225 (``hier-flat-timing-1``)
    * - Utilization
      - Placement utilization against the starting 58% (tile) and 52% (top).
      - tile, top
-     - no result recorded
+     - 58.0% and 52.0% at the floorplan, 68.4% and 52.8% routed
    * - SLVT share
      - SLVT cells at most 32% of all cells.
      - tile, top
-     - no result recorded
+     - pass, 6.2% and 3.4% (``hier-flat-timing-1``)
    * - Keep-out
      - The 25 x 25 um keep-out at its position, with no cell inside and no
        wire or via on M1 to M4.
      - top
-     - to run
+     - pass (``hier-flat-timing-1``)
    * - IR drop per level
      - The tile's drop at most 0.5% and the top's at most 2.5%, taken from
        each level's sign-off, and their sum at most 3% per rail.
      - tile, top
-     - tile pass, top and sum to run
+     - tile pass, top open (2.77% and 3.20%, ``fabric-signoff-4``); no
+       script of its own sums the levels
    * - Skew against the plan
      - Tile pin to flop at most 250 ps (target 170 ps) and 60 ps of skew in
        the tile, tile pins within 20 ps at every corner, root to flop at most
        595 ps, 100 ps of skew across the block, and the top's flops and SRAM
        clock pins balanced with the tiles.
      - tile, top, flat
-     - tile pass, top and flat to run
+     - pass (``stripe-final-1``, ``fabric-final-2``, ``hier-flat-timing-1``)
    * - Stage slack at placement
      - No stage more than 5% of the period negative at placement, with scan,
        clock gates, OCV and uncertainty in.
      - tile, top
-     - no result recorded
+     - pass: tile +17.9 ps (``stripe-place-1``), top -3.3 ps on provisional
+       views (``fabric-place-1``)
    * - Floorplan and scan in CI
      - On the placed design and the flow's settings: utilization, keep-out,
        pin sides, macro orientation, scan chains and routing layers.
      - tile, top
-     - no result recorded
+     - pass on the tile in CI; the top's placement is judged by the early
+       sign-off in CI
 
 
 Results
@@ -374,15 +378,15 @@ those of the sign-off command.
      - 14 of 20
    * - Gate-level runs, synthesized and routed netlists
      - 24 of 24
-     - to run
+     - pass (``fabric-signoff-4``)
      - every run
    * - Four-state reset check
      - pass
      - pass
      -
    * - Scan shift check
-     - pass on the placed tile
-     - to run
+     - pass on the routed tile
+     - pass on the routed top
      -
 
 The scan shift check found eight chains in the placed tile, seven of 460 flops
@@ -449,8 +453,9 @@ Open items
   after ``rst_n`` rises. It prints the cycle that it measures, but it would not
   catch a rise one cycle later than the 7th rising edge that the Stanchion-SPF
   interface, section Fabric reset, states.
-* ``FIGURE rows_per_kcycle`` has not yet been held to its limit by a sign-off
-  run of the top.
-* The top is not hardened. Its layout checks, gate-level runs, scan shift
-  check, IR drop, skew and whole sign-off are to run, and so are flat setup and
-  hold across the boundaries in both modes.
+* The top's whole sign-off (``fabric-signoff-4``) holds ``rows_per_kcycle`` to
+  its limit of 1000 and passes every check but the static IR drop.
+* The top timed on the tile's views matches flat timing within 0.1 ps on every
+  path through the tile ports, but the worst slack of the whole design at SS
+  lies inside a tile, so the comparison over the whole design misses there
+  (``hier-flat-timing-1``).

@@ -17,3 +17,4 @@ scan-shift-final,65298e7,both,final,,,,,,,,scan shift PASS on both routed netlis
 fabric-signoff-1,e9abcef-dirty,spf_fabric,signoff,138.7,,8.5,0,0,2634,18127,SIGNOFF FAIL: design equiv rtl crossings ir drc lvs levels record; drc and lvs from a GDS merge that broke the tile's vias
 fabric-signoff-2,39b99da-dirty,spf_fabric,signoff,138.7,,8.5,0,0,2634,18127,SIGNOFF OPEN: 26 passed; open design ir levels; tile counted without power (tile run restarted)
 fabric-signoff-4,5ba3b57-dirty,spf_fabric,signoff,138.7,,8.5,0,0,2634,18127,SIGNOFF OPEN: 28 passed; open ir (VDD 2.77% VSS 3.20% of 2.5%); run 3 stopped for a stale pending row
+fabric-place-1,483b48e,spf_fabric,placement,-3.3,-4.9,-17.8,0,,1992,11100,provisional tile views from the placed tile; trial global route without overflow
