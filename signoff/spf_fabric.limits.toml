@@ -56,3 +56,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_rows_per_kcycle"
 min = 1000
+
+# die at 52% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 78586

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 23,500 cells of one tile
-cells = 47000
+# twice the tile's 17,000 cells at six contexts, the planned size as corrected
+# at the first synthesis
+cells = 34000
 
 # 3% per rail in all, shared with the top level
 [limits]
@@ -36,3 +37,8 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_max_stripe_latency_cycles"
 max = 5
+
+# outline of the tile at 58% starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 4384
