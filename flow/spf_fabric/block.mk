@@ -116,12 +116,13 @@ $(FABRIC_DIR)/4_cts.odb $(FABRIC_DIR)/4_cts.def $(FABRIC_DIR)/4_cts.v &: $(FABRI
 	$(fabric_env) $(PNR) flow/spf_fabric/clock.tcl 2>&1 | tee $(FABRIC_DIR)/4_cts.log
 
 # Global and detailed routing, with repair on the global routes
-$(FABRIC_DIR)/5_route.odb $(FABRIC_DIR)/5_route.def &: $(FABRIC_DIR)/4_cts.odb flow/spf_fabric/route.tcl
+$(FABRIC_DIR)/5_route.odb $(FABRIC_DIR)/5_route.def &: $(FABRIC_DIR)/4_cts.odb flow/spf_fabric/route.tcl \
+  flow/common/routing.tcl
 	$(fabric_env) $(PNR) flow/spf_fabric/route.tcl 2>&1 | tee $(FABRIC_DIR)/5_route.log
 
 # Fill, checks, the final database and its extraction
 $(FABRIC_DIR)/6_final.odb $(FABRIC_DIR)/6_final.def $(FABRIC_DIR)/6_final.v $(FABRIC_DIR)/6_final.spef &: \
-  $(FABRIC_DIR)/5_route.odb flow/spf_fabric/finish.tcl
+  $(FABRIC_DIR)/5_route.odb flow/spf_fabric/finish.tcl flow/common/routing.tcl
 	$(fabric_env) $(PNR) flow/spf_fabric/finish.tcl 2>&1 | tee $(FABRIC_DIR)/6_final.log
 
 # GDS, with the kit's cell layouts and the tile's layout merged in. The kit
