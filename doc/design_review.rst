@@ -82,12 +82,18 @@ flat timing name their runs (``fabric-signoff-4``, ``hier-flat-timing-1``).
        two, and the third was lost, or the drain delivered two rows in three
        cycles.
      - high
-     - An output stage of three entries (read latency plus one). The drain
-       decides its reads from the stage's registered occupancy, reading only
-       while its free entries outnumber the reads in flight, and
-       ``m_axis_tready`` moves only the output stage.
-     - ``spf_fabric_tb +test=tready`` and ``+test=workload``
-     - pass
+     - An output stage of three entries. The drain decides each read and
+       acknowledge pop from registered state, and issues one only while the
+       stage's occupancy plus the read in flight is at most two, so the stage
+       never holds more than three. ``m_axis_tready`` is not registered. It
+       acts in the same cycle only in the handshake, which advances the stage
+       and, through one OR gate, enables the clock gate of the output data
+       registers.
+     - ``spf_fabric_tb +test=tready`` and ``+test=workload``, and timing of
+       the paths from ``m_axis_tready`` on the routed top
+       (``build/spf_fabric/6_final`` at commit f30af2e)
+     - pass, setup at SS +153.7 ps at the clock gate's enable and +137.7 ps
+       worst
    * - DR-06
      - The new control reached stripe 0's registers two to three cycles after
        the controller's register, so a row issued one or two cycles after a

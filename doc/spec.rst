@@ -543,14 +543,85 @@ follows, and the RTL must keep its total under 64 cycles.
 
 In scratch simulations of the RTL the loop takes 52 cycles.
 
-Neither buffer reads and writes the same entry in one cycle. The drain's output
-stage has three entries (the read latency of two cycles plus one). The drain
-decides each buffer read from the stage's registered occupancy and reads only
-while the free entries outnumber the reads in flight, so a stall is seen one
-cycle late and the third entry takes the read that is still in flight.
-``m_axis_tready`` moves only the output stage (its pointers and the clock gate
-of its output registers), through one gate and not through a flop. No row is
-lost when ``m_axis_tready`` falls.
+Neither buffer reads and writes the same entry in one cycle.
+
+Drain output stage
+------------------
+
+The drain passes rows and acknowledges through an output stage of three
+entries into the ``m_axis`` registers. The output buffer's memory returns a row
+in the cycle after the drain reads it, and the row is written into the stage at
+the end of that cycle. The drain decides each read of the output buffer and
+each pop of the acknowledge queue from registered state alone. It issues one
+only while the stage's registered occupancy plus the read in flight is at most
+two. A stall therefore shows in the occupancy one cycle late, and the third
+entry takes the row that was read in the cycle in which ``m_axis_tready`` fell.
+Occupancy plus reads in flight never exceeds three, however long
+``m_axis_tready`` stays low, so no row is lost. Three entries are also what one
+row per cycle needs. With ``m_axis_tready`` high a row waits one cycle in the
+stage before the output register takes it. One entry is then held and one read
+is in flight whenever the next read is issued.
+
+``m_axis_tready`` is not registered. It acts in the same cycle only in the
+handshake, where the output register is free when ``m_axis_tvalid`` is 0 or
+``m_axis_tready`` is 1. That condition advances the stage and, through one OR
+gate, enables the clock gate of the output data registers.
+
+.. list-table:: Drain decisions
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Decision
+     - Decided from
+     - Registers loaded
+   * - Read of the output buffer, pop of the acknowledge queue
+     - Registered occupancy, the read in flight, and the registered state of
+       the output buffer and the acknowledge queue
+     - Read in flight, count of rows read, credit return
+   * - Advance of the stage
+     - ``m_axis_tvalid`` and ``m_axis_tready`` in the same cycle, and the
+       occupancy
+     - Head pointer, occupancy, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tuser[0]``
+   * - Load of the output data
+     - ``m_axis_tvalid`` and ``m_axis_tready``, through one OR gate into the
+       clock gate's enable
+     - ``m_axis_tdata``, ``m_axis_tuser[8:1]``
+
+The clock gate keeps ``m_axis_tready`` off the load enable of 136 data flops,
+and the stage's advance drives only seven. These paths start from the port's
+450 ps input budget (`Port budgets`_). The table gives their slack on the routed
+top (``build/spf_fabric/6_final`` at commit f30af2e), timed with OpenSTA from
+the functional constraints, the propagated clock, the extracted parasitics and
+the tile's Liberty views. In the same run ``m_axis_tready`` reaches no endpoint
+other than the clock gate's enable and the seven flops of the stage's advance.
+
+.. list-table:: Slack of the paths from ``m_axis_tready``
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Path
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+   * - Port buffer and OR gate to the clock gate's enable
+     - 153.7 ps
+     - 128.3 ps
+     - 71.5 ps
+   * - Worst path of the stage's advance
+     - 137.7 ps
+     - 66.3 ps
+     - 28.3 ps
+
+The worst setup path of the advance passes the port buffer and six cells to the
+head pointer, and its worst hold path ends at ``m_axis_tvalid``.
+
+The testbench's tready run (``spf_fabric_tb +test=tready``) compares every beat
+with the model while it drives ``m_axis_tready`` at random (high in 50% and in
+90% of cycles), low in one cycle of every two and of every five, in stalls of
+1 to 200 cycles between runs of 1 to 30 high cycles, and in stalls of 1 to 3
+cycles between single high cycles. In a scratch simulation of that run the
+stage held three entries in 2,622 of the 5,361 cycles after reset.
 
 Control lead
 ------------
@@ -978,8 +1049,11 @@ The drops of the two levels add, so the 3% limit per rail is shared out. The
 tile, fed at its own M6 pins, gets 0.5% (3.2 mV at 0.63 V), and the top, from
 its sources to the tile pins, gets 2.5% (15.8 mV). Most of the margin goes to
 the top because its mesh spans the whole die from sparse feed points, while a
-tile's current travels only from its own pins. Power and drop are taken at SS,
-counting 3 mW per SRAM. The top's sources are the M9 strap segments under the
+tile's current travels only from its own pins. Power and drop are taken at SS.
+Each SRAM counts at its own model's power on the workload plus 3 mW, so that
+none counts at less than the 3 mW per SRAM of the requirement. A 64-word
+register file then counts about 9.1 mW and a 256-word store about 6.1 mW. The
+top's sources are the M9 strap segments under the
 SoC's bumps. Until the SoC's bump map is known, they are taken at a 100 um pitch
 in both directions for each supply net.
 
