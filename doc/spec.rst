@@ -1132,9 +1132,24 @@ asynchronous.
 
 The top's stream ports have 360 ps of external delay on ``s_axis`` (inputs and
 ``s_axis_tready``) and 450 ps on ``m_axis`` (outputs and ``m_axis_tready``),
-against the mean clock arrival. Flat timing across the hierarchy is the
-authority. The tile's Liberty views at SS, TT and FF must give the top's worst
-slack within 10 ps of it at each corner.
+against the mean clock arrival.
+
+Flat timing across the hierarchy is the authority, and the tile's Liberty
+views are compared with it over the same paths. The top is timed on the views
+as they are given, so its slack leaves out the paths inside a tile, which the
+tile's own sign-off covers. The paths compared are those that the top times
+on the views, which are the top's own register paths and every path through a
+tile port. A path from one tile's register to the next tile's register is
+among them, and a path between two registers of one tile that never leaves
+the tile is not. Over these paths the worst setup slack and the worst hold
+slack on the views must lie within 10 ps of the flat figures in ``func`` and
+``shift``, at SS, TT and FF. The flat worst slack of the whole design is given
+beside the comparison, with its start and end point. This is met in run
+``hier-flat-timing-2``, where all 12 cases agree within 0.05 ps (setup at SS
+129.3 ps in both, hold at FF 8.4 ps in both). The worst path of every case in
+that run lies at the top and crosses no tile port, while the paths through the
+tile ports agree within 0.1 ps. The flat whole-design worst lies inside a tile
+there, at 17.3 ps for setup at SS and 5.5 ps for hold at FF.
 
 
 Budgets

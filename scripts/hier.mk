@@ -72,6 +72,14 @@ $(HIER_DIR)/views_func_%/summary.txt: $(HIER_DIR)/inputs.txt $(HIER_ESTIMATE) sc
 	@$(call hier_session,views,func,$*,$*) $(HIER_STA) scripts/hier/timing.tcl 2>&1 | tee $(HIER_DIR)/views_func_$*.log
 	@test -s $@
 
+# Shift on the views, with the functional reference register
+$(HIER_DIR)/views_shift_%/summary.txt: $(HIER_DIR)/views_func_%/summary.txt $(HIER_DIR)/inputs.txt $(HIER_ESTIMATE) \
+  scripts/hier/timing.tcl $(HIER_SDCS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@echo "hier: timing views shift $*"
+	@$(call hier_session,views,shift,$*,$*) $(HIER_STA) scripts/hier/timing.tcl 2>&1 | tee $(HIER_DIR)/views_shift_$*.log
+	@test -s $@
+
 # The top flat, with the same reference register for the port budgets
 $(HIER_DIR)/flat_func_%/summary.txt: $(HIER_DIR)/views_func_%/summary.txt $(HIER_DIR)/inputs.txt $(HIER_ESTIMATE) \
   scripts/hier/timing.tcl $(HIER_SDCS)
@@ -89,14 +97,13 @@ $(HIER_DIR)/flat_shift_%/summary.txt: $(HIER_DIR)/views_func_%/summary.txt $(HIE
 	@$(call hier_session,flat,shift,$*,$*) $(HIER_STA) scripts/hier/timing.tcl 2>&1 | tee $(HIER_DIR)/flat_shift_$*.log
 	@test -s $@
 
-HIER_SESSIONS := $(foreach corner,$(HIER_CORNERS),$(HIER_DIR)/views_func_$(corner)/summary.txt \
-	$(HIER_DIR)/flat_func_$(corner)/summary.txt) $(HIER_DIR)/flat_shift_ff/summary.txt
+HIER_SESSIONS := $(foreach view,views flat,$(foreach mode,func shift,$(foreach corner,$(HIER_CORNERS), \
+	$(HIER_DIR)/$(view)_$(mode)_$(corner)/summary.txt)))
 
 hier-timing: $(HIER_SESSIONS)
 
 # Checks on the sessions' results
-check-hier-flat-views: $(foreach corner,$(HIER_CORNERS),$(HIER_DIR)/views_func_$(corner)/summary.txt \
-  $(HIER_DIR)/flat_func_$(corner)/summary.txt)
+check-hier-flat-views: $(HIER_SESSIONS)
 	@python3 scripts/hier/flat_vs_views.py $(HIER_DIR) 2>&1 | tee $(HIER_DIR)/flat_vs_views.log
 
 check-hier-boundary-hold: $(HIER_DIR)/flat_func_ff/summary.txt $(HIER_DIR)/flat_shift_ff/summary.txt

@@ -36,8 +36,11 @@ def read_summary(build_dir, view, mode, corner):
                 continue
             if words[0] == "input" and len(words) == 5:
                 summary["inputs"][words[1]] = f"{words[2]} ({words[3]} {words[4]})"
-            elif words[0].endswith("_ps"):
-                summary[words[0]] = float(words[1])
+            elif words[0].endswith("_ps") and len(words) == 2:
+                try:
+                    summary[words[0]] = float(words[1])
+                except ValueError as error:
+                    raise CheckError(f"unparsed line in {path}: {line.strip()}") from error
             elif len(words) == 2:
                 summary[words[0]] = words[1]
             else:
@@ -189,4 +192,7 @@ def run(name, body):
         body()
     except CheckError as error:
         print(f"{name}: FAIL {error}")
+        sys.exit(1)
+    except (KeyError, IndexError, TypeError, ValueError) as error:
+        print(f"{name}: FAIL unreadable result ({type(error).__name__}: {error})")
         sys.exit(1)

@@ -108,12 +108,13 @@ if {$missing} {
   exit 1
 }
 
-# Read the constraints. The views session places the port budgets as sign-off
-# does and records the register it takes as the mean arrival. The flat session
-# takes that same register, because the mean over the tiles' registers would
-# move every port budget and the two sessions would no longer compare.
+# Read the constraints. The functional views session places the port budgets
+# as sign-off does and records the register it takes as the mean arrival.
+# Every other session takes that same register, because the mean over the
+# tiles' registers would move every port budget and the sessions would no
+# longer compare.
 set ::clock_tree_built 1
-if {$view eq "views"} {
+if {$view eq "views" && $mode eq "func"} {
   read_sdc $::env(HIER_SDC)
   set chosen [array names ::clock_arrival::chosen clk,*]
   if {[llength $chosen] != 1} {
@@ -131,14 +132,14 @@ if {$view eq "views"} {
   set reference [string trim [read $input]]
   close $input
   if {[llength [get_pins -quiet $reference]] != 1} {
-    puts "timing FAIL: reference register $reference is not in the flat design"
+    puts "timing FAIL: reference register $reference is not in the $view design"
     exit 1
   }
 
   # Copy the constraints with their sourced files inline and the reference fixed.
-  # Shift leaves scan_en free here: held at 1 it stops the clock at every
-  # clock gate in this timer, which would leave the gated registers and
-  # three of the eight scan links between the tiles untimed.
+  # Shift leaves scan_en free in every session: held at 1 it stops the clock at
+  # every clock gate in this timer, which would leave the gated registers and
+  # three of the eight scan links between the tiles untimed in the flat run.
   proc copy_constraints {source_file output reference} {
     set input [open $source_file]
     set text [string map [list "\\\n" " "] [read $input]]
@@ -176,20 +177,58 @@ progress [format "worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 report_checks -path_delay max -format json > $out_dir/worst_max.json
 report_checks -path_delay min -format json > $out_dir/worst_min.json
 
-# Worst slack through any tile port
+# Tile ports, all but the clock
 set tile_ports {}
 foreach tile $tiles {
-  foreach pattern {w_* e_* scan_in* scan_out* ctl_* rst_n scan_en} {
-    set tile_ports [concat $tile_ports [get_pins -quiet $tile/$pattern]]
+  foreach pin [get_pins -quiet $tile/*] {
+    if {[get_full_name $pin] ne "$tile/clk"} {
+      lappend tile_ports $pin
+    }
   }
 }
 if {[llength $tile_ports] == 0} {
   puts "timing FAIL: no tile ports found"
   exit 1
 }
-report_checks -path_delay max -through $tile_ports -format json > $out_dir/ports_max.json
-report_checks -path_delay min -through $tile_ports -format json > $out_dir/ports_min.json
-progress "[llength $tile_ports] tile ports"
+
+# Endpoints outside every tile: the top's own cells and its output ports
+set outside [all_outputs]
+foreach cell [get_cells *] {
+  if {[get_full_name $cell] ni $tiles} {
+    lappend outside $cell
+  }
+}
+
+# Paths that the views can time: those that end outside every tile, and
+# those that cross a tile port. Their worst is the smaller of the two.
+foreach delay {max min} {
+  report_checks -path_delay $delay -to $outside -format json > $out_dir/outside_$delay.json
+  report_checks -path_delay $delay -through $tile_ports -format json > $out_dir/ports_$delay.json
+}
+progress "paths to [llength $outside] cells and ports outside the tiles, and through [llength $tile_ports] tile ports"
+
+# Probe the path set from the first tile's registers, into the next tile and
+# back into its own
+if {$view eq "flat"} {
+  proc tile_register_pins {tile kind} {
+    set found {}
+    foreach pin [all_registers -edge_triggered $kind] {
+      if {[string match $tile/* [get_full_name $pin]]} {
+        lappend found $pin
+      }
+    }
+    return $found
+  }
+  set first_clock_pins [tile_register_pins u_stripe0 -clock_pins]
+  foreach {probe receiver} {next_tile u_stripe1 same_tile u_stripe0} {
+    set receiver_pins [tile_register_pins $receiver -data_pins]
+    foreach delay {max min} {
+      report_checks -path_delay $delay -from $first_clock_pins -to $receiver_pins -format json \
+        > $out_dir/${probe}_$delay.json
+    }
+  }
+  progress "probed u_stripe0 to u_stripe1 and u_stripe0 to itself"
+}
 
 # Boundaries from west to east: into each tile's west pins, and out of the
 # last tile's east pins. Shift times the scan links between the tiles.
@@ -256,5 +295,7 @@ foreach {role name time} $inputs {
 }
 puts $output [format "setup_wns_ps %.3f" $setup]
 puts $output [format "hold_wns_ps %.3f" $hold]
+puts $output "tile_ports [llength $tile_ports]"
+puts $output "outside_cells_and_ports [llength $outside]"
 close $output
 progress "done"
