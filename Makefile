@@ -15,6 +15,7 @@ ALL_TARGETS :=
 include tools/tools.mk
 include flow/common/platform.mk
 include $(sort $(wildcard flow/*/block.mk))
+include handoff.mk
 
 all: $(ALL_TARGETS)
 

@@ -41,7 +41,6 @@ switch $block_name {
       east {e_* scan_out*}
       north {clk rst_n scan_en ctl_enable ctl_context*}
     }
-    set twins {{^w_} e_ {^scan_in} scan_out}
     set top_signal_layer M6
     set supply_pin_layer M6
     set chain_count 8
@@ -54,7 +53,6 @@ switch $block_name {
       east {m_axis_* scan_out*}
       north {clk rst_n scan_en}
     }
-    set twins {}
     set top_signal_layer M7
     set supply_pin_layer M9
     set chain_count 8
@@ -160,36 +158,72 @@ if {$clock_shape ne ""} {
   }
 }
 
-# Pin twins: every east pin on the layer of its west twin and within one track of it
-if {[llength $twins]} {
-  set checked 0
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    set twin ""
-    foreach {pattern replacement} $twins {
-      if {[regsub $pattern $name $replacement twin]} {
-        break
-      }
-      set twin ""
-    }
-    if {$twin eq ""} {
-      continue
-    }
-    set twin_term [$block findBTerm $twin]
-    if {$twin_term eq "NULL"} {
-      fail "pin $name has no twin $twin"
-      continue
-    }
-    lassign [pin_box $bterm] x0 y0 x1 y1 layer
-    lassign [pin_box $twin_term] u0 v0 u1 v1 twin_layer
-    set pitch [[$tech findLayer $layer] getPitch]
-    set offset [expr {abs(($y0 + $y1) - ($v0 + $v1)) / 2}]
-    if {$layer ne $twin_layer || $offset > $pitch} {
-      fail "pin $twin is [microns $offset] um from $name on $twin_layer against $layer"
-    }
-    incr checked
+# Pins against the committed pin order: every pin of the file on its layer,
+# at its edge and offset, and every east twin on its west pin's track
+source pins/read_pin_order.tcl
+set pin_file [expr {[info exists ::env(CHECK_PIN_ORDER)] ? $::env(CHECK_PIN_ORDER) : "pins/$block_name.pins"}]
+set order [read_pin_order $pin_file]
+set mismatches [pin_order_mismatches $order]
+foreach mismatch $mismatches {
+  fail "pin order $pin_file against this layout: $mismatch"
+}
+
+proc pin_at {name side layer offset} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return "is not in the layout"
   }
-  pass "$checked pin twins looked at"
+  set shape [pin_box $bterm]
+  if {$shape eq ""} {
+    return "is not placed"
+  }
+  lassign $shape x0 y0 x1 y1 pin_layer
+  set edges [dict create west [expr {$x0 == [$::die xMin]}] east [expr {$x1 == [$::die xMax]}] north [expr {$y1 == [$::die yMax]}]]
+  set along [expr {$side eq "north" ? ($x0 + $x1) / 2.0 : ($y0 + $y1) / 2.0}]
+  if {$pin_layer ne $layer || ![dict get $edges $side] || abs($along - $offset * $::dbu) > 0.5} {
+    return "is on $pin_layer at ([microns $x0] [microns $y0]) ([microns $x1] [microns $y1]), not on $layer on the $side edge at $offset um"
+  }
+  return ""
+}
+
+set at_place 0
+set twins_checked 0
+set twins_on_track 0
+foreach row [dict get $order rows] {
+  lassign $row side layer track offset pin twin
+  set miss [pin_at $pin $side $layer $offset]
+  if {$miss ne ""} {
+    fail "pin $pin $miss, as $pin_file gives"
+  } else {
+    incr at_place
+  }
+  if {$twin eq "-"} {
+    continue
+  }
+  incr twins_checked
+  set twin_miss [pin_at $twin east $layer $offset]
+  if {$twin_miss ne ""} {
+    fail "pin $twin $twin_miss, the track of its twin $pin"
+  } else {
+    incr at_place
+  }
+  if {$miss eq "" && $twin_miss eq ""} {
+    incr twins_on_track
+  }
+}
+set listed [expr {[llength [dict get $order rows]] + $twins_checked}]
+if {$at_place == $listed} {
+  pass "$at_place of $listed pins at their place in $pin_file"
+} else {
+  fail "$at_place of $listed pins at their place in $pin_file"
+}
+if {$twins_checked} {
+  set text "$twins_checked pin twins looked at, $twins_on_track on their west pin's track"
+  if {$twins_on_track == $twins_checked} {
+    pass $text
+  } else {
+    fail $text
+  }
 }
 
 # Keep-out on the south edge, east of the middle: a hard blockage, signal routing blocked on M1 to M4
@@ -269,14 +303,17 @@ foreach bterm [$block getBTerms] {
     fail "pin [$bterm getName] is on $layer, above $top_signal_layer"
   }
 }
+set decoder [odb::dbWireDecoder]
+set layer_opcodes [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  set wire [$net getWire]
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $layer_opcodes && [[$decoder getLayer] getRoutingLevel] > $top_level} {
+      fail "net [$net getName] is routed on [[$decoder getLayer] getName]"
       break
     }
   }

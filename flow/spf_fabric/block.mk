@@ -77,7 +77,7 @@ $(FABRIC_DIR)/2_3_pdn.odb: $(FABRIC_DIR)/2_2_macros.odb flow/spf_fabric/pdn.tcl
 	$(fabric_env) $(PNR) flow/spf_fabric/pdn.tcl 2>&1 | tee $(FABRIC_DIR)/2_3_pdn.log
 
 # Pins
-$(FABRIC_DIR)/2_4_pins.odb: $(FABRIC_DIR)/2_3_pdn.odb flow/spf_fabric/pins.tcl
+$(FABRIC_DIR)/2_4_pins.odb: $(FABRIC_DIR)/2_3_pdn.odb flow/spf_fabric/pins.tcl pins/spf_fabric.pins pins/read_pin_order.tcl
 	$(fabric_env) $(PNR) flow/spf_fabric/pins.tcl 2>&1 | tee $(FABRIC_DIR)/2_4_pins.log
 
 # Global placement, scan stitching and repair

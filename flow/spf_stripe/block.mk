@@ -18,7 +18,8 @@ $(STRIPE_DIR)/1_synth.v: $(STRIPE_RTL) $(STRIPE_SDC) tools/synth.tcl
 	SYNTH_OUT_DIR=$(STRIPE_DIR) $(SYNTHESIZE) 2>&1 | tee $(STRIPE_DIR)/1_synth.log
 
 # Floorplan, pins, power grid and scan flops
-$(STRIPE_DIR)/2_floorplan.odb $(STRIPE_DIR)/2_floorplan.def &: $(STRIPE_DIR)/1_synth.v $(STRIPE_SCRIPTS) $(STRIPE_SDC)
+$(STRIPE_DIR)/2_floorplan.odb $(STRIPE_DIR)/2_floorplan.def &: $(STRIPE_DIR)/1_synth.v $(STRIPE_SCRIPTS) $(STRIPE_SDC) \
+  pins/spf_stripe.pins pins/read_pin_order.tcl
 	$(stripe_env) $(PNR) flow/spf_stripe/floorplan.tcl 2>&1 | tee $(STRIPE_DIR)/2_floorplan.log
 
 # Global placement, scan stitching and detailed placement

@@ -1,0 +1,118 @@
+# Pin order and hand-off views
+
+ALL_TARGETS += handoff
+
+# Regenerate the committed pin order files from the floorplans before the
+# pins. Neither database is a prerequisite, because the tile's floorplan
+# stage reads the file that this target writes.
+PIN_ORDER_STRIPE_DB ?= $(STRIPE_DIR)/2_floorplan_grid.odb
+PIN_ORDER_FABRIC_DB ?= $(FABRIC_DIR)/2_3_pdn.odb
+
+pin-order:
+	$(stripe_env) PIN_ORDER_DB=$(PIN_ORDER_STRIPE_DB) PIN_ORDER_FILE=pins/spf_stripe.pins \
+	  $(PNR) scripts/pin_order.tcl 2>&1 | tee $(STRIPE_DIR)/pin_order.log
+	$(fabric_env) PIN_ORDER_DB=$(PIN_ORDER_FABRIC_DB) PIN_ORDER_FILE=pins/spf_fabric.pins \
+	  $(PNR) scripts/pin_order.tcl 2>&1 | tee $(FABRIC_DIR)/pin_order.log
+
+.PHONY: pin-order
+
+# Hand-off folder: both levels from their routed final databases, the pin
+# order files and a manifest. Only final results are prerequisites, so the
+# layout is rerun only where make finds a final result out of date.
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CHECK_DIR := $(BUILD_DIR)/handoff_checks
+HANDOFF_STA ?= sta -no_init -no_splash -threads 1 -exit
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss tt ff
+
+HANDOFF_STRIPE := $(addprefix $(HANDOFF_DIR)/spf_stripe,.gds .lef .v \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_FABRIC := $(addprefix $(HANDOFF_DIR)/spf_fabric,.gds .lef .v .spef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+HANDOFF_PINS := $(HANDOFF_DIR)/spf_stripe.pins $(HANDOFF_DIR)/spf_fabric.pins
+HANDOFF_FILES := $(HANDOFF_STRIPE) $(HANDOFF_FABRIC) $(HANDOFF_PINS)
+HANDOFF_CHECKS := $(foreach level,spf_stripe spf_fabric,$(foreach mode,$(HANDOFF_MODES),\
+	$(HANDOFF_CHECK_DIR)/$(level)_$(mode).log $(HANDOFF_CHECK_DIR)/$(level)_$(mode)_project.rpt))
+
+# Copies of the final results
+handoff_copy = @mkdir -p $(@D) && cp $< $@ && echo "handoff: $< -> $@"
+
+$(HANDOFF_DIR)/spf_stripe.gds: $(STRIPE_DIR)/6_final.gds
+	$(handoff_copy)
+$(HANDOFF_DIR)/spf_stripe.lef: $(STRIPE_VIEWS)/spf_stripe.lef
+	$(handoff_copy)
+$(HANDOFF_DIR)/spf_stripe.v: $(STRIPE_DIR)/6_final.v
+	$(handoff_copy)
+$(HANDOFF_DIR)/spf_stripe_%.lib: $(STRIPE_VIEWS)/spf_stripe_%.lib
+	$(handoff_copy)
+$(HANDOFF_DIR)/spf_stripe_%.spef: $(STRIPE_VIEWS)/spf_stripe_%.spef
+	$(handoff_copy)
+$(HANDOFF_DIR)/spf_fabric.gds: $(FABRIC_DIR)/6_final.gds
+	$(handoff_copy)
+$(HANDOFF_DIR)/spf_fabric.lef: $(FABRIC_DIR)/handoff/spf_fabric.lef
+	$(handoff_copy)
+$(HANDOFF_DIR)/spf_fabric.v: $(FABRIC_DIR)/6_final.v
+	$(handoff_copy)
+$(HANDOFF_DIR)/spf_fabric.spef: $(FABRIC_DIR)/6_final.spef
+	$(handoff_copy)
+$(HANDOFF_DIR)/%.pins: pins/%.pins
+	$(handoff_copy)
+
+# Settings of a timing session on the handed-off netlist, Liberty and SPEF
+handoff_stripe_env = HANDOFF_TOP=spf_stripe HANDOFF_NETLIST=$(HANDOFF_DIR)/spf_stripe.v \
+	HANDOFF_LIBS_SS="$(SLOW_LIBS)" HANDOFF_LIBS_TT="$(TYPICAL_LIBS)" HANDOFF_LIBS_FF="$(FAST_LIBS)" \
+	HANDOFF_SPEF_SS=$(HANDOFF_DIR)/spf_stripe_ss.spef HANDOFF_SPEF_TT=$(HANDOFF_DIR)/spf_stripe_tt.spef \
+	HANDOFF_SPEF_FF=$(HANDOFF_DIR)/spf_stripe_ff.spef
+handoff_fabric_env = HANDOFF_TOP=spf_fabric HANDOFF_NETLIST=$(HANDOFF_DIR)/spf_fabric.v \
+	HANDOFF_LIBS_SS="$(SLOW_LIBS) $(FABRIC_SRAM_LIBS) $(HANDOFF_DIR)/spf_stripe_ss.lib" \
+	HANDOFF_LIBS_TT="$(TYPICAL_LIBS) $(FABRIC_SRAM_LIBS) $(HANDOFF_DIR)/spf_stripe_tt.lib" \
+	HANDOFF_LIBS_FF="$(FAST_LIBS) $(FABRIC_SRAM_LIBS) $(HANDOFF_DIR)/spf_stripe_ff.lib" \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/spf_fabric.spef
+
+# Stand-alone constraints of each mode, written from the project's own on the
+# routed level, with the worst slack that the project's constraints give
+$(HANDOFF_DIR)/spf_stripe_%.sdc $(HANDOFF_CHECK_DIR)/spf_stripe_%_project.rpt: $(HANDOFF_DIR)/spf_stripe.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spf_stripe_$(corner).spef) constraints/spf_stripe_%.sdc \
+  constraints/spf_stripe_interface.sdc scripts/handoff/sdc.tcl
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	$(handoff_stripe_env) HANDOFF_MODE=$* HANDOFF_SDC=constraints/spf_stripe_$*.sdc HANDOFF_WRITE_SDC=$(HANDOFF_DIR)/spf_stripe_$*.sdc \
+	  HANDOFF_REPORT=$(HANDOFF_CHECK_DIR)/spf_stripe_$*_project.rpt \
+	  $(HANDOFF_STA) scripts/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_CHECK_DIR)/spf_stripe_$*_project.log
+
+$(HANDOFF_DIR)/spf_fabric_%.sdc $(HANDOFF_CHECK_DIR)/spf_fabric_%_project.rpt: $(HANDOFF_DIR)/spf_fabric.v \
+  $(HANDOFF_DIR)/spf_fabric.spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spf_stripe_$(corner).lib) \
+  constraints/spf_fabric_%.sdc constraints/spf_fabric_interface.sdc scripts/handoff/sdc.tcl
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	$(handoff_fabric_env) HANDOFF_MODE=$* HANDOFF_SDC=constraints/spf_fabric_$*.sdc HANDOFF_WRITE_SDC=$(HANDOFF_DIR)/spf_fabric_$*.sdc \
+	  HANDOFF_REPORT=$(HANDOFF_CHECK_DIR)/spf_fabric_$*_project.rpt \
+	  $(HANDOFF_STA) scripts/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_CHECK_DIR)/spf_fabric_$*_project.log
+
+# Read each hand-off SDC in a fresh session and compare its worst slack
+# with the project's constraints
+$(HANDOFF_CHECK_DIR)/spf_stripe_%.log: $(HANDOFF_DIR)/spf_stripe_%.sdc $(HANDOFF_CHECK_DIR)/spf_stripe_%_project.rpt \
+  scripts/handoff/check_sdc.py
+	$(handoff_stripe_env) HANDOFF_MODE=$* HANDOFF_SDC=$< HANDOFF_REPORT=$(HANDOFF_CHECK_DIR)/spf_stripe_$*_handoff.rpt \
+	  $(HANDOFF_STA) scripts/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_CHECK_DIR)/spf_stripe_$*_handoff.log
+	python3 scripts/handoff/check_sdc.py --sdc $< --log $(HANDOFF_CHECK_DIR)/spf_stripe_$*_handoff.log \
+	  --slack $(HANDOFF_CHECK_DIR)/spf_stripe_$*_handoff.rpt --project-slack $(HANDOFF_CHECK_DIR)/spf_stripe_$*_project.rpt \
+	  | tee $@.tmp && mv $@.tmp $@
+
+$(HANDOFF_CHECK_DIR)/spf_fabric_%.log: $(HANDOFF_DIR)/spf_fabric_%.sdc $(HANDOFF_CHECK_DIR)/spf_fabric_%_project.rpt \
+  scripts/handoff/check_sdc.py
+	$(handoff_fabric_env) HANDOFF_MODE=$* HANDOFF_SDC=$< HANDOFF_REPORT=$(HANDOFF_CHECK_DIR)/spf_fabric_$*_handoff.rpt \
+	  $(HANDOFF_STA) scripts/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_CHECK_DIR)/spf_fabric_$*_handoff.log
+	python3 scripts/handoff/check_sdc.py --sdc $< --log $(HANDOFF_CHECK_DIR)/spf_fabric_$*_handoff.log \
+	  --slack $(HANDOFF_CHECK_DIR)/spf_fabric_$*_handoff.rpt --project-slack $(HANDOFF_CHECK_DIR)/spf_fabric_$*_project.rpt \
+	  | tee $@.tmp && mv $@.tmp $@
+
+# Manifest of every handed-off file, written once the constraints check out
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
+	@{ echo "# Stanchion-SPF hand-off, written by make handoff from commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
+	  echo "# file size_bytes sha256"; \
+	  for file in $(notdir $(HANDOFF_FILES)); do \
+	    echo "$$file $$(stat -c %s $(HANDOFF_DIR)/$$file) $$(sha256sum $(HANDOFF_DIR)/$$file | cut -d' ' -f1)"; \
+	  done; } > $@.tmp && mv $@.tmp $@
+	@cat $@
+
+handoff: $(HANDOFF_DIR)/MANIFEST
+
+.PHONY: handoff
