@@ -18,3 +18,5 @@ fabric-signoff-1,e9abcef-dirty,spf_fabric,signoff,138.7,,8.5,0,0,2634,18127,SIGN
 fabric-signoff-2,39b99da-dirty,spf_fabric,signoff,138.7,,8.5,0,0,2634,18127,SIGNOFF OPEN: 26 passed; open design ir levels; tile counted without power (tile run restarted)
 fabric-signoff-4,5ba3b57-dirty,spf_fabric,signoff,138.7,,8.5,0,0,2634,18127,SIGNOFF OPEN: 28 passed; open ir (VDD 2.77% VSS 3.20% of 2.5%); run 3 stopped for a stale pending row
 fabric-place-1,483b48e,spf_fabric,placement,-3.3,-4.9,-17.8,0,,1992,11100,provisional tile views from the placed tile; trial global route without overflow
+make-signoff-1,f30af2e,spf_stripe,sign-off,9.5,0,5.3,0,0,2774.4,16893,clean checkout; SIGNOFF PASS
+make-signoff-1,f30af2e,spf_fabric,sign-off,138.7,0,8.5,0,0,2634.2,18127,clean checkout; SIGNOFF OPEN (IR 2.77% VDD 3.20% VSS); hierarchy flat_vs_views failed
