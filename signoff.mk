@@ -14,6 +14,7 @@ signoff: stripe-final stripe-views fabric-final
 	  "stripe-clock=$(MAKE) stripe-clock-report" \
 	  "fabric-clock=$(MAKE) fabric-clock-report" \
 	  "stripe-floorplan=$(MAKE) stripe-check-floorplan" \
+	  "feed-points=python3 scripts/bump_sources.py --check" \
 	  "stripe-scan-shift=$(MAKE) check-scan-stripe STRIPE_SCAN_NETLIST=$(FINAL_STRIPE_NETLIST)" \
 	  "fabric-scan-shift=$(MAKE) check-scan-fabric FABRIC_SCAN_NETLIST=$(FINAL_FABRIC_NETLIST) FABRIC_TILE_NETLIST=$(FINAL_STRIPE_NETLIST)" \
 	  "four-state-reset=$(MAKE) check-xprop" \

@@ -84,54 +84,252 @@ to = ["u_reset_sync.stage1"]
 modes = ["func"]
 reason = "rst_n is the fabric's asynchronous reset, synchronized by spf_reset_sync before it reaches any other register"
 
-# Feed points: the M9 strap segments under the SoC's bumps, taken at a 100 um
-# pitch in both directions for each net. The bump columns stand 46 um inside
-# both die edges, where the memories draw most of the current, with VDD in two
-# rows 50 um above and below the die's middle and VSS in the row between them.
-# Each bump is taken as a 16 um pad, fed at five points along each strap of
-# its net under the pad.
+# Feed points: the M9 strap segments under the SoC's bumps, which stand in a
+# regular array with VDD and VSS alternating along each row
 [power]
+# BEGIN feed points
+# Written by scripts/bump_sources.py from the bump array in flow/spf_fabric/setup.tcl
+# (pitch 50 um along a row, rows 100 um apart, first bump
+# at 10 29.8 um) and the M9 straps of the routed top.
+# 10 VDD and 10 VSS bumps, each a 16 um pad fed at points 4 um apart
+# along each strap of its net under it.
 sources.VDD = [
-  ["M9", 42.16, 21.78], ["M9", 42.16, 25.78], ["M9", 42.16, 29.78], ["M9", 42.16, 33.78], ["M9", 42.16, 37.78],
-  ["M9", 48.16, 21.78], ["M9", 48.16, 25.78], ["M9", 48.16, 29.78], ["M9", 48.16, 33.78], ["M9", 48.16, 37.78],
-  ["M9", 54.16, 21.78], ["M9", 54.16, 25.78], ["M9", 54.16, 29.78], ["M9", 54.16, 33.78], ["M9", 54.16, 37.78],
-  ["M9", 144.16, 21.78], ["M9", 144.16, 25.78], ["M9", 144.16, 29.78], ["M9", 144.16, 33.78], ["M9", 144.16, 37.78],
-  ["M9", 150.16, 21.78], ["M9", 150.16, 25.78], ["M9", 150.16, 29.78], ["M9", 150.16, 33.78], ["M9", 150.16, 37.78],
-  ["M9", 240.16, 21.78], ["M9", 240.16, 25.78], ["M9", 240.16, 29.78], ["M9", 240.16, 33.78], ["M9", 240.16, 37.78],
-  ["M9", 246.16, 21.78], ["M9", 246.16, 25.78], ["M9", 246.16, 29.78], ["M9", 246.16, 33.78], ["M9", 246.16, 37.78],
-  ["M9", 252.16, 21.78], ["M9", 252.16, 25.78], ["M9", 252.16, 29.78], ["M9", 252.16, 33.78], ["M9", 252.16, 37.78],
-  ["M9", 342.16, 21.78], ["M9", 342.16, 25.78], ["M9", 342.16, 29.78], ["M9", 342.16, 33.78], ["M9", 342.16, 37.78],
-  ["M9", 348.16, 21.78], ["M9", 348.16, 25.78], ["M9", 348.16, 29.78], ["M9", 348.16, 33.78], ["M9", 348.16, 37.78],
-  ["M9", 354.16, 21.78], ["M9", 354.16, 25.78], ["M9", 354.16, 29.78], ["M9", 354.16, 33.78], ["M9", 354.16, 37.78],
-  ["M9", 444.16, 21.78], ["M9", 444.16, 25.78], ["M9", 444.16, 29.78], ["M9", 444.16, 33.78], ["M9", 444.16, 37.78],
-  ["M9", 450.16, 21.78], ["M9", 450.16, 25.78], ["M9", 450.16, 29.78], ["M9", 450.16, 33.78], ["M9", 450.16, 37.78],
-  ["M9", 42.16, 121.78], ["M9", 42.16, 125.78], ["M9", 42.16, 129.78], ["M9", 42.16, 133.78], ["M9", 42.16, 137.78],
-  ["M9", 48.16, 121.78], ["M9", 48.16, 125.78], ["M9", 48.16, 129.78], ["M9", 48.16, 133.78], ["M9", 48.16, 137.78],
-  ["M9", 54.16, 121.78], ["M9", 54.16, 125.78], ["M9", 54.16, 129.78], ["M9", 54.16, 133.78], ["M9", 54.16, 137.78],
-  ["M9", 144.16, 121.78], ["M9", 144.16, 125.78], ["M9", 144.16, 129.78], ["M9", 144.16, 133.78], ["M9", 144.16, 137.78],
-  ["M9", 150.16, 121.78], ["M9", 150.16, 125.78], ["M9", 150.16, 129.78], ["M9", 150.16, 133.78], ["M9", 150.16, 137.78],
-  ["M9", 240.16, 121.78], ["M9", 240.16, 125.78], ["M9", 240.16, 129.78], ["M9", 240.16, 133.78], ["M9", 240.16, 137.78],
-  ["M9", 246.16, 121.78], ["M9", 246.16, 125.78], ["M9", 246.16, 129.78], ["M9", 246.16, 133.78], ["M9", 246.16, 137.78],
-  ["M9", 252.16, 121.78], ["M9", 252.16, 125.78], ["M9", 252.16, 129.78], ["M9", 252.16, 133.78], ["M9", 252.16, 137.78],
-  ["M9", 342.16, 121.78], ["M9", 342.16, 125.78], ["M9", 342.16, 129.78], ["M9", 342.16, 133.78], ["M9", 342.16, 137.78],
-  ["M9", 348.16, 121.78], ["M9", 348.16, 125.78], ["M9", 348.16, 129.78], ["M9", 348.16, 133.78], ["M9", 348.16, 137.78],
-  ["M9", 354.16, 121.78], ["M9", 354.16, 125.78], ["M9", 354.16, 129.78], ["M9", 354.16, 133.78], ["M9", 354.16, 137.78],
-  ["M9", 444.16, 121.78], ["M9", 444.16, 125.78], ["M9", 444.16, 129.78], ["M9", 444.16, 133.78], ["M9", 444.16, 137.78],
-  ["M9", 450.16, 121.78], ["M9", 450.16, 125.78], ["M9", 450.16, 129.78], ["M9", 450.16, 133.78], ["M9", 450.16, 137.78],
+  ["M9", 6.16, 21.80],
+  ["M9", 6.16, 25.80],
+  ["M9", 6.16, 29.80],
+  ["M9", 6.16, 33.80],
+  ["M9", 6.16, 37.80],
+  ["M9", 12.16, 21.80],
+  ["M9", 12.16, 25.80],
+  ["M9", 12.16, 29.80],
+  ["M9", 12.16, 33.80],
+  ["M9", 12.16, 37.80],
+  ["M9", 108.16, 21.80],
+  ["M9", 108.16, 25.80],
+  ["M9", 108.16, 29.80],
+  ["M9", 108.16, 33.80],
+  ["M9", 108.16, 37.80],
+  ["M9", 114.16, 21.80],
+  ["M9", 114.16, 25.80],
+  ["M9", 114.16, 29.80],
+  ["M9", 114.16, 33.80],
+  ["M9", 114.16, 37.80],
+  ["M9", 204.16, 21.80],
+  ["M9", 204.16, 25.80],
+  ["M9", 204.16, 29.80],
+  ["M9", 204.16, 33.80],
+  ["M9", 204.16, 37.80],
+  ["M9", 210.16, 21.80],
+  ["M9", 210.16, 25.80],
+  ["M9", 210.16, 29.80],
+  ["M9", 210.16, 33.80],
+  ["M9", 210.16, 37.80],
+  ["M9", 216.16, 21.80],
+  ["M9", 216.16, 25.80],
+  ["M9", 216.16, 29.80],
+  ["M9", 216.16, 33.80],
+  ["M9", 216.16, 37.80],
+  ["M9", 306.16, 21.80],
+  ["M9", 306.16, 25.80],
+  ["M9", 306.16, 29.80],
+  ["M9", 306.16, 33.80],
+  ["M9", 306.16, 37.80],
+  ["M9", 312.16, 21.80],
+  ["M9", 312.16, 25.80],
+  ["M9", 312.16, 29.80],
+  ["M9", 312.16, 33.80],
+  ["M9", 312.16, 37.80],
+  ["M9", 408.16, 21.80],
+  ["M9", 408.16, 25.80],
+  ["M9", 408.16, 29.80],
+  ["M9", 408.16, 33.80],
+  ["M9", 408.16, 37.80],
+  ["M9", 414.16, 21.80],
+  ["M9", 414.16, 25.80],
+  ["M9", 414.16, 29.80],
+  ["M9", 414.16, 33.80],
+  ["M9", 414.16, 37.80],
+  ["M9", 54.16, 121.80],
+  ["M9", 54.16, 125.80],
+  ["M9", 54.16, 129.80],
+  ["M9", 54.16, 133.80],
+  ["M9", 54.16, 137.80],
+  ["M9", 60.16, 121.80],
+  ["M9", 60.16, 125.80],
+  ["M9", 60.16, 129.80],
+  ["M9", 60.16, 133.80],
+  ["M9", 60.16, 137.80],
+  ["M9", 66.16, 121.80],
+  ["M9", 66.16, 125.80],
+  ["M9", 66.16, 129.80],
+  ["M9", 66.16, 133.80],
+  ["M9", 66.16, 137.80],
+  ["M9", 156.16, 121.80],
+  ["M9", 156.16, 125.80],
+  ["M9", 156.16, 129.80],
+  ["M9", 156.16, 133.80],
+  ["M9", 156.16, 137.80],
+  ["M9", 162.16, 121.80],
+  ["M9", 162.16, 125.80],
+  ["M9", 162.16, 129.80],
+  ["M9", 162.16, 133.80],
+  ["M9", 162.16, 137.80],
+  ["M9", 258.16, 121.80],
+  ["M9", 258.16, 125.80],
+  ["M9", 258.16, 129.80],
+  ["M9", 258.16, 133.80],
+  ["M9", 258.16, 137.80],
+  ["M9", 264.16, 121.80],
+  ["M9", 264.16, 125.80],
+  ["M9", 264.16, 129.80],
+  ["M9", 264.16, 133.80],
+  ["M9", 264.16, 137.80],
+  ["M9", 354.16, 121.80],
+  ["M9", 354.16, 125.80],
+  ["M9", 354.16, 129.80],
+  ["M9", 354.16, 133.80],
+  ["M9", 354.16, 137.80],
+  ["M9", 360.16, 121.80],
+  ["M9", 360.16, 125.80],
+  ["M9", 360.16, 129.80],
+  ["M9", 360.16, 133.80],
+  ["M9", 360.16, 137.80],
+  ["M9", 366.16, 121.80],
+  ["M9", 366.16, 125.80],
+  ["M9", 366.16, 129.80],
+  ["M9", 366.16, 133.80],
+  ["M9", 366.16, 137.80],
+  ["M9", 456.16, 121.80],
+  ["M9", 456.16, 125.80],
+  ["M9", 456.16, 129.80],
+  ["M9", 456.16, 133.80],
+  ["M9", 456.16, 137.80],
+  ["M9", 462.16, 121.80],
+  ["M9", 462.16, 125.80],
+  ["M9", 462.16, 129.80],
+  ["M9", 462.16, 133.80],
+  ["M9", 462.16, 137.80],
 ]
 sources.VSS = [
-  ["M9", 39.16, 71.78], ["M9", 39.16, 75.78], ["M9", 39.16, 79.78], ["M9", 39.16, 83.78], ["M9", 39.16, 87.78],
-  ["M9", 45.16, 71.78], ["M9", 45.16, 75.78], ["M9", 45.16, 79.78], ["M9", 45.16, 83.78], ["M9", 45.16, 87.78],
-  ["M9", 51.16, 71.78], ["M9", 51.16, 75.78], ["M9", 51.16, 79.78], ["M9", 51.16, 83.78], ["M9", 51.16, 87.78],
-  ["M9", 141.16, 71.78], ["M9", 141.16, 75.78], ["M9", 141.16, 79.78], ["M9", 141.16, 83.78], ["M9", 141.16, 87.78],
-  ["M9", 147.16, 71.78], ["M9", 147.16, 75.78], ["M9", 147.16, 79.78], ["M9", 147.16, 83.78], ["M9", 147.16, 87.78],
-  ["M9", 153.16, 71.78], ["M9", 153.16, 75.78], ["M9", 153.16, 79.78], ["M9", 153.16, 83.78], ["M9", 153.16, 87.78],
-  ["M9", 243.16, 71.78], ["M9", 243.16, 75.78], ["M9", 243.16, 79.78], ["M9", 243.16, 83.78], ["M9", 243.16, 87.78],
-  ["M9", 249.16, 71.78], ["M9", 249.16, 75.78], ["M9", 249.16, 79.78], ["M9", 249.16, 83.78], ["M9", 249.16, 87.78],
-  ["M9", 339.16, 71.78], ["M9", 339.16, 75.78], ["M9", 339.16, 79.78], ["M9", 339.16, 83.78], ["M9", 339.16, 87.78],
-  ["M9", 345.16, 71.78], ["M9", 345.16, 75.78], ["M9", 345.16, 79.78], ["M9", 345.16, 83.78], ["M9", 345.16, 87.78],
-  ["M9", 351.16, 71.78], ["M9", 351.16, 75.78], ["M9", 351.16, 79.78], ["M9", 351.16, 83.78], ["M9", 351.16, 87.78],
-  ["M9", 441.16, 71.78], ["M9", 441.16, 75.78], ["M9", 441.16, 79.78], ["M9", 441.16, 83.78], ["M9", 441.16, 87.78],
-  ["M9", 447.16, 71.78], ["M9", 447.16, 75.78], ["M9", 447.16, 79.78], ["M9", 447.16, 83.78], ["M9", 447.16, 87.78],
-  ["M9", 453.16, 71.78], ["M9", 453.16, 75.78], ["M9", 453.16, 79.78], ["M9", 453.16, 83.78], ["M9", 453.16, 87.78],
+  ["M9", 57.16, 21.80],
+  ["M9", 57.16, 25.80],
+  ["M9", 57.16, 29.80],
+  ["M9", 57.16, 33.80],
+  ["M9", 57.16, 37.80],
+  ["M9", 63.16, 21.80],
+  ["M9", 63.16, 25.80],
+  ["M9", 63.16, 29.80],
+  ["M9", 63.16, 33.80],
+  ["M9", 63.16, 37.80],
+  ["M9", 153.16, 21.80],
+  ["M9", 153.16, 25.80],
+  ["M9", 153.16, 29.80],
+  ["M9", 153.16, 33.80],
+  ["M9", 153.16, 37.80],
+  ["M9", 159.16, 21.80],
+  ["M9", 159.16, 25.80],
+  ["M9", 159.16, 29.80],
+  ["M9", 159.16, 33.80],
+  ["M9", 159.16, 37.80],
+  ["M9", 165.16, 21.80],
+  ["M9", 165.16, 25.80],
+  ["M9", 165.16, 29.80],
+  ["M9", 165.16, 33.80],
+  ["M9", 165.16, 37.80],
+  ["M9", 255.16, 21.80],
+  ["M9", 255.16, 25.80],
+  ["M9", 255.16, 29.80],
+  ["M9", 255.16, 33.80],
+  ["M9", 255.16, 37.80],
+  ["M9", 261.16, 21.80],
+  ["M9", 261.16, 25.80],
+  ["M9", 261.16, 29.80],
+  ["M9", 261.16, 33.80],
+  ["M9", 261.16, 37.80],
+  ["M9", 357.16, 21.80],
+  ["M9", 357.16, 25.80],
+  ["M9", 357.16, 29.80],
+  ["M9", 357.16, 33.80],
+  ["M9", 357.16, 37.80],
+  ["M9", 363.16, 21.80],
+  ["M9", 363.16, 25.80],
+  ["M9", 363.16, 29.80],
+  ["M9", 363.16, 33.80],
+  ["M9", 363.16, 37.80],
+  ["M9", 453.16, 21.80],
+  ["M9", 453.16, 25.80],
+  ["M9", 453.16, 29.80],
+  ["M9", 453.16, 33.80],
+  ["M9", 453.16, 37.80],
+  ["M9", 459.16, 21.80],
+  ["M9", 459.16, 25.80],
+  ["M9", 459.16, 29.80],
+  ["M9", 459.16, 33.80],
+  ["M9", 459.16, 37.80],
+  ["M9", 465.16, 21.80],
+  ["M9", 465.16, 25.80],
+  ["M9", 465.16, 29.80],
+  ["M9", 465.16, 33.80],
+  ["M9", 465.16, 37.80],
+  ["M9", 3.16, 121.80],
+  ["M9", 3.16, 125.80],
+  ["M9", 3.16, 129.80],
+  ["M9", 3.16, 133.80],
+  ["M9", 3.16, 137.80],
+  ["M9", 9.16, 121.80],
+  ["M9", 9.16, 125.80],
+  ["M9", 9.16, 129.80],
+  ["M9", 9.16, 133.80],
+  ["M9", 9.16, 137.80],
+  ["M9", 15.16, 121.80],
+  ["M9", 15.16, 125.80],
+  ["M9", 15.16, 129.80],
+  ["M9", 15.16, 133.80],
+  ["M9", 15.16, 137.80],
+  ["M9", 105.16, 121.80],
+  ["M9", 105.16, 125.80],
+  ["M9", 105.16, 129.80],
+  ["M9", 105.16, 133.80],
+  ["M9", 105.16, 137.80],
+  ["M9", 111.16, 121.80],
+  ["M9", 111.16, 125.80],
+  ["M9", 111.16, 129.80],
+  ["M9", 111.16, 133.80],
+  ["M9", 111.16, 137.80],
+  ["M9", 207.16, 121.80],
+  ["M9", 207.16, 125.80],
+  ["M9", 207.16, 129.80],
+  ["M9", 207.16, 133.80],
+  ["M9", 207.16, 137.80],
+  ["M9", 213.16, 121.80],
+  ["M9", 213.16, 125.80],
+  ["M9", 213.16, 129.80],
+  ["M9", 213.16, 133.80],
+  ["M9", 213.16, 137.80],
+  ["M9", 303.16, 121.80],
+  ["M9", 303.16, 125.80],
+  ["M9", 303.16, 129.80],
+  ["M9", 303.16, 133.80],
+  ["M9", 303.16, 137.80],
+  ["M9", 309.16, 121.80],
+  ["M9", 309.16, 125.80],
+  ["M9", 309.16, 129.80],
+  ["M9", 309.16, 133.80],
+  ["M9", 309.16, 137.80],
+  ["M9", 315.16, 121.80],
+  ["M9", 315.16, 125.80],
+  ["M9", 315.16, 129.80],
+  ["M9", 315.16, 133.80],
+  ["M9", 315.16, 137.80],
+  ["M9", 405.16, 121.80],
+  ["M9", 405.16, 125.80],
+  ["M9", 405.16, 129.80],
+  ["M9", 405.16, 133.80],
+  ["M9", 405.16, 137.80],
+  ["M9", 411.16, 121.80],
+  ["M9", 411.16, 125.80],
+  ["M9", 411.16, 129.80],
+  ["M9", 411.16, 133.80],
+  ["M9", 411.16, 137.80],
 ]
+# END feed points

@@ -165,7 +165,9 @@ proc register_lag {} {
 }
 
 # Delay the earlier tree at its root, one buffer at a time, until the lag is
-# under half a buffer's delay
+# under half a buffer's delay. The routed register tree comes out 20 to 30 ps
+# earlier than this estimate while the tile pins move by a few ps, so the tile
+# tree gets no buffer that would leave the registers ahead of the tiles.
 set chain_roots $register_roots
 set chain_name clk_register_delay
 set lag [register_lag]
@@ -176,6 +178,9 @@ if {$lag > 0} {
 set chain {}
 set step_delay 0.0
 while {abs($lag) > max(5.0, $step_delay / 2) && [llength $chain] < 20} {
+  if {$chain_name eq "clk_tile_delay" && $step_delay > 0 && $lag - $step_delay < -5.0} {
+    break
+  }
   set buffer [insert_buffer -buffer_cell $clock_delay_buffer \
     -load_pins [lmap iterm $chain_roots {iterm_pin $iterm}] \
     -buffer_name ${chain_name}_[llength $chain] -net_name ${chain_name}_net_[llength $chain]]

@@ -71,42 +71,40 @@ foreach name $tile_names {
   incr index
 }
 
-# Stack the west memories against the west core edge, mirrored so that their
-# pin edge faces the input logic and tile 0. The configuration store takes the
-# ends and the input buffer the middle, where the stream enters.
+# Set the memories between the SoC's bumps, since each one draws as much
+# current as a few thousand cells. Each west pair stands back to back on a
+# bump row, halfway between a VDD and a VSS bump: the configuration store
+# faces the input logic and the input buffer faces the feeder and tile 0.
+# The south pair holds the high half of the row (lanes 4 to 7).
 lassign [master_size fakeram_256x64] store_width store_height
 lassign [master_size fakeregfile_64x64] buffer_width buffer_height
-set store_hi [macros_of fakeram_256x64 u_cfgstore_hi*]
-set store_lo [macros_of fakeram_256x64 u_cfgstore_lo*]
-set inbuf_hi [macros_of fakeregfile_64x64 u_inbuf_hi*]
-set inbuf_lo [macros_of fakeregfile_64x64 u_inbuf_lo*]
-
-set store_hi_y [snap_nearest $core_y0 $sram_grid_y]
-set store_lo_y [snap_down [expr {$core_y1 - $store_height}] $sram_grid_y]
-set west_gap [expr {($store_lo_y - $store_hi_y - $store_height - 2 * $buffer_height) / 3.0}]
-set inbuf_hi_y [snap_nearest [expr {$store_hi_y + $store_height + $west_gap}] $sram_grid_y]
-set inbuf_lo_y [snap_nearest [expr {$inbuf_hi_y + $buffer_height + $west_gap}] $sram_grid_y]
-place_fixed $store_hi $core_x0 $store_hi_y MY
-place_fixed $inbuf_hi $core_x0 $inbuf_hi_y MY
-place_fixed $inbuf_lo $core_x0 $inbuf_lo_y MY
-place_fixed $store_lo $core_x0 $store_lo_y MY
-
-# Keep the placer out of the dead-end channels between the stacked memories,
-# whose mouths the port wires need
-set channel_x1 [expr {$core_x0 + min($store_width, $buffer_width)}]
-foreach {lower upper} [list $store_hi $inbuf_hi $inbuf_hi $inbuf_lo $inbuf_lo $store_lo] {
-  set bottom [expr {[[[$block_db findInst $lower] getBBox] yMax] / double($dbu)}]
-  set top [expr {[[[$block_db findInst $upper] getBBox] yMin] / double($dbu)}]
-  create_blockage -region [list $core_x0 $bottom $channel_x1 $top] -soft
+set pair_gap [expr {2 * $macro_halo}]
+set pair_width [expr {$store_width + $pair_gap + $buffer_width}]
+set pair_x [snap_nearest [expr {$bump_x0 + $bump_pitch / 2 - $pair_width / 2}] $tile_grid_x]
+set buffer_x [expr {$pair_x + $store_width + $pair_gap}]
+foreach half {hi lo} row_y [list $bump_y0 [expr {$bump_y0 + $bump_row_pitch}]] {
+  place_fixed [macros_of fakeram_256x64 u_cfgstore_${half}*] $pair_x \
+    [snap_nearest [expr {$row_y - $store_height / 2}] $sram_grid_y] R0
+  place_fixed [macros_of fakeregfile_64x64 u_inbuf_${half}*] $buffer_x \
+    [snap_nearest [expr {$row_y - $buffer_height / 2}] $sram_grid_y] MY
 }
 
-# Set the output buffer against the east core edge at R0, its pins facing
-# tile 7, each half beside the lanes that it holds (lanes 0 to 3 north)
-set outbuf_x [snap_down [expr {$core_x1 - $buffer_width}] $tile_grid_x]
-set outbuf_lo [macros_of fakeregfile_64x64 u_outbuf_lo*]
-set outbuf_hi [macros_of fakeregfile_64x64 u_outbuf_hi*]
-place_fixed $outbuf_lo $outbuf_x [snap_nearest [expr {$tile_y + 0.75 * $tile_height - $buffer_height / 2}] $sram_grid_y] R0
-place_fixed $outbuf_hi $outbuf_x [snap_nearest [expr {$tile_y + 0.25 * $tile_height - $buffer_height / 2}] $sram_grid_y] R0
+# Keep cells out of the gap between the backs of each pair
+foreach half {hi lo} {
+  set box [[$block_db findInst [macros_of fakeregfile_64x64 u_inbuf_${half}*]] getBBox]
+  create_blockage -region [list [expr {$pair_x + $store_width}] [expr {[$box yMin] / double($dbu)}] \
+    $buffer_x [expr {[$box yMax] / double($dbu)}]]
+}
+
+# Set the output buffer under the last bump column, between tile 7 and the
+# drain, its pins facing tile 7 and each half on the bump row beside the
+# lanes that it holds (lanes 0 to 3 north)
+set east_column_x [expr {$bump_x0 + $bump_pitch * floor(($core_x1 - $bump_x0 - $buffer_width / 2) / $bump_pitch)}]
+set outbuf_x [snap_nearest [expr {$east_column_x - $buffer_width / 2}] $tile_grid_x]
+foreach half {hi lo} row_y [list $bump_y0 [expr {$bump_y0 + $bump_row_pitch}]] {
+  place_fixed [macros_of fakeregfile_64x64 u_outbuf_${half}*] $outbuf_x \
+    [snap_nearest [expr {$row_y - $buffer_height / 2}] $sram_grid_y] R0
+}
 
 # Reserve the monitor keep-out on the south edge, its west edge east of the
 # die's centre line: no cells and no routing on the lower layers

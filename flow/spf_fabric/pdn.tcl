@@ -28,8 +28,8 @@ set strap_offset [expr {fmod([lindex $tile_x 0] - $core_x0 + 4.5, $strap_pitch)}
 
 # Rails and the M5 and M6 straps over the cell rows, the M7 straps that also
 # cross the tiles, and the M8 and M9 mesh, whose straps are the block's pins.
-# The SoC feeds the mesh only at bumps 100 um apart, and the memories at the
-# die's edges draw most of the current, so the mesh is as dense as the kit
+# The SoC feeds the mesh only at bumps 50 um apart along rows 100 um apart,
+# and the memories draw much of the current, so the mesh is as dense as the kit
 # allows (straps of the widest 2 um at the 1 um spacing of wide wires) and the
 # M5 and M6 straps are twice the usual density.
 define_pdn_grid -name fabric_grid -voltage_domains CORE -pins M9
@@ -56,11 +56,13 @@ add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch 0.078
 
 # Cross the memories' M4 supply pins with dense straps of their own up to M7,
 # since the narrow memories can fall between two M7 pairs of the main grid and
-# each one draws as much current as a few thousand cells
+# each one draws as much current as a few thousand cells. The M5 straps cross
+# the pins every 0.54 um and the M6 straps are twice as dense as the main
+# grid's, because a register file drew 0.5% of drop between M9 and its pins.
 define_pdn_grid -macro -name sram_grid -cells {fakeregfile_64x64 fakeram_256x64} -voltage_domains CORE \
   -halo $macro_halo -grid_over_boundary
-add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
-add_pdn_stripe -grid sram_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.35
+add_pdn_stripe -grid sram_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.27
+add_pdn_stripe -grid sram_grid -layer M6 -width 0.544 -spacing 0.096 -pitch 1.35 -offset 0.675
 add_pdn_stripe -grid sram_grid -layer M7 -width 0.544 -spacing 0.256 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 add_pdn_connect -grid sram_grid -layers {M5 M6}

@@ -15,6 +15,15 @@ set core_margin 2.16
 set tile_grid_x 0.432
 set tile_grid_y 2.16
 
+# Bump array that the SoC must give, as offsets from the die's south-west
+# corner. VDD and VSS alternate every 50 um along each row, the rows stand
+# 100 um apart, and each row starts with the other net, so each net has one
+# bump in 10,000 um2. The memories stand on the bump rows.
+set bump_pitch 50.0
+set bump_row_pitch 100.0
+set bump_x0 10.0
+set bump_y0 29.8
+
 # Memories sit on the M4 track pitch, so that their pins are on track
 set sram_grid_y 0.048
 set macro_halo 1.08
