@@ -34,12 +34,18 @@ The tile is hardened once and placed eight times in a chain from west
 (``u_stripe0``) to east (``u_stripe7``), so every stripe has the same netlist,
 timing and clock insertion delay.
 
-``CONTEXTS`` is 6. The plan allowed 2 to 6 and asked for the value that brings
-the tile nearest 23,500 cells. In the first synthesis the tile had 12,054 cells
-at 4 contexts (run ``first-synthesis-c4``) and 12,470 at 6
-(``first-synthesis-c6``), and a scratch synthesis of the same RTL gave 10,315,
-11,264 and 11,925 cells at 2, 4 and 6. Every value lies far below the plan's
-figure, so the largest accepted value comes nearest. Every part of the design
+``CONTEXTS`` is 6, its maximum. The first estimate put a tile at about 23,500
+cells and the top at about 14,000, about 202,000 placed in all, and asked for
+the value of ``CONTEXTS`` that brings the tile nearest its estimate. In the
+first synthesis the tile had 12,054 cells at 4 contexts (run
+``first-synthesis-c4``) and 12,470 at 6 (``first-synthesis-c6``), and a
+scratch synthesis of the same RTL gave 10,315, 11,264 and 11,925 cells at 2, 4
+and 6. Every value lies far below the estimate, so the largest accepted value
+comes nearest. The planned size is therefore the measured one: a tile of
+12,470 cells after synthesis and about 17,000 placed (16,893 routed), and a top
+of about 18,400 placed, about 153,000 placed in all. These figures were
+measured with every unit at full function and nothing padded, so the
+difference from the first estimate is the estimate's error and not a cut. Every part of the design
 that ``CONTEXTS`` sizes must still work for any value from 2 to 6. The control
 input ``ctl_context`` is ``CTX_BITS`` wide, the base-2 logarithm of
 ``CONTEXTS`` rounded up, which is 3. The context numbers 6 and 7 can therefore
@@ -1021,13 +1027,17 @@ tracks. The figures below are those of the top-level floorplan
 At this size the tiles, the six SRAMs and the top's cells with their scan flops
 fill 52.0% of the core. The first cut of about 490 x 165 um is replaced.
 
-The west column's four macros are stacked along the die's west edge (140 um of
-the 155 um core height), mirrored so that their pins face the logic to the
-east, and the feeder register stands at the column's east side facing tile 0's
-west pins. ``s_axis`` enters on the west edge in the band that the stack leaves
-free on M4, next to the input buffer. The output buffer's macros stand along
-the east edge with their pins facing west, and ``m_axis`` leaves on the east
-edge. ``clk`` enters at the middle of the north edge with ``rst_n`` and
+The six memories stand on the two rows of the SoC's bumps (see `IR drop`_),
+because each one draws as much current as a few thousand cells. In the west
+column each row holds a configuration store and an input buffer back to back,
+halfway between a VDD and a VSS bump, the store's pins facing the input logic
+at the west edge and the buffer's pins facing the feeder and tile 0. The
+south pair holds the high half of the row (lanes 4 to 7). ``s_axis`` enters on
+M6 along the west edge, in the tiles' lane order. The output buffer's two
+macros stand under the last bump column between tile 7 and the drain, their
+pins facing tile 7, each on the row beside the lanes that it holds. ``m_axis``
+leaves on M6 along the east edge.
+``clk`` enters at the middle of the north edge with ``rst_n`` and
 ``scan_en``. The north strip holds the control chain, five registers above each
 tile, and the credit return registers, which run east to west.
 
@@ -1054,8 +1064,12 @@ Each SRAM counts at its own model's power on the workload plus 3 mW, so that
 none counts at less than the 3 mW per SRAM of the requirement. A 64-word
 register file then counts about 9.1 mW and a 256-word store about 6.1 mW. The
 top's sources are the M9 strap segments under the
-SoC's bumps. Until the SoC's bump map is known, they are taken at a 100 um pitch
-in both directions for each supply net.
+SoC's bumps. The fabric needs from the SoC one regular array in which VDD and
+VSS alternate every 50 um along each row, with rows 100 um apart and each row
+starting with the other net, so that each net has one bump in 10,000 um2. The
+first bump (VDD) stands 10.0 um east and 29.8 um north of the die's south-west
+corner, which gives 10 bumps of each net on the die. Each bump is taken as a
+16 um pad that feeds the M9 straps of its net under it.
 
 
 Clock plan
@@ -1126,9 +1140,9 @@ In shift mode only the scan connections between tiles are live. The tile's
 shift constraints give ``scan_in`` the same -35 ps input minimum and
 ``scan_out`` the same 0 ps output minimum, so hold on the scan wires is also
 repaired inside the receiving tile. At the top, ``scan_in`` and ``scan_out``
-are timed in shift mode only, with 0 ps minimum and 2.5 ns maximum external
-delay, and ``rst_n`` enters the synchronizer on a false path because it is
-asynchronous.
+take the output stream's budget in both modes, 0 ps minimum and 450 ps maximum
+external delay. ``rst_n`` is asynchronous. It enters the synchronizer within
+one period and has no hold check.
 
 The top's stream ports have 360 ps of external delay on ``s_axis`` (inputs and
 ``s_axis_tready``) and 450 ps on ``m_axis`` (outputs and ``m_axis_tready``),
@@ -1162,9 +1176,10 @@ Budgets
    * - Item
      - Budget
    * - Cells
-     - planned as tile about 23,500 (``CONTEXTS`` = 4, scan flops counted),
-       top about 14,000, about 202,000 placed in all. The tile as built is far
-       smaller (see `Tile outline`_).
+     - tile 12,470 after synthesis and about 17,000 placed, top about 18,400
+       placed, about 153,000 placed in all (``CONTEXTS`` = 6, measured at the
+       first synthesis and in the layouts). The first estimate of about
+       202,000 is replaced (see `Tile outline`_).
    * - Period
      - 904 ps, setup uncertainty 27 ps, hold uncertainty 8 ps, 5% OCV
    * - Corners
