@@ -20,3 +20,6 @@ fabric-signoff-4,5ba3b57-dirty,spf_fabric,signoff,138.7,,8.5,0,0,2634,18127,SIGN
 fabric-place-1,483b48e,spf_fabric,placement,-3.3,-4.9,-17.8,0,,1992,11100,provisional tile views from the placed tile; trial global route without overflow
 make-signoff-1,f30af2e,spf_stripe,sign-off,9.5,0,5.3,0,0,2774.4,16893,clean checkout; SIGNOFF PASS
 make-signoff-1,f30af2e,spf_fabric,sign-off,138.7,0,8.5,0,0,2634.2,18127,clean checkout; SIGNOFF OPEN (IR 2.77% VDD 3.20% VSS); hierarchy flat_vs_views failed
+fabric-ir-a,f30af2e,spf_fabric,sign-off ir,,,,,,,,"bump array alternating every 50 um along rows 100 um apart, old floorplan: IR 2.79% VDD 2.96% VSS"
+fabric-ir-b,f75b8c8,spf_fabric,sign-off ir,,,,0,0,,,"memories on the bump rows, old memory straps: IR 2.08% VDD 2.30% VSS"
+fabric-ir-c,f75b8c8,spf_fabric,final,57.7,0,8.1,0,0,2664,18422,"and denser memory straps: IR 1.88% VDD 2.05% VSS (partial sign-off, tile power counted)"
