@@ -10,8 +10,10 @@ streams. Beside the sign-off, a few scripts of the project's own cover what the
 sign-off command does not measure.
 
 Every Status column gives a result only with the run that produced it, and
-the figures are gathered under `Results`_. Testbench, coverage, mutant and
-script results are those of commit 8afc75a, and layout results name their run.
+the figures are gathered under `Results`_. Testbench, coverage and mutant
+results are those of commit f30af2e with the exact reset check in the fabric
+bench, script results are those of commit 8afc75a, and layout results name
+their run.
 
 
 Reference model and vectors
@@ -149,6 +151,15 @@ Fabric testbench
 both ports, that no beat is lost or repeated, and that ``s_axis_tready`` and
 ``m_axis_tvalid`` are 0 during reset.
 
+After every reset, the initial one included, ``s_axis_tready`` must rise on
+the 7th rising edge of ``clk`` after ``rst_n`` rises, as the Stanchion-SPF
+interface, section Fabric reset, states. A rise one edge earlier or later fails
+the run. The bench holds the first beat of the new stream on the port through
+the reset, so a beat must be offered in the first cycle with ``s_axis_tready``
+high, and the run fails when none is. That beat is taken in that cycle, and its
+output is the first one compared with the model in the new segment. Each rise
+is printed with the edge that the bench measured.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 52 14 14
@@ -207,14 +218,18 @@ both ports, that no beat is lost or repeated, and that ``s_axis_tready`` and
        ``m_axis`` stalled, then a row as the first beat of the new stream and
        packets that must find no program or slot. Reset with acknowledges
        queued. A two-cycle reset with rows in the stripes, then more rows
-       than credits under a stall. ``s_axis_tready`` rising after the
-       release, with a beat taken in that cycle.
+       than credits under a stall. ``s_axis_tready`` rising on exactly the
+       7th edge after each of the four releases, with the first beat of the
+       new stream (a STORE header, a row, a SELECT, a row) taken in that
+       cycle and its output checked against the model.
      - DR-15
      - pass
    * - ``reset_pulse``
      - Two-cycle resets under a long output stall, with the rows at four
        depths in the fabric, each followed by more than 64 rows under the
-       stall. A two-cycle reset while rows leave on ``m_axis``.
+       stall. A two-cycle reset while rows leave on ``m_axis``. The same
+       check of the rising edge and of the first beat after each of the six
+       releases.
      - DR-15
      - pass
    * - ``datapath``
@@ -348,9 +363,14 @@ Results
 Function
 --------
 
-Both testbenches pass all twelve runs in Verilator and in the simulator at
-commit 8afc75a. The figures below are from the same commit, and the bars are
-those of the sign-off command.
+Both testbenches pass all twelve runs in Verilator and in the simulator on
+commit f30af2e with the exact reset check of the fabric bench. In both
+simulators ``s_axis_tready`` rose on the 7th rising edge after the release in
+all 20 resets of the fabric runs, 4 of them in ``reset`` and 6 in
+``reset_pulse``. The bench, coverage and mutant figures below come from the
+sign-off's function checks (``--only bench,coverage,mutants``) on the same
+tree. The gate-level, four-state and scan results are those of commit 8afc75a
+or of the run named, and the bars are those of the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +380,7 @@ those of the sign-off command.
      - Tile
      - Top
      - Bar
-   * - Sign-off bench check (``--only lock,design,bench``)
+   * - Sign-off bench check
      - 15 of 15
      - 15 of 15
      - every item
@@ -378,7 +398,7 @@ those of the sign-off command.
      - 14 of 20
    * - Gate-level runs, synthesized and routed netlists
      - 24 of 24
-     - pass (``fabric-signoff-4``)
+     - pass (``fabric-signoff-4``), before the exact reset check
      - every run
    * - Four-state reset check
      - pass
@@ -390,10 +410,119 @@ those of the sign-off command.
      -
 
 The scan shift check found eight chains in the placed tile, seven of 460 flops
-and one of 454, none of them inverted. The one surviving mutant of the tile and
-the three of the top stay open until better tests catch them. In the tile's
-first sign-off (``stripe-signoff-1``) the survivor lay in the context-range
-compare that feeds the enable of the R1 clock gate.
+and one of 454, none of them inverted.
+
+Copies of the RTL with a fault, and one altered stimulus, were run to see the
+new reset checks fail. With the top's extra reset cycles at 3 instead of 4,
+``reset_pulse`` fails with ``s_axis_tready rises on rising edge 6 after rst_n
+rises, expected edge 7``, and with 5 it fails with ``s_axis_tready still 0
+after rising edge 7 after rst_n rises``, in both simulators. In Verilator, an
+input buffer that drops the first beat after a reset fails ``reset`` and
+``reset_pulse`` on the first output of each new segment, and a stimulus that
+leaves the port idle as ``s_axis_tready`` rises fails with ``no beat offered in
+the first cycle with s_axis_tready high``.
+
+Surviving mutants
+-----------------
+
+The mutant check leaves one control mutant alive in the tile and three in the
+top, the same ones as in the earlier sign-off runs. For each of them, no
+stimulus that the specification allows changes a port of the design, so no
+better test can catch it. Two are proved equivalent below, and two rest on an
+argument and stay listed as weaknesses of the bench. The sign-off's own proof
+showed none of the four equivalent, so it still counts all of them as
+survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 48 20
+
+   * - Mutant
+     - Change
+     - Why no port changes
+     - Status
+   * - tile 91
+     - ``spf_stripe.sv`` line 88, the range compare of ``ctl_context_q`` in
+       the row's enable stuck at 1
+     - A row with ``ctl_enable`` 1 and a context of 6 or 7 then runs the
+       stripe. Slots 6 and 7 do not exist and read as zero words, whose
+       opcode is PASS, so every lane leaves unchanged. Only the gated
+       registers differ, and every enabled row loads them again. The
+       ``slots`` run drives such rows.
+     - proved equivalent
+   * - top 97
+     - ``spf_fabric_ctl_chain.sv`` line 28, register 1 of ``mask_q`` in
+       ``u_ctl_chain6`` not cleared by the top's reset
+     - The mask bit held through the reset reaches stripes 6 and 7 within
+       about ten cycles after the top leaves reset. The tiles were cleared and
+       the feeder was held in reset, so only invalid rows meet it, and every
+       enabled row loads the gated registers again.
+     - argued, weakness
+   * - top 98
+     - ``spf_stripe.sv`` line 183 in ``u_stripe6``, the slot write taken from
+       ``w_cfg_target[0]`` alone
+     - Stripe 6 also writes whatever the configuration chain carries with its
+       target bit set and ``w_cfg_valid`` 0. That happens while a LOAD whose
+       mask leaves out stripe 6 streams its words, and after a reset that cut
+       a LOAD inside the words of stripe 6, until the next LOAD starts. No row
+       runs stripe 6 on a slot whose mask leaves the stripe out, every LOAD
+       that includes stripe 6 writes all eight of its words again before a
+       SELECT can use the slot, and a reset empties every slot.
+     - argued, weakness
+   * - top 102
+     - ``spf_stripe.sv`` line 165 in ``u_stripe4``, ``cfg_valid_r1`` without
+       its reset
+     - A word in stripe 3 at the first reset cycle is forwarded by stripe 4
+       one cycle later, while stripe 5 is still in reset, because ``rst_n``
+       must stay low for at least two cycles.
+     - proved equivalent under the interface's reset rule
+
+The two proofs use sby (k-induction with Yices). Each miter holds the original
+RTL and a copy with the mutation made by hand, asserts equal outputs in every
+cycle from a start of zeros, and adds assertions that pair every register of
+the two designs, with a condition where the mutant loads a register that the
+original leaves alone. Flops behind a clock gate are modelled as flops with a
+load enable (the gate's enable or ``scan_en``), which is the gate's function in
+a cycle model. The ALU results, the carry-save sum of each multiplier and its
+final adder are cut and taken as one function of their inputs for both
+designs, so that the solver never compares two multipliers. The cut only adds
+behaviour, so a proof with it also holds without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Mutant
+     - Miter
+     - Result
+   * - tile 91
+     - Two ``spf_stripe`` instances on the same inputs, ``scan_en`` and
+       ``rst_n`` included, all outputs compared. The register pairing holds
+       in every state with equal registers, so the result holds from any
+       common start.
+     - 1-step induction passes (49 s). With the compare against 5 instead of
+       ``CONTEXTS``, BMC finds unequal outputs at step 7.
+   * - top 102
+     - The reset synchronizer, control groups 3 to 5 and stripes 3, 4 and 5
+       of the RTL, with stripe 4 and stripe 5 once as original and once with
+       the mutant. Every other input is free, and ``rst_n`` is generated low
+       for at least two cycles. Stripe 4 drives nothing but stripe 5, so equal
+       east pins of stripe 5 mean equal ports of the fabric.
+     - 4-step induction passes (about 5 minutes). With a one-cycle pulse on
+       ``rst_n``, BMC finds unequal east pins of stripe 5 at step 6.
+
+The equivalence checker, given the synthesized tile with mutant 91 against
+the original RTL, ended without an answer after its budget of 900 s, and a
+PDR run on the miter without the register pairing did not finish either. The
+miters and scripts of these proofs are not yet in the repository.
+
+A differential run backs the argument for 97 and 98 without proving it. The
+original and the mutated fabric ran side by side on the same inputs through
+the twelve runs and three more streams (resets at every phase of a LOAD, LOADs
+whose mask leaves out stripe 6, two-cycle resets right after rows on stripes 6
+and 7). The mutated register differed inside the fabric (97 in up to 90
+cycles of a stream, and six sampled slot words of stripe 6 under 98 in up to
+4,385 cycles), but no port differed in any cycle.
 
 Tile layout
 -----------
@@ -449,10 +578,15 @@ but no complete sign-off run of the tile has been recorded since.
 Open items
 ----------
 
-* The fabric bench fails only when ``s_axis_tready`` rises more than 8 cycles
-  after ``rst_n`` rises. It prints the cycle that it measures, but it would not
-  catch a rise one cycle later than the 7th rising edge that the Stanchion-SPF
-  interface, section Fabric reset, states.
+* Mutants 97 and 98 of the top survive and are only argued, so they stay
+  weaknesses of the bench until a proof at the top level covers them (see
+  `Surviving mutants`_).
+* Mutant 102 of the top is proved equivalent only for inputs that keep the
+  interface's reset rule. After a single-cycle pulse on ``rst_n``, the word
+  that stripe 4 forwards reaches stripe 5 and the stripes after it, where only
+  the top's invalidation of every slot at reset hides it, and no proof covers
+  that case.
+* The gate-level runs have not been repeated with the exact reset check.
 * The top's whole sign-off (``fabric-signoff-4``) holds ``rows_per_kcycle`` to
   its limit of 1000 and passes every check but the static IR drop.
 * The top timed on the tile's views matches flat timing within 0.1 ps on every

@@ -34,7 +34,7 @@ module spf_fabric_tb;
   // Limits
   localparam int INITIAL_RESET_CYCLES = 10;
   localparam int RESET_QUIET_CYCLES = 4;
-  localparam int READY_AFTER_RESET = 8;
+  localparam int READY_EDGE = 7;
   localparam int STALL_LIMIT = 5000;
   localparam int TAIL_CYCLES = 200;
   localparam int ERROR_LIMIT = 20;
@@ -105,6 +105,7 @@ module spf_fabric_tb;
   bit released;
   longint release_cycle;
   int resets;
+  bit first_output_due;
 
   // Output state
   int expected_index;
@@ -216,7 +217,11 @@ module spf_fabric_tb;
       report_error($sformatf("beat %0d (expected entry %0d) mismatch\n    expected %s\n    received %s",
                              segment_delivered, expected_index, describe(want_tuser, want_tlast, want_tdata),
                              describe(m_axis_tuser, m_axis_tlast, m_axis_tdata)));
+    end else if (first_output_due) begin
+      $display("[%0d] first output after the reset matches the model: %s", cycle,
+               describe(m_axis_tuser, m_axis_tlast, m_axis_tdata));
     end
+    first_output_due = 1'b0;
     if (expected_index == window_first) begin
       window_start_cycle = cycle;
     end
@@ -263,18 +268,30 @@ module spf_fabric_tb;
     end
     output_pending = 1'b0;
 
-    // End the reset when s_axis_tready rises after the release, though never before it has been seen at 0
+    // End the reset when s_axis_tready rises after the release, though never before it has been seen at 0.
+    // The rise must fall on exactly the 7th rising edge of clk after rst_n rises, and the beat waiting on
+    // the port must be taken in that cycle.
     if (released && s_axis_tready === 1'b1 && reset_age > RESET_QUIET_CYCLES + 1) begin
       reset_phase = 1'b0;
-      $display("[%0d] s_axis_tready rises %0d cycles after rst_n rises, %s", cycle, cycle - 1 - release_cycle,
-               s_axis_tvalid ? "a beat is taken in that cycle" : "no beat offered");
-      if (cycle - 1 - release_cycle > READY_AFTER_RESET) begin
-        report_error($sformatf("s_axis_tready rises later than %0d cycles after rst_n", READY_AFTER_RESET));
+      if (s_axis_tvalid === 1'b1) begin
+        $display("[%0d] s_axis_tready rises on rising edge %0d after rst_n rises, a beat is taken in that cycle", cycle,
+                 cycle - 1 - release_cycle);
+      end else begin
+        $display("[%0d] s_axis_tready rises on rising edge %0d after rst_n rises, no beat offered", cycle,
+                 cycle - 1 - release_cycle);
       end
+      if (cycle - 1 - release_cycle != READY_EDGE) begin
+        report_error($sformatf("s_axis_tready rises on rising edge %0d after rst_n rises, expected edge %0d",
+                               cycle - 1 - release_cycle, READY_EDGE));
+      end
+      if (s_axis_tvalid !== 1'b1 && !input_done) begin
+        report_error("no beat offered in the first cycle with s_axis_tready high");
+      end
+      first_output_due = 1'b1;
       return;
     end
-    if (released && cycle - 1 - release_cycle > READY_AFTER_RESET) begin
-      report_error($sformatf("s_axis_tready still 0 %0d cycles after rst_n rises", READY_AFTER_RESET + 1));
+    if (released && cycle - 1 - release_cycle >= READY_EDGE) begin
+      report_error($sformatf("s_axis_tready still 0 after rising edge %0d after rst_n rises", READY_EDGE));
       reset_phase = 1'b0;
     end
 
