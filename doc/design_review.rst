@@ -91,8 +91,8 @@ flat timing name their runs (``fabric-signoff-4``, ``hier-flat-timing-1``).
        registers.
      - ``spf_fabric_tb +test=tready`` and ``+test=workload``, and timing of
        the paths from ``m_axis_tready`` on the routed top
-       (``build/spf_fabric/6_final`` at commit f30af2e)
-     - pass, setup at SS +153.7 ps at the clock gate's enable and +137.7 ps
+       (commit f75b8c8)
+     - pass, setup at SS +162.1 ps at the clock gate's enable and +55.7 ps
        worst
    * - DR-06
      - The new control reached stripe 0's registers two to three cycles after

@@ -597,7 +597,8 @@ gate, enables the clock gate of the output data registers.
 The clock gate keeps ``m_axis_tready`` off the load enable of 136 data flops,
 and the stage's advance drives only seven. These paths start from the port's
 450 ps input budget (`Port budgets`_). The table gives their slack on the routed
-top (``build/spf_fabric/6_final`` at commit f30af2e), timed with OpenSTA from
+top of the memories on the bump rows (commit f75b8c8, the layout that
+``make-signoff-2`` rebuilt), timed with OpenSTA from
 the functional constraints, the propagated clock, the extracted parasitics and
 the tile's Liberty views. In the same run ``m_axis_tready`` reaches no endpoint
 other than the clock gate's enable and the seven flops of the stage's advance.
@@ -611,16 +612,18 @@ other than the clock gate's enable and the seven flops of the stage's advance.
      - Hold at SS
      - Hold at FF
    * - Port buffer and OR gate to the clock gate's enable
-     - 153.7 ps
-     - 128.3 ps
-     - 71.5 ps
+     - 162.1 ps
+     - 125.1 ps
+     - 65.3 ps
    * - Worst path of the stage's advance
-     - 137.7 ps
-     - 66.3 ps
-     - 28.3 ps
+     - 55.7 ps
+     - 100.8 ps
+     - 49.7 ps
 
-The worst setup path of the advance passes the port buffer and six cells to the
-head pointer, and its worst hold path ends at ``m_axis_tvalid``.
+The worst setup path of the advance passes the port buffer and nine cells to
+the stage's count, and its worst hold path ends at ``m_axis_tlast``. On the
+earlier floorplan, with the output buffer at the east edge (commit f30af2e),
+the same paths read 153.7 ps and 137.7 ps of setup at SS.
 
 The testbench's tready run (``spf_fabric_tb +test=tready``) compares every beat
 with the model while it drives ``m_axis_tready`` at random (high in 50% and in
