@@ -26,4 +26,5 @@ clean:
 include ci.mk
 include scripts/checks.mk
 include scripts/hier.mk
+include formal.mk
 include signoff.mk

@@ -18,6 +18,7 @@ signoff: stripe-final stripe-views fabric-final
 	  "stripe-scan-shift=$(MAKE) check-scan-stripe STRIPE_SCAN_NETLIST=$(FINAL_STRIPE_NETLIST)" \
 	  "fabric-scan-shift=$(MAKE) check-scan-fabric FABRIC_SCAN_NETLIST=$(FINAL_FABRIC_NETLIST) FABRIC_TILE_NETLIST=$(FINAL_STRIPE_NETLIST)" \
 	  "four-state-reset=$(MAKE) check-xprop" \
+	  "mutant-proofs=$(MAKE) check-mutant-proofs" \
 	  "hierarchy=$(MAKE) check-hier"
 
 .PHONY: signoff

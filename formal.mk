@@ -1,0 +1,9 @@
+# Equivalence proofs of the surviving mutants
+
+FORMAL_DIR := $(BUILD_DIR)/formal
+M91_PATCH ?= formal/m91/mutation.patch
+
+check-mutant-proofs:
+	formal/run_proofs.sh $(FORMAL_DIR) $(M91_PATCH)
+
+.PHONY: check-mutant-proofs
