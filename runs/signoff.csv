@@ -1,18 +1,18 @@
 name,figure,value
 spf_fabric,bench_rows_per_kcycle,1000
-spf_fabric,cell_area_um2,2634.24
+spf_fabric,cell_area_um2,2663.58
 spf_fabric,core_area_um2,75786.8
 spf_fabric,die_area_um2,78585
 spf_fabric,excepted_endpoints,4
 spf_fabric,exceptions,4
-spf_fabric,hold_slack_ns,0.008453
+spf_fabric,hold_slack_ns,0.007842
 spf_fabric,max_delays_ns,0.904
 spf_fabric,period_ns,0.904
 spf_fabric,power_mw,126.69
-spf_fabric,setup_slack_ns,0.138696
+spf_fabric,setup_slack_ns,0.056592
 spf_fabric,synth_cells,11099
 spf_fabric,timed_endpoints,19152
-spf_fabric,wire_length_um,153970
+spf_fabric,wire_length_um,160583
 spf_stripe,bench_stripe_latency_cycles,5
 spf_stripe,cell_area_um2,2774.43
 spf_stripe,core_area_um2,4057.67
