@@ -14,7 +14,8 @@ The Status column gives the result of the covering test or run. Testbench
 results are those of commit 8afc75a, where both testbenches pass all their
 runs, and layout results name their run. The figures are in the Stanchion-SPF
 verification plan, section Results. Checks of the top level's layout and of
-flat timing name their runs (``fabric-signoff-4``, ``hier-flat-timing-1``).
+flat timing name their runs; the latest is ``make-signoff-3``, one whole
+sign-off of both levels from a clean checkout of commit 0f9bcef.
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +140,7 @@ flat timing name their runs (``fabric-signoff-4``, ``hier-flat-timing-1``).
        inputs and the channels stay empty. Tile pins within 20 ps of each
        other at every corner.
      - flat hold at FF across the nine boundaries
-     - pass, +55.0 ps (``hier-flat-timing-1``)
+     - pass, +57.7 ps (``make-signoff-3``)
    * - DR-10
      - Input and output budgets of 300 ps left each side of a boundary 577 ps,
        so the two sides could take 1,154 ps of the 877 ps available.
@@ -148,9 +149,8 @@ flat timing name their runs (``fabric-signoff-4``, ``hier-flat-timing-1``).
        cycle.
      - the tile's timing sign-off with these budgets, flat setup across the
        boundaries
-     - pass: tile met (``stripe-signoff-3``), flat boundaries keep about
-       286 ps of setup with both tiles at their budgets
-       (``hier-flat-timing-1``)
+     - pass: tile met, flat boundaries keep at least 284.5 ps of setup at
+       SS with both tiles at their budgets (``make-signoff-3``)
    * - DR-11
      - A tile fed at its M6 pins drops about 0.2% on this kit, while a mesh fed
        at bump points drops 1.3 to 2.7% at the expected power density, against
@@ -159,8 +159,9 @@ flat timing name their runs (``fabric-signoff-4``, ``hier-flat-timing-1``).
      - 0.5% inside the tile and 2.5% at the top, with the top's sources
        stated as strap segments under the SoC's bumps.
      - the IR-drop check of each level at SS
-     - open: tile 0.498% of 0.5% (``stripe-signoff-3``), top 2.77% (VDD)
-       and 3.20% (VSS) of 2.5% (``fabric-signoff-4``)
+     - pass: tile 0.498% of 0.5%, top 1.88% (VDD) and 2.05% (VSS) of 2.5%
+       on the bump array of the integration notes (``make-signoff-3``; the
+       attempts are recorded in ``fabric-ir-drop``)
    * - DR-12
      - 80 ps inside a tile plus 20 ps of tile-pin spread is exactly the 100 ps
        block limit, leaving nothing for the top's flops or the SRAM clock
@@ -169,8 +170,8 @@ flat timing name their runs (``fabric-signoff-4``, ``hier-flat-timing-1``).
      - A 60 ps skew target inside the tile, and the SRAM clock pins on the
        register tree, balanced with the top's flops.
      - the project's skew script at each level and flat
-     - pass: 20.5 ps in the tile, tile pins within 1.6 ps, 34.1 ps across
-       the block (``hier-flat-timing-1``)
+     - pass: 20.5 ps in the tile, tile pins within 3.1 ps, 35.0 ps across
+       the block (``make-signoff-3``)
    * - DR-13
      - A SELECT could pass a row that the feeder held for lack of credit. The
        row then ran with the new slot, the SELECT's acknowledge left before it,
@@ -208,8 +209,7 @@ flat timing name their runs (``fabric-signoff-4``, ``hier-flat-timing-1``).
        constraints, so hold is repaired inside the receiving tile.
      - the tile's shift-mode timing, flat hold at FF in shift across the
        boundaries
-     - pass: tile met (``stripe-signoff-3``), flat hold in shift +60.3 ps
-       (``hier-flat-timing-1``)
+     - pass: tile met, flat hold in shift +64.0 ps (``make-signoff-3``)
    * - DR-17
      - The plan said both that a rejected packet changes nothing and that a
        STORE of the wrong length leaves its program invalid.

@@ -500,7 +500,7 @@ behaviour, so a proof with it also holds without it.
        ``rst_n`` included, all outputs compared. The register pairing holds
        in every state with equal registers, so the result holds from any
        common start.
-     - 1-step induction passes (49 s). With the compare against 5 instead of
+     - 1-step induction passes (32 s). With the compare against 5 instead of
        ``CONTEXTS``, BMC finds unequal outputs at step 7.
    * - top 102
      - The reset synchronizer, control groups 3 to 5 and stripes 3, 4 and 5
@@ -508,13 +508,24 @@ behaviour, so a proof with it also holds without it.
        the mutant. Every other input is free, and ``rst_n`` is generated low
        for at least two cycles. Stripe 4 drives nothing but stripe 5, so equal
        east pins of stripe 5 mean equal ports of the fabric.
-     - 4-step induction passes (about 5 minutes). With a one-cycle pulse on
+     - 4-step induction passes (223 s). With a one-cycle pulse on
        ``rst_n``, BMC finds unequal east pins of stripe 5 at step 6.
 
 The equivalence checker, given the synthesized tile with mutant 91 against
 the original RTL, ended without an answer after its budget of 900 s, and a
-PDR run on the miter without the register pairing did not finish either. The
-miters and scripts of these proofs are not yet in the repository.
+PDR run on the miter without the register pairing did not finish either.
+
+The proofs are in ``formal/``: each mutant's change as a patch of
+``rtl/spf_stripe.sv``, its miter and its sby job with a proof task and a
+control task. ``make check-mutant-proofs`` copies the RTL, turns each clock
+gate into a load enable by script and checks that no flop is left on another
+clock, applies each patch, and runs the four tasks. It passes only when both
+proofs pass and both control runs fail at the step given above; a time-out or
+an undecided proof fails it. ``make signoff`` runs it as the step
+``mutant-proofs``. The times in the table are those of a run of the target at
+commit 0032004 (4 min 44 s in all). Given the control patch in place of
+mutant 91 (``M91_PATCH=formal/m91/control.patch``), the proof of 91 ended
+undecided and the target failed.
 
 A differential run backs the argument for 97 and 98 without proving it. The
 original and the mutated fabric ran side by side on the same inputs through
@@ -538,42 +549,43 @@ Tile layout
    * - Setup slack, ``func``, SS
      - +9.5 ps
      - 0
-     - ``stripe-signoff-1``
+     - ``make-signoff-3``
    * - Hold slack, ``func``, FF
      - +5.3 ps
      - 0
-     - ``stripe-signoff-1``
+     - ``make-signoff-3``
    * - Timing in ``shift``
      - setup +4,105 ps at SS, hold met
      - 0
-     - ``stripe-signoff-1``
+     - ``make-signoff-3``
    * - Static IR drop
      - 0.498%
      - 0.5%
-     - ``stripe-signoff-1``
+     - ``make-signoff-3``
    * - Clock insertion, SS
      - 201.7 to 222.2 ps
      - 250 ps
-     - ``stripe-final-1``
+     - ``make-signoff-3``
    * - Clock insertion, TT
      - 147.3 to 164.3 ps
      - 250 ps
-     - ``stripe-final-1``
+     - ``make-signoff-3``
    * - Clock insertion, FF
      - 116.3 to 131.3 ps
      - 250 ps
-     - ``stripe-final-1``
+     - ``make-signoff-3``
    * - Clock skew, SS, TT and FF
      - 20.5, 17.0 and 15.0 ps
      - 60 ps
-     - ``stripe-final-1``
+     - ``make-signoff-3``
 
 The clock figures come from the project's clock report on the routed tile. The
 insertion at SS lies above the target of about 170 ps, although within the
 limit. The IR drop passes by 0.002 points, so any change to the tile's power or
 grid must be checked against it again. In ``stripe-signoff-1`` the gate-level
-runs did not pass, so that sign-off ended open. They pass at commit 8afc75a,
-but no complete sign-off run of the tile has been recorded since.
+runs did not pass, so that sign-off ended open. In ``make-signoff-3``, a whole
+sign-off from a clean checkout, the tile's gate-level runs passed (24 of 24)
+and the tile gave ``SIGNOFF PASS``.
 
 Open items
 ----------
@@ -586,10 +598,13 @@ Open items
   that stripe 4 forwards reaches stripe 5 and the stripes after it, where only
   the top's invalidation of every slot at reset hides it, and no proof covers
   that case.
-* The gate-level runs have not been repeated with the exact reset check.
-* The top's whole sign-off (``fabric-signoff-4``) holds ``rows_per_kcycle`` to
-  its limit of 1000 and passes every check but the static IR drop.
-* The top timed on the tile's views matches flat timing within 0.1 ps on every
-  path through the tile ports, but the worst slack of the whole design at SS
-  lies inside a tile, so the comparison over the whole design misses there
-  (``hier-flat-timing-1``).
+* The sign-off's own mutant check still counts 91, 97, 98 and 102 as
+  survivors, since its proof showed none of them equivalent; the proofs of
+  ``formal/`` stand beside it.
+* ``make-signoff-3`` ran the gate-level runs of both levels with the exact
+  reset check (24 of 24 at each level), and the top's whole sign-off there
+  holds ``rows_per_kcycle`` to its limit of 1000 and passes every check.
+* The top timed on the tile's views matches flat timing within 0.05 ps over
+  the same paths in all 12 cases (``make-signoff-3``). The flat whole-design
+  worst slack lies inside a tile (17.3 ps setup at SS, 5.5 ps hold at FF),
+  which the tile's own sign-off covers.

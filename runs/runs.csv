@@ -23,3 +23,10 @@ make-signoff-1,f30af2e,spf_fabric,sign-off,138.7,0,8.5,0,0,2634.2,18127,clean ch
 fabric-ir-a,f30af2e,spf_fabric,sign-off ir,,,,,,,,"bump array alternating every 50 um along rows 100 um apart, old floorplan: IR 2.79% VDD 2.96% VSS"
 fabric-ir-b,f75b8c8,spf_fabric,sign-off ir,,,,0,0,,,"memories on the bump rows, old memory straps: IR 2.08% VDD 2.30% VSS"
 fabric-ir-c,f75b8c8,spf_fabric,final,57.7,0,8.1,0,0,2664,18422,"and denser memory straps: IR 1.88% VDD 2.05% VSS (partial sign-off, tile power counted)"
+make-signoff-2,3a8c9d8,spf_stripe,sign-off,9.5,0,5.3,0,0,2774.4,16893,clean checkout; SIGNOFF PASS
+make-signoff-2,3a8c9d8,spf_fabric,sign-off,56.6,0,7.8,0,0,2663.6,18408,clean checkout; SIGNOFF FAIL on record alone (runs/signoff.csv held the old floorplan's setup and wire); IR 1.88% VDD 2.05% VSS
+make-signoff-3,0f9bcef,spf_stripe,sign-off,9.5,0,5.3,0,0,2774.4,16893,clean checkout; SIGNOFF PASS: 27 passed; IR 0.498%
+make-signoff-3,0f9bcef,spf_fabric,sign-off,56.6,0,7.8,0,0,2663.6,18408,clean checkout; SIGNOFF PASS: 29 passed; IR 1.88% VDD 2.05% VSS; 11 of 11 steps passed
+hier-flat-timing-1,39b99da,both,flat timing,,,,,,,,"views against flat: through tile ports within 0.1 ps; whole-design worst at SS inside a tile (17.3 against 129.3 ps setup), missed as then defined"
+hier-flat-timing-2,f30af2e-dirty,both,flat timing,,,,,,,,"same paths in both analyses: 12 of 12 cases within 10 ps, largest 0.05 ps"
+fabric-from-views,16cbf9a,spf_fabric,final,,,,,,,,"top built from the tile's LEF, Liberty and GDS alone: 6_final.def identical to the normal build's"

@@ -1,0 +1,369 @@
+=========================
+Stanchion-SPF integration
+=========================
+
+Stanchion-SPF is handed over as a hardened top level (``spf_fabric``,
+492.48 x 159.57 um) that holds eight instances of one hardened stripe tile
+(``spf_stripe``, 38.286 x 114.48 um) and six SRAMs, hardened in ASAP7 at
+1,105.92 MHz (904 ps). You receive both levels with their layouts, abstracts,
+netlists, parasitics and constraints, the tile's timing models at SS, TT and
+FF, and the pin order of both levels. Both levels are signed off: one
+``make signoff`` from a clean checkout of commit 0f9bcef (run
+``make-signoff-3``) gave ``SIGNOFF PASS`` for the tile and for the top.
+
+Each figure below names the run record that gave it. Where no run is named,
+the figure is that of ``make-signoff-3``, whose layouts are the ones handed
+over.
+
+
+Hand-off files
+==============
+
+``make handoff`` collects the deliverables in ``build/handoff/`` from the
+routed final databases of both levels. Only final results are
+prerequisites, so make reruns a layout only where a final result is out of
+date.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``spf_stripe.gds``
+     - tile layout
+   * - ``spf_stripe.lef``
+     - tile abstract, signal pins on M4 and M5, supply pins on M6, M1 to M6
+       obstructed over the whole tile
+   * - ``spf_stripe_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - tile timing models, written without port drivers
+   * - ``spf_stripe.v``
+     - routed tile netlist
+   * - ``spf_stripe_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - tile parasitics, one extraction per corner
+   * - ``spf_stripe_func.sdc``, ``spf_stripe_shift.sdc``
+     - tile constraints, one file per mode
+   * - ``spf_fabric.gds``
+     - top layout with the tile layout merged in. The kit has no layout of
+       the memories, so they are empty cells.
+   * - ``spf_fabric.lef``
+     - top abstract, signal pins on M5 and M6, supply pins on M9, M1 to M9
+       obstructed over the whole die but for the monitor keep-out, which is
+       open on M1 to M4 and the implant layers
+   * - ``spf_fabric.v``
+     - routed top netlist, with the tiles and memories as cells
+   * - ``spf_fabric.spef``
+     - top parasitics, one extraction read at every corner
+   * - ``spf_fabric_func.sdc``, ``spf_fabric_shift.sdc``
+     - top constraints, one file per mode
+   * - ``spf_stripe.pins``, ``spf_fabric.pins``
+     - pin order of both levels, copied unchanged
+   * - ``MANIFEST``
+     - commit, then name, size in bytes and SHA-256 of every file above
+
+Each hand-off SDC stands alone. It sources nothing, and every port budget is
+resolved to a number and given against the clock pin of one reference
+register, the one whose arrival lies nearest the mean register arrival at
+SS, TT and FF. ``make handoff`` reads each SDC in a fresh timing session and
+writes the manifest only when the worst setup and hold slack at SS, TT and
+FF equal those of the project's own constraints. No timing model of the top
+is handed over. You time the top from its netlist and SPEF with the kit's
+cells, the memories' Liberty and the tile's Liberty views.
+
+The top's own flow reads only the tile's LEF and its three Liberty views
+from ``build/spf_stripe/views/``, for synthesis, placement, clock tree,
+routing and timing. It reads the tile's GDS only in the GDS merge. CI does
+not route the tile, so it places the top on provisional views that the top's
+make rules write from the placed tile database. Those views are never handed
+over.
+
+
+Placing the tile
+================
+
+Place every tile at R0. The pin order, the twin tracks and the top's power
+straps are all set up for R0, and no other orientation was built or checked.
+
+The tile's origin must lie on a grid of 0.432 um by 2.16 um. The step of
+2.16 um is eight cell rows of 0.27 um and 45 M4 tracks of 0.048 um, and
+0.432 um is eight sites of 0.054 um and nine M5 tracks of 0.048 um. On this
+grid the tile's rows and its M4 and M5 pins fall on the top's own rows and
+tracks.
+
+=====================================  ========================================
+Tile row                               Value
+=====================================  ========================================
+Tile outline                           38.286 x 114.48 um
+Tile pitch                             48.384 um
+Channel between tiles                  10.098 um
+Origin of ``u_stripe`` k (k = 0 to 7)  x = 70.848 + 48.384 k um, y = 28.08 um
+Row of tiles                           376.974 um
+=====================================  ========================================
+
+The pitch is the tile width and a 10 um channel, rounded up to the
+0.432 um grid, as derived in the Stanchion-SPF specification, section Die.
+
+Each of the 225 west pins of the tile has its east twin on the same M4 track
+(Pin order, section Format), so an east pin faces its neighbour's west pin
+across the channel and the two connect by a straight M4 wire. Run
+``make-signoff-3`` found 225 of 225 twins on the same track, reading the
+routed tile against its pin order file. The channels hold no cells. In run ``fabric-clock-tree`` every east pin of tiles 0 to 6
+drove its neighbour's west twin alone, ``e_cfg_target[7]`` being unloaded.
+The north pins (``clk``, ``rst_n``, ``scan_en``, ``ctl_enable`` and
+``ctl_context``) lie on M5 in the middle of the north edge.
+
+
+Clock
+=====
+
+The tile's clock pin is ``clk`` on M5 at the middle of its north edge
+(x = 19.164 um). Its Liberty views carry the insertion delay from the pin to
+the tile's flops as ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs, so a tool that reads the views times the tile's flops at the pin
+arrival plus this delay. The table gives the rise values at an input
+transition of 20 ps. At the transition that the top gives, the top's clock
+report takes the mean of the two as 210.6 ps at SS, 156.4 ps
+at TT and 125.1 ps at FF.
+
+======  ===========  ===========  ==========================  ==========
+Corner  Liberty min  Liberty max  Clock report, min to max    Skew
+======  ===========  ===========  ==========================  ==========
+SS      194.6 ps     226.9 ps     201.7 to 222.2 ps           20.5 ps
+TT      144.2 ps     168.8 ps     147.3 to 164.3 ps           17.0 ps
+FF      115.0 ps     135.3 ps     116.3 to 131.3 ps           15.0 ps
+======  ===========  ===========  ==========================  ==========
+
+The clock report is that of ``make stripe-clock-report`` in
+``make-signoff-3`` (first recorded with ``stripe-route-1``). It times all
+3,674 flops of the routed tile from its ``clk`` pin. The specification's
+limits are 250 ps of insertion and 60 ps of skew inside a tile, and the SS
+insertion lies above its target of about 170 ps.
+
+All eight tile clock pins must arrive within 20 ps of each other at every
+corner. They arrive within 2.6 ps at SS (179.2 to 181.9 ps from the ``clk``
+port), 3.0 ps at TT and 3.1 ps at FF, with a block skew of 37.6 ps at SS
+against 100 ps (the top's clock report). Flat timing of both netlists gives a
+spread of 3.1 ps at worst and a block skew of 35.0 ps.
+
+The top's tree, planned in the Stanchion-SPF specification, section Top
+clock tree, and described with run ``fabric-clock-tree``, has three parts:
+
+* a register tree of BUFx12 over the top's 3,571 registers, with its skew
+  bounded at 30 ps,
+* one buffer beside each memory, fed from the register tree at leaf level,
+* a binary tree of seven BUFx12 in the north strip over the eight tile clock
+  pins, each buffer over a channel, with branches of equal length on each
+  level.
+
+The tile tree is delayed at its root by BUFx4 buffers (one in the layout
+handed over) until the top's registers and memories meet the tile pin arrival
+plus the tile's mean insertion delay, so that they are clocked with the tile
+flops.
+
+
+Power
+=====
+
+The tile's supply pins are horizontal M6 straps across its whole width, 21
+for VDD and 21 for VSS, 0.288 um wide and 5.4 um apart for each net, with
+every VSS strap 0.384 um below a VDD strap. The top crosses them with M7
+straps 0.544 um wide at a quarter of the tile pitch (12.096 um), which gives
+three VDD and VSS pairs over each tile and one in each channel, and joins
+them with M6 to M7 vias. Above M7 the top has a mesh of 2 um straps on M8
+and M9, each net every 6 um. The M9 straps are the top's supply pins.
+
+The IR drop limit of 3% per rail is shared between the levels (the
+Stanchion-SPF specification, section IR drop). Drop is taken at SS
+(0.63 V).
+
+=====================================  =====  =========
+Level                                  Share  At 0.63 V
+=====================================  =====  =========
+Tile, from its M6 pins to its cells    0.5%   3.2 mV
+Top, from the bumps to the tile pins   2.5%   15.8 mV
+=====================================  =====  =========
+
+The top's drop is analysed with the bump array below, and this array is what
+the fabric needs from the SoC. VDD and VSS bumps alternate every 50 um along
+each row, the rows stand 100 um apart, and each row starts with the other
+net. The first bump is VDD at x = 10.0 um and y = 29.8 um from the die's
+south-west corner. Each bump is a 16 um pad over the M9 straps of its net,
+fed at points 4 um apart along each strap under the pad. The die holds 10
+VDD and 10 VSS bumps.
+
+Bump centres, in um from the die's south-west corner:
+
+=====  =====  =========================  =========================
+Row    y      VDD at x                   VSS at x
+=====  =====  =========================  =========================
+South  29.8   10, 110, 210, 310, 410     60, 160, 260, 360, 460
+North  129.8  60, 160, 260, 360, 460     10, 110, 210, 310, 410
+=====  =====  =========================  =========================
+
+The memories draw much of the top's current, so they stand on the bump
+rows. On each row the configuration store and the input buffer stand back
+to back between the VDD bump at x = 10 um and the VSS bump at x = 60 um
+(x = 21.17 to 48.41 um), and the output buffer stands under the last bump
+column (x = 455.76 to 464.12 um). If your bump map
+differs from this array, the top's drop must be analysed again.
+
+=========================  =====  ======  ======================
+Static IR drop at SS       Limit  Drop    Run
+=========================  =====  ======  ======================
+Top, VDD                   2.5%   1.88%   ``make-signoff-3``
+Top, VSS                   2.5%   2.05%   ``make-signoff-3``
+Tile, worst rail           0.5%   0.498%  ``make-signoff-3``
+=========================  =====  ======  ======================
+
+
+Scan
+====
+
+Both levels have eight scan chains. In the tile, the scan flops are split
+north to south into eight equal shares, and each share is stitched in
+columns 2.16 um wide from ``scan_in[i]`` on the west edge to ``scan_out[i]``
+on the east edge, on the same M4 track as ``scan_in[i]``. At the top, chain i
+runs from the top's ``scan_in[i]`` on the west edge through a segment of the
+top's own flops west of the row's middle, through ``scan_in[i]`` of tile 0
+to ``scan_out[i]`` of tile 7, and through a segment of the top's flops east
+of the middle to ``scan_out[i]`` on the east edge.
+
+The chains of the routed netlists handed over, as the scan check of
+``make-signoff-3`` traced them:
+
+=======  ==================  ========================  ====================
+Chain    Tile                Top (west, tiles, east)   Top chain
+=======  ==================  ========================  ====================
+0 to 6   460, not inverting  245, 8 x 460, 203         4,128, not inverting
+7        454, not inverting  238, 8 x 454, 197         4,067, inverting
+=======  ==================  ========================  ====================
+
+The same run shifted a pattern through every chain of both levels at
+200 MHz and passed. On an earlier layout (run ``scan-shift-final``) the top's
+chains held 4,127 flops (0 to 6, inverting) and 4,074 (7, not inverting).
+The kit's scan flop has only an inverted output, so a chain inverts when it
+holds an odd number of flops, and the top's segments change with each
+placement. Take the lengths and inversions from the netlist that you
+receive. The shift check held ``rst_n`` high throughout.
+
+Scan shift runs at 200 MHz (5.0 ns). ``scan_en`` selects the mode and is a
+static control. It is 1 in shift and 0 in functional mode and at-speed
+capture, is held by case analysis in each mode's constraints, and is not
+timed as a data signal. It must settle before the first shift or capture
+edge. In the tile it also opens every clock gate.
+
+
+Monitor keep-out
+================
+
+The top keeps a region free for the SoC's thermal and process monitor. Its
+west edge lies 10 um east of the die's centre line.
+
+========  ===================================================
+Region    25 x 25 um on the south edge, x = 256.24 to 281.24 um
+          and y = 0 to 25 um
+Blocked   cell placement, and routing on M1 to M4
+Allowed   signal wires of the top crossing on M5 to M7
+========  ===================================================
+
+``make-signoff-3`` found no cell and no signal wire on M1 to M4 in the
+region, among 20,669 routed nets. The top's abstract obstructs M1 to M9 over the whole die but
+leaves the keep-out open on M1 to M4 and on the implant layers, so the
+monitor can be placed there from the abstract. M5 to M9 stay obstructed over
+it, since the top's wires and straps cross it there.
+
+
+Port budgets
+============
+
+The top's ``clk`` enters on M5 at the middle of the north edge
+(x = 246.25 um), beside ``rst_n`` and ``scan_en``. The stream and scan ports
+are on M6, with ``s_axis`` and ``scan_in`` on the west edge and ``m_axis``
+and ``scan_out`` on the east edge.
+
+Budgets are external delays against the mean clock arrival at the level's
+registers. Both levels use a 904 ps period in ``func`` and 5.0 ns in
+``shift``, 27 ps setup and 8 ps hold uncertainty, and 5% OCV.
+
+Tile, in both modes (ps):
+
+===============================  ==========  ========  =====================
+Ports                            Input       Output    Driver or load
+===============================  ==========  ========  =====================
+North and west inputs (``w_*``)  -35 to 600            ``BUFx2_ASAP7_75t_L``
+``scan_in``                      -35 to 600            ``BUFx2_ASAP7_75t_L``
+East outputs (``e_*``)                       0 to 600  3 fF
+``scan_out``                                 0 to 600  3 fF
+``clk``                                                ``BUFx2_ASAP7_75t_L``
+===============================  ==========  ========  =====================
+
+The north inputs are ``rst_n``, ``scan_en``, ``ctl_enable`` and
+``ctl_context``. The -35 ps input minimum makes the receiving tile repair
+hold across every boundary, so nothing is added in the channels (the
+Stanchion-SPF specification, section Port budgets).
+
+Top, in both modes (ps):
+
+===========================  ========  ========  =====================
+Ports                        Input     Output    Driver or load
+===========================  ========  ========  =====================
+``s_axis`` inputs            0 to 360            ``BUFx2_ASAP7_75t_R``
+``s_axis_tready``                      0 to 360  2 fF
+``m_axis`` outputs                     0 to 450  4 fF
+``m_axis_tready``            0 to 450            ``BUFx2_ASAP7_75t_R``
+``scan_in``                  0 to 450            ``BUFx2_ASAP7_75t_R``
+``scan_out``                           0 to 450  4 fF
+``scan_en``                  0 to 100            ``BUFx2_ASAP7_75t_R``
+``rst_n``                    0                   ``BUFx2_ASAP7_75t_R``
+``clk``                                          ``BUFx2_ASAP7_75t_R``
+===========================  ========  ========  =====================
+
+The ``s_axis`` inputs are ``tdata``, ``tuser``, ``tlast`` and ``tvalid``,
+and the ``m_axis`` outputs the same four. The 100 ps on ``scan_en`` budgets
+only its own tree across the die. ``rst_n`` has no hold check and at most
+904 ps from the port to the synchronizer.
+
+
+Reset
+=====
+
+``rst_n`` is asynchronous and active low. It must stay low for at least two
+cycles with ``clk`` running, because the top samples it in a two-flop
+synchronizer and registers the result once more for each tile, whose reset is
+synchronous. The top's own logic stays in reset 4 cycles longer than the
+tiles, so no row that was in a tile reaches ``m_axis`` after the reset.
+
+=========================  ==================================================
+Stream port, on the RTL    Edge of ``clk``
+=========================  ==================================================
+``s_axis_tready`` is 0     from the 3rd rising edge after ``rst_n`` falls
+``m_axis_tvalid`` is 0     from the 4th rising edge after ``rst_n`` falls
+``s_axis_tready`` rises    on the 7th rising edge after ``rst_n`` rises
+=========================  ==================================================
+
+A beat is taken on that 7th edge when ``s_axis_tvalid`` is 1, and it starts
+a new stream. A reset drops every row and acknowledge in flight, and a
+packet that was only partly taken gets no acknowledge. It empties both
+buffers, restores the 64 credits and invalidates every program and slot, so
+that rows pass through unchanged with condition bits 0 until a new STORE,
+LOAD and SELECT. Tile contexts and SRAM contents are kept but cannot be used
+before then. The Stanchion-SPF interface, section Fabric reset, gives the
+details.
+
+
+Estimates from the memory models
+================================
+
+``fakeram_256x64`` (configuration store) and ``fakeregfile_64x64`` (input
+and output buffers) have a typical Liberty only. It is read at every corner
+with a derate of 10% (0.90 early, 1.10 late) on the memories' cell delays,
+twice the OCV of the other cells, set in the top's constraints. The figures
+below therefore rest on those models and are estimates.
+
+* Timing of every path into or out of a memory, at every corner.
+* Power of the top, and of each memory within it.
+* The top's IR drop, which counts each memory at its model's power plus
+  3 mW (about 9.1 mW for a register file and 6.1 mW for the store).
+
+The memories have no layout in the kit, so the top's GDS holds them as empty
+cells, which the sign-off's layout checks take as black boxes.
