@@ -7,7 +7,8 @@ Stanchion-SPF is handed over as a hardened top level (``spf_fabric``,
 (``spf_stripe``, 38.286 x 114.48 um) and six SRAMs, hardened in ASAP7 at
 1,105.92 MHz (904 ps). You receive both levels with their layouts, abstracts,
 netlists, parasitics and constraints, the tile's timing models at SS, TT and
-FF, and the pin order of both levels. Both levels are signed off: one
+FF, and the pin order of both levels. This guide describes release 1.0
+(commit c9b77bc). Both levels are signed off: one
 ``make signoff`` from a clean checkout of commit 0f9bcef (run
 ``make-signoff-3``) gave ``SIGNOFF PASS`` for the tile and for the top.
 
@@ -70,9 +71,12 @@ FF equal those of the project's own constraints. No timing model of the top
 is handed over. You time the top from its netlist and SPEF with the kit's
 cells, the memories' Liberty and the tile's Liberty views.
 
-The top's own flow reads only the tile's LEF and its three Liberty views
-from ``build/spf_stripe/views/``, for synthesis, placement, clock tree,
-routing and timing. It reads the tile's GDS only in the GDS merge. CI does
+The top's own flow reads nothing of the tile but its LEF and its SS and FF
+Liberty views from ``build/spf_stripe/views/``, for synthesis, placement,
+clock tree, routing and timing, and the tile's GDS only in the GDS merge.
+The TT view serves the sign-off and the project's checks. Run
+``fabric-from-views`` built the top in a build folder that held only those
+files of the tile and wrote the same final DEF as the normal build. CI does
 not route the tile, so it places the top on provisional views that the top's
 make rules write from the placed tile database. Those views are never handed
 over.

@@ -30,3 +30,5 @@ make-signoff-3,0f9bcef,spf_fabric,sign-off,56.6,0,7.8,0,0,2663.6,18408,clean che
 hier-flat-timing-1,39b99da,both,flat timing,,,,,,,,"views against flat: through tile ports within 0.1 ps; whole-design worst at SS inside a tile (17.3 against 129.3 ps setup), missed as then defined"
 hier-flat-timing-2,f30af2e-dirty,both,flat timing,,,,,,,,"same paths in both analyses: 12 of 12 cases within 10 ps, largest 0.05 ps"
 fabric-from-views,16cbf9a,spf_fabric,final,,,,,,,,"top built from the tile's LEF, Liberty and GDS alone: 6_final.def identical to the normal build's"
+release-1.0,c9b77bc,spf_stripe,release,9.5,0,5.3,0,0,2774.4,16893,signoff run --release: SIGNOFF PASS (28 passed; lock passed)
+release-1.0,c9b77bc,spf_fabric,release,56.6,0,7.8,0,0,2663.6,18408,signoff run --release: SIGNOFF PASS (30 passed; lock passed); make handoff from a clean checkout wrote 19 files
