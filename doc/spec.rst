@@ -1162,11 +1162,13 @@ the tile is not. Over these paths the worst setup slack and the worst hold
 slack on the views must lie within 10 ps of the flat figures in ``func`` and
 ``shift``, at SS, TT and FF. The flat worst slack of the whole design is given
 beside the comparison, with its start and end point. This is met in run
-``hier-flat-timing-2``, where all 12 cases agree within 0.05 ps (setup at SS
-129.3 ps in both, hold at FF 8.4 ps in both). The worst path of every case in
-that run lies at the top and crosses no tile port, while the paths through the
-tile ports agree within 0.1 ps. The flat whole-design worst lies inside a tile
-there, at 17.3 ps for setup at SS and 5.5 ps for hold at FF.
+``make-signoff-3``, where all 12 cases agree within 0.05 ps (setup at SS
+55.7 ps in both, from ``m_axis_tready`` to the drain's count; hold at FF
+8.1 ps in both, on a scan path inside the drain). The paths through the tile
+ports agree within 0.1 ps. The flat whole-design worst lies inside
+``u_stripe0`` there, at 17.3 ps for setup at SS and 5.5 ps for hold at FF.
+The first such run, on the earlier floorplan (``hier-flat-timing-2``), agreed
+within 0.05 ps as well.
 
 
 Budgets

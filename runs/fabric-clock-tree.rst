@@ -54,13 +54,13 @@ Results
 Slacks in ps from the flow's estimate, with ``scan_en`` free (the functional
 mode reads the same):
 
-=========================  ========  ========  ========  =======  ======  ==========
-Stage                      SS setup  SS hold   FF setup  FF hold  Cells   Area (um2)
-=========================  ========  ========  ========  =======  ======  ==========
-Placement (ideal clock)    +118.0    n/a       n/a       -17.8    14,245  2,281.3
-Trees built, before repair +62.7     -45.9     +220.5    -35.7    n/a     n/a
-After repair               +93.1     +22.1     +248.2    +6.7     16,204  2,491.8
-=========================  ========  ========  ========  =======  ======  ==========
+============================  ========  ========  ========  =======  ======  ==========
+Stage                         SS setup  SS hold   FF setup  FF hold  Cells   Area (um2)
+============================  ========  ========  ========  =======  ======  ==========
+Placement (ideal clock)       +118.0    n/a       n/a       -17.8    14,245  2,281.3
+Trees built, before repair    +62.7     -45.9     +220.5    -35.7    n/a     n/a
+After repair                  +93.1     +22.1     +248.2    +6.7     16,204  2,491.8
+============================  ========  ========  ========  =======  ======  ==========
 
 TNS is 0 after repair at both corners. The placement's hold figure is the worse of
 the two corners. Areas leave out the tiles and memories
@@ -77,13 +77,13 @@ tile's own flops by its model) to 100 ps, and the root-to-tile-flop latency to
 595 ps. On the extracted final layout (``make fabric-clock-report``, see
 ``fabric-route-and-grid``) it passes:
 
-======  ==========  ======  =========  ======  ========  ==========
-Corner  Tile pins   Spread  Insertion  Target  Top mean  Block skew
-======  ==========  ======  =========  ======  ========  ==========
-SS      205.9-207.5 1.6     210.5      417.2   400.2     40.1
-TT      149.8-151.2 1.4     156.2      306.7   298.5     27.1
-FF      118.0-119.2 1.3     125.0      243.6   240.3     21.6
-======  ==========  ======  =========  ======  ========  ==========
+======  ===========  ======  =========  ======  ========  ==========
+Corner  Tile pins    Spread  Insertion  Target  Top mean  Block skew
+======  ===========  ======  =========  ======  ========  ==========
+SS      205.9-207.5  1.6     210.5      417.2   400.2     40.1
+TT      149.8-151.2  1.4     156.2      306.7   298.5     27.1
+FF      118.0-119.2  1.3     125.0      243.6   240.3     21.6
+======  ===========  ======  =========  ======  ========  ==========
 
 Every memory clock pin lies within 13.3 ps of the target at SS and within
 8.1 ps at FF. Root to the latest tile flop is at most 417 ps at SS.

@@ -47,15 +47,15 @@ made denser too. Percentages of 630 mV, where arrangement A has the VSS bumps
 half a pitch east of VDD and arrangement B has both nets in the same columns,
 46 um inside each die edge, with VSS in the row between the two VDD rows:
 
-==========================================================  =====  ==========  ==========
-Grid                                                        VDD    VSS (A)     VSS (B)
-==========================================================  =====  ==========  ==========
-M8 and M9 straps 1.6 um at a 21.6 um pitch (sign-off run)    16.09  22.99       not run
-M8 and M9 straps 2.0 um at a 6.0 um pitch                    3.96   6.07        4.13
-and memory straps twice as dense (M5 1.08, M6 2.7, M7 2.16)  2.97   5.26        3.37
-and M5 and M6 straps twice as wide and dense (2.7 um)        2.67   4.64        2.94
-and M7 straps 1.056 um wide (dropped: 126-line DRC report)   2.55   4.54        2.87
-==========================================================  =====  ==========  ==========
+=============================================================  ======  ==========  ==========
+Grid                                                           VDD     VSS (A)     VSS (B)
+=============================================================  ======  ==========  ==========
+M8 and M9 straps 1.6 um at a 21.6 um pitch (sign-off run)      16.09   22.99       not run
+M8 and M9 straps 2.0 um at a 6.0 um pitch                      3.96    6.07        4.13
+and memory straps twice as dense (M5 1.08, M6 2.7, M7 2.16)    2.97    5.26        3.37
+and M5 and M6 straps twice as wide and dense (2.7 um)          2.67    4.64        2.94
+and M7 straps 1.056 um wide (dropped: 126-line DRC report)     2.55    4.54        2.87
+=============================================================  ======  ==========  ==========
 
 The fourth row is the grid of the layout, with arrangement B in
 ``signoff/spf_fabric.toml``. The whole sign-off, which also counts each

@@ -26,8 +26,9 @@ Cell area                   2,663.6 um2   2,634.24 um2
 Wire length                 160,580 um    153,970 um
 Power                       126.86 mW     126.69 mW
 Die area                    78,585 um2    78,585 um2
-Static IR drop, VDD / VSS   1.88% / 2.05% of 2.5%
 ==========================  ============  ================================
+
+The static IR drop passed at 1.88% on VDD and 2.05% on VSS of 2.5%.
 
 Diagnosis
 ---------
