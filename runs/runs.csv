@@ -32,3 +32,4 @@ hier-flat-timing-2,f30af2e-dirty,both,flat timing,,,,,,,,"same paths in both ana
 fabric-from-views,16cbf9a,spf_fabric,final,,,,,,,,"top built from the tile's LEF, Liberty and GDS alone: 6_final.def identical to the normal build's"
 release-1.0,c9b77bc,spf_stripe,release,9.5,0,5.3,0,0,2774.4,16893,signoff run --release: SIGNOFF PASS (28 passed; lock passed)
 release-1.0,c9b77bc,spf_fabric,release,56.6,0,7.8,0,0,2663.6,18408,signoff run --release: SIGNOFF PASS (30 passed; lock passed); make handoff from a clean checkout wrote 19 files
+ci-1,01cc1f3,both,ci,,,,,,,,".ci/run on a clean clone with an empty home: 8 passed, 0 open, 0 failed in 7 min 20 s"
