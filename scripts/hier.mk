@@ -117,7 +117,7 @@ check-hier-clock: $(foreach corner,$(HIER_CORNERS),$(HIER_DIR)/flat_func_$(corne
 
 # Twins from the floorplan check of the final tile, whose other targets are
 # for the placed tile and are not judged here
-$(HIER_DIR)/layout/twins.log: $(HIER_DIR)/inputs.txt scripts/check_floorplan.tcl
+$(HIER_DIR)/layout/twins.log: $(HIER_DIR)/inputs.txt scripts/check_floorplan.tcl pins/spf_stripe.pins pins/read_pin_order.tcl
 	@mkdir -p $(@D)
 	@echo "hier: floorplan check of $(HIER_TILE_DEF) for the pin twins"
 	-@CHECK_BLOCK=spf_stripe CHECK_DEF=$(HIER_TILE_DEF) $(HIER_OPENROAD) scripts/check_floorplan.tcl > $@ 2>&1
