@@ -917,6 +917,49 @@ read with a 10% derate, so every timing and power figure that involves them is
 an estimate. Each macro has its pins on one edge on M4 and blocks M1 to M4 over
 its area.
 
+Memory clocks
+-------------
+
+The macros' Liberty models draw the same internal power at every rising edge
+of a clock pin, whether the edge accesses the memory or not (2.977 mW for each
+configuration store and 5.951 mW for each register file at 904 ps, estimates
+from the typical models). Each of the ten clock pins is therefore driven
+through a clock gate of its own, the project's ``spf_clock_gate``, in the
+memory's wrapper:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Memory
+     - Clock pin
+     - Runs in the cycles in which
+   * - Input and output buffer
+     - ``wclk``
+     - ``write_enable`` is high: a beat or a row is written
+   * - Input and output buffer
+     - ``rclk``
+     - ``read_enable`` is high: a beat or a row is read
+   * - Configuration store
+     - ``clk``
+     - ``chip_enable`` is high: a ``STORE`` packet writes a beat, or a
+       ``LOAD`` reads one
+
+In functional mode an edge that a gate passes is an edge that accesses the
+memory, and an edge that it holds back is one that the macro would have
+ignored, apart from its read output. A read port without an edge keeps its
+last read data, where the models make it unknown. The input buffer, the loader
+and the drain capture read data only in the cycle after a read, so the
+function is unchanged. ``scan_en`` opens every gate, as it opens the other
+clock gates of the design, so that in scan shift the memories are clocked at
+every edge as before and shift timing is unchanged.
+
+The gates save power only where a port is idle. In the sustained workload the
+input and output buffers are written and read in almost every cycle, so most
+of the saving comes from the configuration stores, which are clocked only
+while a packet is stored or loaded. Each gate's clock pin hangs on the top's
+register tree (see `Top clock tree`_).
+
 
 Floorplan
 =========

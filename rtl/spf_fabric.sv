@@ -164,6 +164,7 @@ module spf_fabric
 
   spf_sram_2p_64x64 u_inbuf_lo (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(inbuf_write_enable),
     .write_address(inbuf_write_address),
     .write_data(inbuf_write_data[63:0]),
@@ -174,6 +175,7 @@ module spf_fabric
 
   spf_sram_2p_64x64 u_inbuf_hi (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(inbuf_write_enable),
     .write_address(inbuf_write_address),
     .write_data(inbuf_write_data[127:64]),
@@ -230,6 +232,7 @@ module spf_fabric
 
   spf_sram_1p_256x64 u_cfgstore_lo (
     .clk(clk),
+    .scan_en(scan_en),
     .chip_enable(cfgstore_enable),
     .write_enable(store_write),
     .address(cfgstore_address),
@@ -239,6 +242,7 @@ module spf_fabric
 
   spf_sram_1p_256x64 u_cfgstore_hi (
     .clk(clk),
+    .scan_en(scan_en),
     .chip_enable(cfgstore_enable),
     .write_enable(store_write),
     .address(cfgstore_address),
@@ -748,6 +752,7 @@ module spf_fabric
 
   spf_sram_2p_64x64 u_outbuf_lo (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(outbuf_write_enable),
     .write_address(outbuf_write_address),
     .write_data(outbuf_write_data[63:0]),
@@ -758,6 +763,7 @@ module spf_fabric
 
   spf_sram_2p_64x64 u_outbuf_hi (
     .clk(clk),
+    .scan_en(scan_en),
     .write_enable(outbuf_write_enable),
     .write_address(outbuf_write_address),
     .write_data(outbuf_write_data[127:64]),

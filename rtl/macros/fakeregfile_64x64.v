@@ -42,8 +42,9 @@ module fakeregfile_64x64 (
   // A clock edge without a read leaves the output unknown, so that a use of
   // stale read data shows up in simulation. A read of the entry being written
   // at the same edge is unknown too, because the Liberty model gives no value
-  // for it. This assumes that both clock pins share one clock, as they do in
-  // every instance of the design.
+  // for it. This assumes that both clock pins are taken from one clock, as
+  // they are in every instance of the design, where each is gated by its own
+  // port's enable.
   always @(posedge rclk) begin
     if (ren_in !== 1'b1) begin
       rdata_out <= {64{1'bx}};
