@@ -29,17 +29,21 @@ set_load 3 [concat $east_outputs $scan_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# North controls and west inputs
-set_input_delay {*}$outside -max 600 [concat $north_inputs $west_inputs]
-set_input_delay {*}$outside -min -35 [concat $north_inputs $west_inputs]
+# North controls
+set_input_delay {*}$outside -max 600 $north_inputs
+set_input_delay {*}$outside -min -35 $north_inputs
 
-# East outputs
+# Neighbour boundary. The hold budget is split between the two tiles: the
+# launching tile keeps its east pins at least 25 ps after its mean clock
+# arrival, and the receiving tile holds against data 21 ps before its own.
+set_input_delay {*}$outside -max 600 $west_inputs
+set_input_delay {*}$outside -min -21 $west_inputs
 set_output_delay {*}$outside -max 600 $east_outputs
-set_output_delay {*}$outside -min 0 $east_outputs
+set_output_delay {*}$outside -min -25 $east_outputs
 
-# Scan ports have minimum delays because hold from the last scan flop of one tile to the
-# first of the next is only live in shift, and is repaired inside the receiving tile.
+# Scan ports take the same split, because hold from the last scan flop of one
+# tile to the first of the next is only live in shift
 set_input_delay {*}$outside -max 600 $scan_inputs
-set_input_delay {*}$outside -min -35 $scan_inputs
+set_input_delay {*}$outside -min -21 $scan_inputs
 set_output_delay {*}$outside -max 600 $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+set_output_delay {*}$outside -min -25 $scan_outputs

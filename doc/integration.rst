@@ -291,20 +291,28 @@ registers. Both levels use a 904 ps period in ``func`` and 5.0 ns in
 
 Tile, in both modes (ps):
 
-===============================  ==========  ========  =====================
-Ports                            Input       Output    Driver or load
-===============================  ==========  ========  =====================
-North and west inputs (``w_*``)  -35 to 600            ``BUFx2_ASAP7_75t_L``
-``scan_in``                      -35 to 600            ``BUFx2_ASAP7_75t_L``
-East outputs (``e_*``)                       0 to 600  3 fF
-``scan_out``                                 0 to 600  3 fF
-``clk``                                                ``BUFx2_ASAP7_75t_L``
-===============================  ==========  ========  =====================
+=================================  ==========  ==========  =====================
+Ports                              Input       Output      Driver or load
+=================================  ==========  ==========  =====================
+North inputs                       -35 to 600              ``BUFx2_ASAP7_75t_L``
+West inputs (``w_*``)              -21 to 600              ``BUFx2_ASAP7_75t_L``
+``scan_in``                        -21 to 600              ``BUFx2_ASAP7_75t_L``
+East outputs (``e_*``)                         -25 to 600  3 fF
+``scan_out``                                   -25 to 600  3 fF
+``clk``                                                    ``BUFx2_ASAP7_75t_L``
+=================================  ==========  ==========  =====================
 
 The north inputs are ``rst_n``, ``scan_en``, ``ctl_enable`` and
-``ctl_context``. The -35 ps input minimum makes the receiving tile repair
-hold across every boundary, so nothing is added in the channels (the
-Stanchion-SPF specification, section Port budgets).
+``ctl_context``, which come from the top's own registers. Hold across a tile
+boundary is shared by the two tiles: the launching tile keeps each east pin
+and ``scan_out`` at least 33 ps after its mean clock arrival (the -25 ps
+minimum and 8 ps of hold uncertainty), and the receiving tile holds against
+west data that changes 21 ps before its own. The two minimums add up to the
+46 ps that the planned tile-pin spread of 20 ps, 18 ps of OCV on the top's
+clock branches and the 8 ps hold uncertainty need, so nothing is added in the
+channels (the Stanchion-SPF specification, section Port budgets). If you
+place the tiles yourself, keep their clock pins within 20 ps of each other at
+every corner, or the sum no longer covers the boundary.
 
 Top, in both modes (ps):
 

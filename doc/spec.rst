@@ -1153,11 +1153,14 @@ tile in ``func`` mode.
    * - Ports
      - Minimum
      - Maximum
-   * - Inputs (west and north, except ``clk`` and ``scan_en``)
+   * - North inputs (``rst_n``, ``scan_en``, ``ctl_enable``, ``ctl_context``)
      - -35 ps
      - 600 ps
-   * - Outputs (east)
-     - 0 ps
+   * - West inputs (``w_*``) and ``scan_in``
+     - -21 ps
+     - 600 ps
+   * - East outputs (``e_*``) and ``scan_out``
+     - -25 ps
      - 600 ps
 
 The period leaves 877 ps after setup uncertainty. A 600 ps budget outside the
@@ -1168,24 +1171,32 @@ channel wire, the tile-pin spread and OCV on the top's branches. A tile that
 meets both budgets therefore also meets the boundary, although 600 ps plus
 600 ps exceeds the period.
 
-Hold across a boundary is repaired inside the receiving tile. Against the
-receiving tile's mean clock arrival, flat timing at FF can see the data change
-earlier than the tile's own view does, by an early launching flop (up to
-21 ps), the tile-pin spread (up to 20 ps), OCV on the top's clock branches (up
-to 18 ps) and effects seen only flat (up to 6 ps). At least 33 ps of
-clock-to-output and wire come first. These are the estimates of the
-Stanchion-SPF design review, finding DR-09. The data can therefore change up to
-32 ps before the receiving tile's mean clock arrival, and the -35 ps input
-minimum makes the tile hold against that on its west inputs. Every instance
-carries the same repair, and nothing is added in the channels. The 0 ps output
-minimum is met by R5 driving the pins directly. The feeder register and the
-output capture register meet tiles 0 and 7 in the same way, so the fabric has
-nine such boundaries.
+Hold across a boundary is shared by the two tiles. Each tile's own sign-off
+counts from its own mean clock arrival and already sees its early flops, its
+clock-to-output and its wires. Flat timing adds only what lies between the two
+tiles: the tile-pin spread (20 ps in the clock plan), OCV on the top's clock
+branches to the two tile pins (up to 18 ps, the estimate of the
+Stanchion-SPF design review, finding DR-09) and the 8 ps hold uncertainty. The
+output minimum and the input minimum must therefore add up to at least 46 ps.
+R5 drives each east pin through one inverter and the port buffer, so the
+launching tile carries most of it without repair. In the release 1.0 layout
+the earliest east pin changed 41 ps after the tile's mean clock arrival at FF.
+The launching tile takes 25 ps (output minimum -25 ps, so that with the hold
+uncertainty every east pin changes at least 33 ps after its mean clock
+arrival), and the receiving tile holds its west inputs against data that
+changes 21 ps before its own mean clock arrival (input minimum -21 ps), which
+makes 46 ps. Because each tile's check also carries the 8 ps uncertainty,
+flat timing keeps about 16 ps for effects seen only flat (up to 6 ps in DR-09).
+The north inputs come from the top's own registers and keep the whole budget
+of -35 ps. Every instance carries the same repair, and nothing is added in the
+channels. The feeder register and the output capture register meet tiles 0
+and 7 in the same way, so the fabric has nine such boundaries. The flat hold
+check across all nine, at FF and SS and in both modes, proves the split on the
+built top.
 
 In shift mode only the scan connections between tiles are live. The tile's
-shift constraints give ``scan_in`` the same -35 ps input minimum and
-``scan_out`` the same 0 ps output minimum, so hold on the scan wires is also
-repaired inside the receiving tile. At the top, ``scan_in`` and ``scan_out``
+shift constraints give ``scan_in`` and ``scan_out`` the same split, -21 ps and
+-25 ps, so hold on the scan wires is also shared in the same way. At the top, ``scan_in`` and ``scan_out``
 take the output stream's budget in both modes, 0 ps minimum and 450 ps maximum
 external delay. ``rst_n`` is asynchronous. It enters the synchronizer within
 one period and has no hold check.
@@ -1241,7 +1252,8 @@ Budgets
    * - Stream ports
      - ``s_axis`` 360 ps, ``m_axis`` 450 ps
    * - Tile ports
-     - inputs [-35, 600] ps, outputs [0, 600] ps
+     - north inputs [-35, 600] ps, west inputs and ``scan_in`` [-21, 600] ps,
+       outputs [-25, 600] ps
    * - Logic per stage
      - at most 5% of the period negative at placement, with scan, clock gates,
        OCV and uncertainty in, or the RTL is restaged

@@ -106,8 +106,9 @@ hier-timing: $(HIER_SESSIONS)
 check-hier-flat-views: $(HIER_SESSIONS)
 	@python3 scripts/hier/flat_vs_views.py $(HIER_DIR) 2>&1 | tee $(HIER_DIR)/flat_vs_views.log
 
-check-hier-boundary-hold: $(HIER_DIR)/flat_func_ff/summary.txt $(HIER_DIR)/flat_shift_ff/summary.txt
-	@python3 scripts/hier/boundary_hold.py $(HIER_DIR) 2>&1 | tee $(HIER_DIR)/boundary_hold.log
+check-hier-boundary-hold: $(foreach mode,func shift,$(foreach corner,ff ss,$(HIER_DIR)/flat_$(mode)_$(corner)/summary.txt))
+	@python3 scripts/hier/boundary_hold.py $(HIER_DIR) --corner ff 2>&1 | tee $(HIER_DIR)/boundary_hold.log
+	@python3 scripts/hier/boundary_hold.py $(HIER_DIR) --corner ss 2>&1 | tee -a $(HIER_DIR)/boundary_hold.log
 
 check-hier-budgets: $(HIER_DIR)/flat_func_ss/summary.txt $(HIER_DIR)/flat_func_ff/summary.txt
 	@python3 scripts/hier/budgets_vs_flat.py $(HIER_DIR) 2>&1 | tee $(HIER_DIR)/budgets_vs_flat.log

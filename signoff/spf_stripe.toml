@@ -14,23 +14,36 @@ sdc = ["constraints/spf_stripe_func.sdc"]
 name = "shift"
 sdc = ["constraints/spf_stripe_shift.sdc"]
 
-# tile port budgets against the mean clock arrival, from the clock plan
+# tile port budgets against the mean clock arrival; the neighbour boundary's
+# hold budget is split, 25 ps in the launching tile and 21 ps in the receiving one
 [[timing.port]]
 name = "*"
-modes = ["func"]
-input_ns = [-0.035, 0.600]
-output_ns = [0.0, 0.600]
+modes = ["func", "shift"]
+input_ns = [-0.021, 0.600]
+output_ns = [-0.025, 0.600]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
 
-# scan ports in shift, with the same minimums so that hold between tiles is repaired inside the receiving tile
+# north controls come from the top's registers and keep the whole hold budget
 [[timing.port]]
-name = "*"
-modes = ["shift"]
+name = "rst_n"
+modes = ["func"]
 input_ns = [-0.035, 0.600]
-output_ns = [0.0, 0.600]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 3.0
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [-0.035, 0.600]
+
+[[timing.port]]
+name = "ctl_enable"
+modes = ["func"]
+input_ns = [-0.035, 0.600]
+
+[[timing.port]]
+name = "ctl_context*"
+modes = ["func"]
+input_ns = [-0.035, 0.600]
 
 # scan chains are stitched after the floorplan; the RTL has the ports only
 [[inserted]]

@@ -25,7 +25,7 @@ proc repair_global_routes {args} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $::setup_margin
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_hold
   detailed_placement
   if {[info exists flags(-check_placement)]} {
     check_placement -verbose
@@ -76,7 +76,5 @@ proc finish_layout {} {
   report_corner_timing 6_final
   report_stage_timing 6_final
 
-  # Report the functional mode too, with scan_en held low as sign-off holds it
-  set_case_analysis 0 [get_ports $::scan_enable_port]
-  report_corner_timing 6_final_func
+  report_functional_timing 6_final_func
 }

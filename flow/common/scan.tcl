@@ -149,3 +149,147 @@ proc scan_remove_dangling {} {
   }
   puts "scan: removed $total dangling tie-off cells"
 }
+
+# Return the net that feeds the first scan input of a chain, following the
+# port's buffers from the scan input port
+proc scan_head_net {in_port} {
+  set net [[[ord::get_db_block] findBTerm $in_port] getNet]
+  for {set step 0} {$step < 10} {incr step} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match SDF* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $net
+      }
+      if {[string match BUF* [$master getName]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal]} {
+            set next [$out getNet]
+          }
+        }
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+  error "scan: no scan input found behind $in_port"
+}
+
+# Return the buffer input that the last flop of a chain drives, following the
+# port's buffers back from the scan output port
+proc scan_tail_pin {out_port} {
+  set net [[[ord::get_db_block] findBTerm $out_port] getNet]
+  for {set step 0} {$step < 10} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+        return $input
+      }
+    }
+  }
+  error "scan: no buffer behind $out_port is driven by a scan flop"
+}
+
+# Stitch the chains again after the clock tree, so that neighbours in a chain
+# share a clock net wherever they can. A shift path between two flops on one
+# leaf sees that leaf's skew only. The flops of each clock net are taken
+# together, the nets in rows of row_height from north to south, each row
+# walked in turn from west to east and back, and the walk is cut into the
+# same chains as before.
+proc scan_restitch_by_clock {lanes row_height} {
+  set block [ord::get_db_block]
+  set heads {}
+  set tails {}
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    lappend heads [scan_head_net "scan_in\[$lane\]"]
+    lappend tails [scan_tail_pin "scan_out\[$lane\]"]
+  }
+
+  # Gather the flops of each clock net
+  set flops [scan_flops]
+  set members [dict create]
+  foreach inst $flops {
+    set clock [[$inst findITerm CLK] getNet]
+    lassign [$inst getLocation] x y
+    dict lappend members [$clock getName] [list $x $y $inst]
+    [$inst findITerm SI] disconnect
+  }
+
+  # Order the clock nets in rows by their centroids
+  set groups {}
+  dict for {clock entries} $members {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $entries {
+      set sum_x [expr {$sum_x + [lindex $entry 0]}]
+      set sum_y [expr {$sum_y + [lindex $entry 1]}]
+    }
+    set count [llength $entries]
+    lappend groups [list [expr {int(-$sum_y / $count / $row_height)}] [expr {$sum_x / $count}] $entries]
+  }
+  set ordered {}
+  set eastward 1
+  set rows [lsort -integer -unique [lmap group $groups {lindex $group 0}]]
+  foreach row $rows {
+    set in_row [lmap group $groups {expr {[lindex $group 0] == $row ? $group : [continue]}}]
+    set direction [expr {$eastward ? "-increasing" : "-decreasing"}]
+    foreach group [lsort -real $direction -index 1 $in_row] {
+      foreach entry [lsort -integer $direction -index 0 [lindex $group 2]] {
+        lappend ordered [lindex $entry 2]
+      }
+    }
+    set eastward [expr {!$eastward}]
+  }
+
+  # Cut the walk into chains and connect them
+  set share [expr {int(ceil([llength $ordered] / double($lanes)))}]
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set chain [lrange $ordered [expr {$lane * $share}] [expr {($lane + 1) * $share - 1}]]
+    set previous [lindex $heads $lane]
+    foreach inst $chain {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set tail [lindex $tails $lane]
+    $tail disconnect
+    $tail connect $previous
+    puts "scan: chain $lane holds [llength $chain] flops after the clock tree"
+  }
+  puts "scan: [llength $flops] flops on [dict size $members] clock nets, in [llength $rows] rows"
+  scan_remove_dangling
+}
+
+# Report the hold slack at the scan inputs: worst, mean and how many miss
+proc report_scan_input_hold {name} {
+  set slacks {}
+  foreach inst [scan_flops] {
+    set slack [get_property [get_pins [$inst getName]/SI] slack_min]
+    if {$slack ne "INF"} {
+      lappend slacks $slack
+    }
+  }
+  set slacks [lsort -real $slacks]
+  set missing [llength [lmap slack $slacks {expr {$slack < 0 ? $slack : [continue]}}]]
+  set report [open $::build_dir/${name}_scan_hold.rpt w]
+  set line [format "scan inputs %d, worst hold %.1f ps, median %.1f ps, %d under 0, %d under %.0f ps" \
+    [llength $slacks] [lindex $slacks 0] [lindex $slacks [expr {[llength $slacks] / 2}]] $missing \
+    [llength [lmap slack $slacks {expr {$slack < $::hold_margin ? $slack : [continue]}}]] $::hold_margin]
+  puts $report $line
+  close $report
+  puts "$name: $line"
+}

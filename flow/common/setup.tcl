@@ -25,14 +25,50 @@ foreach lib $::env(FAST_LIBS) {
 proc load_netlist {netlist} {
   read_verilog $netlist
   link_design $::block
-  read_sdc $::sdc_file
+  read_constraints
   set_layer_parasitics
 }
 
 proc load_stage {name} {
   read_db $::build_dir/$name.odb
-  read_sdc $::sdc_file
+  read_constraints
   set_layer_parasitics
+}
+
+# Read the constraints. A block that lists its sign-off modes in mode_sdcs is
+# timed in each mode at both corners, so that repair sees scan_en held as
+# sign-off holds it. The scenes slow and fast then time the first mode.
+proc read_constraints {} {
+  if {![info exists ::mode_sdcs]} {
+    read_sdc $::sdc_file
+    return
+  }
+  foreach {mode file} $::mode_sdcs {
+    read_sdc -mode $mode $file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode [lindex $::mode_sdcs 0]
+  if {[info exists ::mode_scenes]} {
+    return
+  }
+  foreach {mode file} $::mode_sdcs {
+    define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIBS)
+    define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIBS)
+  }
+  set ::mode_scenes 1
+}
+
+# Report the functional mode on its own, with scan_en held low as sign-off
+# holds it, unless the modes have scenes of their own
+proc report_functional_timing {name} {
+  if {[info exists ::mode_scenes]} {
+    return
+  }
+  set_case_analysis 0 [get_ports $::scan_enable_port]
+  report_corner_timing $name
 }
 
 # Estimate wires with the kit's figures, and clock wires as on M5, where
@@ -43,6 +79,24 @@ proc set_layer_parasitics {} {
   set_dont_use $::env(DONT_USE_CELLS)
   if {[info exists ::env(PNR_HOOK)]} {
     source $::env(PNR_HOOK)
+  }
+}
+
+# Repair hold where an end misses the margin, and leave the ends that meet it
+# as they are, since the repair otherwise pads every narrow end with spare
+# slack. A block that lists hold_delay_cells lets the repair use the kit's
+# delay cells, which the platform's rules bar everywhere else: one of them
+# holds a path as long as a chain of four to six small buffers.
+proc repair_hold {{margin ""}} {
+  if {$margin eq ""} {
+    set margin $::hold_margin
+  }
+  if {[info exists ::hold_delay_cells]} {
+    unset_dont_use $::hold_delay_cells
+  }
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  if {[info exists ::hold_delay_cells]} {
+    set_dont_use $::hold_delay_cells
   }
 }
 

@@ -69,7 +69,7 @@ $(STRIPE_DIR)/5_route.odb $(STRIPE_DIR)/5_route.def &: $(STRIPE_DIR)/4_cts.odb $
 
 # Hold and setup repair on the extracted routes, and routing of the changes
 $(STRIPE_DIR)/5_eco.odb $(STRIPE_DIR)/5_eco.def $(STRIPE_DIR)/5_eco.v &: $(STRIPE_DIR)/5_route.odb $(STRIPE_SCRIPTS)
-	$(stripe_env) $(PNR) flow/spf_stripe/eco.tcl 2>&1 | tee $(STRIPE_DIR)/5_eco.log
+	$(stripe_env) $(PNR) flow/common/eco.tcl 2>&1 | tee $(STRIPE_DIR)/5_eco.log
 
 # Fill, checks and the final database
 $(STRIPE_DIR)/6_final.odb $(STRIPE_DIR)/6_final.def $(STRIPE_DIR)/6_final.v &: $(STRIPE_DIR)/5_eco.odb $(STRIPE_SCRIPTS)

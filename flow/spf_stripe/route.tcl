@@ -10,6 +10,4 @@ route_globally -guide_file $build_dir/5_route.guide
 repair_global_routes
 route_in_detail
 
-# Report the functional mode too, with scan_en held low as sign-off holds it
-set_case_analysis 0 [get_ports $scan_enable_port]
-report_corner_timing 5_route_func
+report_functional_timing 5_route_func

@@ -15,6 +15,10 @@ set north_pin_step 4
 set scan_enable_port scan_en
 set scan_buffer BUFx2_ASAP7_75t_L
 set scan_column_width 2.16
+set scan_row_height 4.32
+
+# Sign-off modes, each timed at both corners
+set mode_sdcs {func constraints/spf_stripe_func.sdc shift constraints/spf_stripe_shift.sdc}
 
 # Routing, with M1 left to the cells' pins
 set signal_layers M2-M6
@@ -37,6 +41,7 @@ set clock_max_skew 30
 # hold was seen to read worse in flat timing than alone.
 set setup_margin 5
 set hold_margin 6
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Global routing: a quarter of each layer's tracks kept back for the router
 set routing_adjustment 0.25

@@ -1,4 +1,4 @@
-# Stripe tile timing ECO on the routed database
+# Timing ECO on the routed database
 
 source flow/common/setup.tcl
 source $flow_dir/setup.tcl
@@ -9,11 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Time the extracted layout in each sign-off mode
 load_extraction 5_route
-set_case_analysis 0 [get_ports $scan_enable_port]
-report_corner_timing 5_eco_before_func
-set_case_analysis 1 [get_ports $scan_enable_port]
-report_corner_timing 5_eco_before_shift
-unset_case_analysis [get_ports $scan_enable_port]
+report_corner_timing 5_eco_before
 
 # Note every net's pins, to find the nets that the repair changes
 set block [ord::get_db_block]
@@ -29,20 +25,21 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Repair what misses in the functional mode, then in shift, each with scan_en
-# held as sign-off holds it, so that no repair is spent on scan_en's own paths.
-# Ends that meet are left alone, because the router's repair pads every narrow
-# hold end and would add hundreds of buffers to a layout that meets.
-foreach level {0 1} {
-  set_case_analysis $level [get_ports $scan_enable_port]
-  if {$level == 0 && [sta::worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin $setup_margin
-  }
-  if {[sta::worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin $hold_margin
-  }
-  unset_case_analysis [get_ports $scan_enable_port]
+# Repair only what misses, in either mode. Ends that meet are left alone,
+# because the router's repair pads every narrow hold end and would add
+# hundreds of buffers to a layout that meets. A block that sets
+# eco_hold_margin repairs every end under it.
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $setup_margin
 }
+if {[info exists eco_hold_margin]} {
+  if {[sta::worst_slack -min] < $eco_hold_margin} {
+    repair_hold $eco_hold_margin
+  }
+} elseif {[sta::worst_slack -min] < 0} {
+  repair_hold
+}
+
 detailed_placement
 global_connect
 
@@ -73,5 +70,4 @@ save_stage 5_eco
 # Time the repaired layout
 load_extraction 5_eco
 report_corner_timing 5_eco
-set_case_analysis 0 [get_ports $scan_enable_port]
-report_corner_timing 5_eco_func
+report_functional_timing 5_eco_func
