@@ -120,9 +120,14 @@ $(FABRIC_DIR)/5_route.odb $(FABRIC_DIR)/5_route.def &: $(FABRIC_DIR)/4_cts.odb f
   flow/common/routing.tcl
 	$(fabric_env) $(PNR) flow/spf_fabric/route.tcl 2>&1 | tee $(FABRIC_DIR)/5_route.log
 
+# Hold and setup repair on the extracted routes, and routing of the changes
+$(FABRIC_DIR)/5_eco.odb $(FABRIC_DIR)/5_eco.def $(FABRIC_DIR)/5_eco.v &: $(FABRIC_DIR)/5_route.odb flow/common/eco.tcl \
+  flow/common/setup.tcl $(FABRIC_SETUP)
+	$(fabric_env) $(PNR) flow/common/eco.tcl 2>&1 | tee $(FABRIC_DIR)/5_eco.log
+
 # Fill, checks, the final database and its extraction
 $(FABRIC_DIR)/6_final.odb $(FABRIC_DIR)/6_final.def $(FABRIC_DIR)/6_final.v $(FABRIC_DIR)/6_final.spef &: \
-  $(FABRIC_DIR)/5_route.odb flow/spf_fabric/finish.tcl flow/common/routing.tcl
+  $(FABRIC_DIR)/5_eco.odb flow/spf_fabric/finish.tcl flow/common/routing.tcl
 	$(fabric_env) $(PNR) flow/spf_fabric/finish.tcl 2>&1 | tee $(FABRIC_DIR)/6_final.log
 
 # GDS, with the kit's cell layouts and the tile's layout merged in. The kit
@@ -141,9 +146,10 @@ $(FABRIC_DIR)/6_final.png: $(FABRIC_DIR)/6_final.def flow/spf_fabric/picture.tcl
 
 fabric-cts: $(FABRIC_DIR)/4_cts.odb
 fabric-route: $(FABRIC_DIR)/5_route.odb
+fabric-eco: $(FABRIC_DIR)/5_eco.odb
 fabric-final: $(FABRIC_DIR)/6_final.odb $(FABRIC_DIR)/6_final.gds $(FABRIC_DIR)/6_final.png $(FABRIC_DIR)/6_final_clock.rpt
 
-.PHONY: fabric-cts fabric-route fabric-final
+.PHONY: fabric-cts fabric-route fabric-eco fabric-final
 
 # Clock arrivals at the tiles, memories and registers at every corner, on the
 # extracted final layout. Estimated wires are not judged, because the router
@@ -156,6 +162,22 @@ $(FABRIC_DIR)/6_final_clock.rpt: $(FABRIC_DIR)/6_final.def $(FABRIC_DIR)/6_final
 fabric-clock-report: $(FABRIC_DIR)/6_final_clock.rpt
 
 .PHONY: fabric-clock-report
+
+# Setup at SS and hold at FF of every memory's write and read paths, with
+# each memory's clock arrival, on the extracted final layout
+$(FABRIC_DIR)/6_final_memory_ss.rpt: $(FABRIC_DIR)/6_final.def $(FABRIC_DIR)/6_final.spef scripts/memory_timing.tcl
+	$(fabric_env) MEMORY_DEF=$< MEMORY_SPEF=$(FABRIC_DIR)/6_final.spef MEMORY_SDC=constraints/spf_fabric_func.sdc \
+	  MEMORY_CORNER=SS MEMORY_LIBS="$(SLOW_LIBS) $(FABRIC_SRAM_LIBS) $(FABRIC_TILE_SLOW_LIB)" MEMORY_REPORT=$@ \
+	  $(OPENROAD) scripts/memory_timing.tcl 2>&1 | tee $(FABRIC_DIR)/6_final_memory_ss.log
+
+$(FABRIC_DIR)/6_final_memory_ff.rpt: $(FABRIC_DIR)/6_final.def $(FABRIC_DIR)/6_final.spef scripts/memory_timing.tcl
+	$(fabric_env) MEMORY_DEF=$< MEMORY_SPEF=$(FABRIC_DIR)/6_final.spef MEMORY_SDC=constraints/spf_fabric_func.sdc \
+	  MEMORY_CORNER=FF MEMORY_LIBS="$(FAST_LIBS) $(FABRIC_SRAM_LIBS) $(FABRIC_TILE_FAST_LIB)" MEMORY_REPORT=$@ \
+	  $(OPENROAD) scripts/memory_timing.tcl 2>&1 | tee $(FABRIC_DIR)/6_final_memory_ff.log
+
+fabric-memory-timing: $(FABRIC_DIR)/6_final_memory_ss.rpt $(FABRIC_DIR)/6_final_memory_ff.rpt
+
+.PHONY: fabric-memory-timing
 
 # Abstract, netlist and pin order of the top for integration
 $(FABRIC_DIR)/handoff/spf_fabric.lef: $(FABRIC_DIR)/6_final.odb flow/spf_fabric/abstract.tcl

@@ -19,14 +19,16 @@ proc place_buffer {master_name name x y input output} {
   return $inst
 }
 
-# Take the tiles and memories off the clock before the tree is built, since
-# the tree builder would give them a macro tree of their own, apart from the
-# registers
+# Take the tiles and the memories' clock gates off the clock before the tree
+# is built, since the tree builder would give them a macro tree of their own,
+# apart from the registers
 lassign [clock_sinks] tile_pins memory_pins register_pins
-foreach iterm [concat $tile_pins $memory_pins] {
+set memory_gates [memory_clock_gates $memory_pins]
+foreach iterm [concat $tile_pins [lmap gate $memory_gates {$gate findITerm CLK}]] {
   $iterm disconnect
 }
-puts "clock: [llength $register_pins] registers, [llength $memory_pins] memory clock pins, [llength $tile_pins] tiles"
+puts "clock: [llength $register_pins] registers, [llength $memory_pins] memory clock pins behind\
+  [llength $memory_gates] clock gates, [llength $tile_pins] tiles"
 
 # Build the register tree
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
@@ -38,10 +40,11 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
-# Give each memory a clock buffer of its own beside its clock pins, driven
-# from the parent of the nearest ungated leaf, so that the memory is clocked
-# with the registers around it. Its clock pins load a leaf as much as 40
-# register clock pins would.
+# Clock each memory's gates from the tree a few levels above the nearest
+# ungated leaf, so that the memory's clock pins come early enough for its
+# 50 ps hold without buffers on every input. Each gate stands beside the
+# clock pin that it drives, in a size that drives the pin's 25 fF with a
+# clock slew.
 proc ungated {net} {
   while {$net ne $::clock_net} {
     set driver ""
@@ -77,10 +80,14 @@ foreach net [$block_db getNets] {
   }
 }
 
-set memory_buffers {}
-foreach inst [lsort -unique [lmap iterm $memory_pins {$iterm getInst}]] {
-  set pins [lmap iterm $memory_pins {expr {[$iterm getInst] eq $inst ? $iterm : [continue]}}]
-  lassign [[lindex $pins 0] getAvgXY] found x y
+foreach gate $memory_gates {
+  set pin ""
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin $iterm
+    }
+  }
+  lassign [$pin getAvgXY] found x y
   set best ""
   foreach leaf $leaves {
     lassign $leaf driver leaf_x leaf_y
@@ -90,18 +97,21 @@ foreach inst [lsort -unique [lmap iterm $memory_pins {$iterm getInst}]] {
       set best_distance $distance
     }
   }
-  set box [$inst getBBox]
-  set outward [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-  set buffer_x [expr {$x / double($dbu) + $outward * ($macro_halo + 1.5)}]
-  set parent [[$best findITerm A] getNet]
-  set net [odb::dbNet_create $block_db clk_[$inst getName]]
-  $net setSigType CLOCK
-  lappend memory_buffers [place_buffer $clock_buffer clkbuf_[$inst getName] $buffer_x [expr {$y / double($dbu)}] $parent $net]
-  foreach iterm $pins {
-    $iterm connect $net
+  set tap [[$best findITerm A] getNet]
+  for {set level 1} {$level < $memory_tap_levels && $tap ne $clock_net} {incr level} {
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tap [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
   }
-  puts [format "clock: %s on a buffer beside it, fed from %s, whose leaf is %.1f um away" [$inst getName] \
-    [$parent getName] [expr {$best_distance / double($dbu)}]]
+  set box [[$pin getInst] getBBox]
+  set outward [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+  $gate swapMaster [[ord::get_db] findMaster $memory_gate_cell]
+  $gate setLocation [expr {round($x + $outward * ($macro_halo + 1.5) * $dbu)}] [expr {round($y)}]
+  [$gate findITerm CLK] connect $tap
+  puts [format "clock: %s on %s, %d levels above the leaf %.1f um away" [$gate getName] \
+    [$tap getName] $memory_tap_levels [expr {$best_distance / double($dbu)}]]
 }
 
 # Build the tile tree as a binary tree over the tile clock pins from west to
@@ -142,7 +152,7 @@ foreach inst $tile_tree_insts {
 # Time the trees with the constraints that count from the built tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints
 estimate_parasitics -placement
 
 # Return how much later the registers are clocked than the tile pins plus
@@ -155,10 +165,11 @@ proc register_lag {} {
     set tile_arrival [mean [arrivals $tiles $scene]]
     set slew [mean [lmap iterm $tiles {get_property [iterm_pin $iterm] slew_max}]]
     set insertion [mean [tile_insertion $lib $slew]]
-    set register_arrival [mean [arrivals [concat $registers $memories] $scene]]
+    set register_arrival [mean [arrivals $registers $scene]]
+    set memory_arrival [mean [arrivals $memories $scene]]
     set lag [expr {$register_arrival - $tile_arrival - $insertion}]
-    puts [format "clock: %s: tile pins at %.1f ps, tile insertion %.1f ps, registers and memories at %.1f ps, lag %.1f ps" \
-      $scene $tile_arrival $insertion $register_arrival $lag]
+    puts [format "clock: %s: tile pins at %.1f ps, tile insertion %.1f ps, registers at %.1f ps, lag %.1f ps, memories at %.1f ps" \
+      $scene $tile_arrival $insertion $register_arrival $lag $memory_arrival]
     lappend lags $lag
   }
   return [mean $lags]
@@ -192,6 +203,62 @@ while {abs($lag) > max(5.0, $step_delay / 2) && [llength $chain] < 20} {
   puts [format "clock: %s moves the lag from %.1f to %.1f ps" [lindex $chain end] $lag $next]
   set lag $next
 }
+# Delay each register clock gate whose registers come early against the
+# others, one buffer at a time ahead of its clock pin, since the tree builder
+# balances gated branches against free ones only coarsely. An early branch
+# costs hold buffers at every register output that it launches.
+proc gated_registers {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend sinks $iterm
+    } elseif {[[$inst getMaster] getName] eq $::clock_buffer} {
+      lappend sinks {*}[gated_registers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $sinks
+}
+
+proc branch_lead {gate} {
+  lassign [clock_sinks] tiles memories registers
+  set sinks [gated_registers [[$gate findITerm GCLK] getNet]]
+  set leads {}
+  foreach scene {slow fast} {
+    lappend leads [expr {[mean [arrivals $registers $scene]] - [mean [arrivals $sinks $scene]]}]
+  }
+  return [mean $leads]
+}
+
+set gate_delays {}
+foreach inst [$block_db getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in $memory_gates} {
+    continue
+  }
+  set lead [branch_lead $inst]
+  set step_delay 0.0
+  set added 0
+  while {$lead > max(5.0, $step_delay / 2) && $added < 6} {
+    set name clk_gate_delay_[llength $gate_delays]
+    set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list [iterm_pin [$inst findITerm CLK]]] \
+      -buffer_name $name -net_name ${name}_net]
+    lappend gate_delays [get_full_name $buffer]
+    incr added
+    detailed_placement
+    estimate_parasitics -placement
+    set next [branch_lead $inst]
+    set step_delay [expr {abs($lead - $next)}]
+    puts [format "clock: %s moves the registers of %s from %.1f to %.1f ps ahead" $name [$inst getName] $lead $next]
+    set lead $next
+  }
+  puts [format "clock: %d delay buffers ahead of %s, its registers %.1f ps ahead" $added [$inst getName] $lead]
+}
+if {[llength $gate_delays]} {
+  set_dont_touch $gate_delays
+}
 set_dont_touch [concat $chain [lmap inst $tile_tree_insts {$inst getName}]]
 set_dont_touch [lmap net $tile_tree_nets {$net getName}]
 puts [format "clock: %d delay buffers ahead of the %s, lag %.1f ps" [llength $chain] \
@@ -202,7 +269,7 @@ report_corner_timing 4_cts_tree
 # Repair setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 
 # Legalize and connect the new cells
 detailed_placement
@@ -216,7 +283,4 @@ report_corner_timing 4_cts
 report_stage_timing 4_cts
 report_stage_cells 4_cts
 save_stage 4_cts
-
-# Report the functional mode too, with scan_en held low as sign-off holds it
-set_case_analysis 0 [get_ports $scan_enable_port]
-report_corner_timing 4_cts_func
+report_functional_timing 4_cts_func

@@ -67,6 +67,22 @@ proc clock_sinks {} {
   return [list $tiles $memories $registers]
 }
 
+# Clock gates whose gated clock drives a memory's clock pin
+proc memory_clock_gates {memory_pins} {
+  set gates {}
+  foreach pin $memory_pins {
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [$iterm getInst]
+      }
+    }
+  }
+  if {[llength $gates] != [llength $memory_pins]} {
+    error "clock: [llength $memory_pins] memory clock pins but [llength $gates] clock gates before them"
+  }
+  return [lsort -unique $gates]
+}
+
 proc iterm_pin {iterm} {
   sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }

@@ -13,5 +13,4 @@ route_in_detail
 # Time the extracted routes in each sign-off mode
 load_extraction 5_route
 report_corner_timing 5_route
-set_case_analysis 0 [get_ports $scan_enable_port]
-report_corner_timing 5_route_func
+report_functional_timing 5_route_func

@@ -60,10 +60,22 @@ set clock_max_skew 30
 set tile_tree_buffer BUFx12_ASAP7_75t_L
 set tile_tree_height 2.16
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+set memory_tap_levels 3
+set memory_gate_cell ICGx4_ASAP7_75t_R
 
 # Repair after the tree
 set setup_margin 5
 set hold_margin 6
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# The ECO repairs every end under 12 ps of hold. The port budgets count from
+# one reference register, which a session with both corners chooses for the
+# two together and the sign-off for each corner alone; the choices stood
+# 8.3 ps apart at FF on the input ports.
+set eco_hold_margin 12
+
+# Sign-off modes, each timed at both corners
+set mode_sdcs {func constraints/spf_fabric_func.sdc shift constraints/spf_fabric_shift.sdc}
 
 # Global routing: a quarter of each layer's tracks kept back for the router
 set routing_adjustment 0.25
