@@ -13,6 +13,7 @@ signoff: stripe-final stripe-views fabric-final
 	  "fabric-signoff=signoff run signoff/spf_fabric.toml" \
 	  "stripe-clock=$(MAKE) stripe-clock-report" \
 	  "fabric-clock=$(MAKE) fabric-clock-report" \
+	  "memory-timing=$(MAKE) fabric-memory-timing" \
 	  "stripe-floorplan=$(MAKE) stripe-check-floorplan" \
 	  "feed-points=python3 scripts/bump_sources.py --check" \
 	  "stripe-scan-shift=$(MAKE) check-scan-stripe STRIPE_SCAN_NETLIST=$(FINAL_STRIPE_NETLIST)" \

@@ -8,7 +8,10 @@ floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards), and only faults that a failing case could
 show were kept. Findings DR-01 to DR-12 come from that review. A second reading
 of the plan found DR-13 to DR-17. Every case below held for the plan as
-written, and every fix is part of the Stanchion-SPF specification.
+written, and every fix is part of the Stanchion-SPF specification. The clock
+gates on the memories' clock pins, an RTL change of release 1.1, were reviewed
+against the requirements and the specification alone, with the change in
+hand, and findings MC-1 to MC-7 come from that review.
 
 The Status column gives the result of the covering test or run. Testbench
 results are those of commit 8afc75a, where both testbenches pass all their
@@ -218,4 +221,76 @@ sign-off of both levels from a clean checkout of commit 0f9bcef.
        invalid, stated as the one exception to the rule that a rejected
        packet changes nothing.
      - ``spf_fabric_tb +test=malformed``
+     - pass
+   * - MC-1
+     - The project's model of ``fakeregfile_64x64`` makes read data unknown
+       after a read clock edge without a read, so that a use of stale read
+       data shows in simulation. With the read clock gated by
+       ``read_enable`` that edge never comes, read data holds, and the
+       check can no longer fire.
+     - medium
+     - None in the RTL. The input buffer (``read_pending``), the loader
+       (``read_pending``) and the drain (``arrival_valid`` without
+       ``arrival_ack``) capture read data only in the cycle after a read,
+       which the specification states. The locked testbenches cannot see a
+       late capture any longer, which the verification plan lists as a
+       weakness.
+     - reading of the three capturing registers
+     - open: weakness listed
+   * - MC-2
+     - The specification said both that each gate hangs where the memory's
+       clock pins did and that those pins are balanced with the registers.
+       A gate at the old place clocks its memory later by its own delay,
+       which every memory input loses from its 50 ps hold.
+     - medium
+     - Each gate is clocked three levels of the register tree above its
+       nearest ungated leaf and stands beside the clock pin that it drives,
+       so the memory's clock pins come before the registers around them.
+       The specification states which point is balanced and gives the
+       figures.
+     - top clock report, memory path timing of the final layout
+     - @MC2@
+   * - MC-3
+     - A gate latches its enable against its own clock pin, earlier than
+       the macro's. The configuration store's enable comes through logic,
+       and an input buffer enable may come from the ``s_axis`` port.
+     - medium
+     - The enables are timed as clock gating checks at the gates' ``ENA``
+       pins in both modes at every corner.
+     - the top's timing sign-off
+     - @MC3@
+   * - MC-4
+     - A mutant that ties a gate's enable high, or its test enable to 0 or
+       1, gives the design of release 1.0 or the same function, and no
+       testbench can kill it.
+     - medium
+     - A surviving mutant of the new lines is proved equivalent or listed as
+       a weakness of the testbench, which stays as locked.
+     - the top's mutant check
+     - @MC4@
+   * - MC-5
+     - The power figures rest on typical-only models, the workload keeps
+       the buffers busy, and an idle port still toggles its gate.
+     - low
+     - The specification marks the figures as estimates, says where the
+       saving comes from and that each memory still counts 3 mW more.
+     - the top's power sign-off on the workload
+     - @MC5@
+   * - MC-6
+     - ``scan_en`` opens gates behind which no scan flop sits, so the
+       memories are written with shifting data in scan shift.
+     - low
+     - Kept, with the reason in the specification: in scan shift the
+       memories are clocked at every edge as in release 1.0, so shift
+       timing is unchanged. The memories' contents are not used after a
+       scan test.
+     - the top's shift-mode timing and scan shift simulation
+     - @MC6@
+   * - MC-7
+     - Comments and the specification's text were inexact: the model's note
+       on shared clocks, "exactly" in shift, two statements of one rule,
+       and file headers with a paragraph of rationale.
+     - low
+     - Corrected.
+     - reading
      - pass

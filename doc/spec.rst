@@ -1133,12 +1133,23 @@ Top clock tree
 --------------
 
 A balanced tree from the ``clk`` port in the north strip reaches the eight tile
-clock pins within 20 ps of each other at every corner. The top's own flops and
-the six SRAM clock pins hang on the register tree and are balanced to the tile
-pin arrival plus the tile's mean insertion delay, so that they meet the tile
-flops as tile flops meet each other. The block skew budget then composes as
-60 ps inside a tile, 20 ps of tile-pin spread and 20 ps for the top's flops and
-SRAMs, within the 100 ps limit. For the root-to-flop limit of 595 ps, the tree
+clock pins within 20 ps of each other at every corner. The top's own flops
+hang on the register tree and are balanced to the tile pin arrival plus the
+tile's mean insertion delay, so that they meet the tile flops as tile flops
+meet each other. The block skew budget composes as 60 ps inside a tile, 20 ps
+of tile-pin spread and 20 ps for the top's flops, within the 100 ps limit.
+
+The memories are clocked early on purpose. Each memory clock gate is clocked
+three levels of the register tree above its nearest ungated leaf and stands
+beside the clock pin that it drives, so that the ten memory clock pins come
+30 to 57 ps before the registers' target at SS and 15 to 33 ps before it at FF
+(run ``fabric-memclk-f``). Each memory input asks for 50 ps of hold at every corner,
+and the registers that write a memory then meet it without hold buffers on
+every input. The write paths give up the same time from setup and the read
+paths gain it. On the final layout every write path meets setup at SS with at
+least 206 ps and every read path with at least 447 ps (``make
+fabric-memory-timing``). The memory clock pins count in the block skew, which
+is 73.6 ps at SS, within the 100 ps limit. For the root-to-flop limit of 595 ps, the tree
 must reach the tile pins within 345 ps, since a tile adds up to 250 ps.
 
 Port budgets

@@ -598,6 +598,13 @@ Open items
   that stripe 4 forwards reaches stripe 5 and the stripes after it, where only
   the top's invalidation of every slot at reset hides it, and no proof covers
   that case.
+* Since release 1.1 the memories' read clocks run only in the cycles that
+  read, so the project's model of ``fakeregfile_64x64`` no longer makes read
+  data unknown after an edge without a read, and the testbenches can no
+  longer see a register that captures read data a cycle late. The input
+  buffer, the loader and the drain capture read data only in the cycle after
+  a read, which was read in the RTL but is checked by no test (the Stanchion-SPF
+  design review, finding MC-1).
 * The sign-off's own mutant check still counts 91, 97, 98 and 102 as
   survivors, since its proof showed none of them equivalent; the proofs of
   ``formal/`` stand beside it.

@@ -33,3 +33,11 @@ fabric-from-views,16cbf9a,spf_fabric,final,,,,,,,,"top built from the tile's LEF
 release-1.0,c9b77bc,spf_stripe,release,9.5,0,5.3,0,0,2774.4,16893,signoff run --release: SIGNOFF PASS (28 passed; lock passed)
 release-1.0,c9b77bc,spf_fabric,release,56.6,0,7.8,0,0,2663.6,18408,signoff run --release: SIGNOFF PASS (30 passed; lock passed); make handoff from a clean checkout wrote 19 files
 ci-1,01cc1f3,both,ci,,,,,,,,".ci/run on a clean clone with an empty home: 8 passed, 0 open, 0 failed in 7 min 20 s"
+stripe-hold-a,d78be68-dirty,spf_stripe,final,34.3,0,6.4,0,,2598.1,15538,"flow figures: modes in repair, hold budget split, chains along the clock nets; 1,793 hold cells"
+stripe-hold-b,d78be68-dirty,spf_stripe,final,28.8,0,4.6,0,,,14609,"partial sign-off: delay cells for hold; 856 hold cells, 7.778 mW, drop 0.467% VDD"
+stripe-hold-c,513beff,spf_stripe,signoff,28.2,0,3.5,0,0,2523.3,14269,"repair only ends that miss; 524 hold cells, 7.760 mW, drop 0.467% VDD; whole sign-off SIGNOFF PASS (28 passed)"
+fabric-memclk-b,513beff-dirty,spf_fabric,clock tree,,,,,,,,"gates two levels above the leaf, ICGx1: memories 100 ps after the registers at SS, 2,801 hold cells added; dropped"
+fabric-memclk-c,513beff-dirty,spf_fabric,final,115.3,0,8.8,0,,,17948,"flow figures: ICGx4 gates three levels up; 1,649 hold cells, 925 of them padding at global route"
+fabric-memclk-d,513beff-dirty,spf_fabric,final,127.7,0,7.2,0,,,16836,"flow figures: delay ahead of the drain's output gate; 1,701 hold cells"
+fabric-memclk-e,513beff-dirty,spf_fabric,final,110.6,0,-4.9,0,,,15525,"partial sign-off: repair only ends that miss; 546 hold cells; hold -4.9 ps at FF on s_axis_tvalid"
+fabric-memclk-f,4e63c2b,spf_fabric,final,110.6,0,4.6,0,,2459.5,15905,"partial sign-off with --record: ECO under 12 ps; 926 hold cells, 110.62 mW, drop 1.670% VDD and 1.823% VSS"

@@ -69,3 +69,12 @@ check-xprop:
 	exit $$status
 
 .PHONY: check-xprop
+
+# Hold cells of each routed level, by the class of the pins at which they end
+hold-report: $(BUILD_DIR)/spf_stripe/6_final.def $(BUILD_DIR)/spf_fabric/6_final.def scripts/hold_buffers.tcl
+	$(stripe_env) HOLD_BLOCK=spf_stripe HOLD_DEF=$(BUILD_DIR)/spf_stripe/6_final.def \
+	  HOLD_REPORT=$(BUILD_DIR)/spf_stripe/hold_buffers.rpt $(OPENROAD) scripts/hold_buffers.tcl
+	$(fabric_env) HOLD_BLOCK=spf_fabric HOLD_DEF=$(BUILD_DIR)/spf_fabric/6_final.def \
+	  HOLD_REPORT=$(BUILD_DIR)/spf_fabric/hold_buffers.rpt $(OPENROAD) scripts/hold_buffers.tcl
+
+.PHONY: hold-report
