@@ -249,7 +249,9 @@ sign-off of both levels from a clean checkout of commit 0f9bcef.
        The specification states which point is balanced and gives the
        figures.
      - top clock report, memory path timing of the final layout
-     - @MC2@
+     - pass: memory clock pins 30 to 57 ps before the registers' target at
+       SS, write paths +206.3 ps of setup at SS and +12.4 ps of hold at FF
+       (``fabric-memclk-f``)
    * - MC-3
      - A gate latches its enable against its own clock pin, earlier than
        the macro's. The configuration store's enable comes through logic,
@@ -258,7 +260,9 @@ sign-off of both levels from a clean checkout of commit 0f9bcef.
      - The enables are timed as clock gating checks at the gates' ``ENA``
        pins in both modes at every corner.
      - the top's timing sign-off
-     - @MC3@
+     - pass: the eleven gate enables +96.6 ps of setup at SS and +94.0 ps of
+       hold at FF, the memories' ten at least +152.9 and +154.2 ps
+       (``fabric-memclk-f``)
    * - MC-4
      - A mutant that ties a gate's enable high, or its test enable to 0 or
        1, gives the design of release 1.0 or the same function, and no
@@ -267,7 +271,7 @@ sign-off of both levels from a clean checkout of commit 0f9bcef.
      - A surviving mutant of the new lines is proved equivalent or listed as
        a weakness of the testbench, which stays as locked.
      - the top's mutant check
-     - @MC4@
+     - open until the whole sign-off of release 1.1 has run
    * - MC-5
      - The power figures rest on typical-only models, the workload keeps
        the buffers busy, and an idle port still toggles its gate.
@@ -275,7 +279,8 @@ sign-off of both levels from a clean checkout of commit 0f9bcef.
      - The specification marks the figures as estimates, says where the
        saving comes from and that each memory still counts 3 mW more.
      - the top's power sign-off on the workload
-     - @MC5@
+     - pass: the memories' models draw 21.38 mW on the workload, against
+       30.68 mW before, as estimates (``fabric-memclk-f``)
    * - MC-6
      - ``scan_en`` opens gates behind which no scan flop sits, so the
        memories are written with shifting data in scan shift.
@@ -285,7 +290,7 @@ sign-off of both levels from a clean checkout of commit 0f9bcef.
        timing is unchanged. The memories' contents are not used after a
        scan test.
      - the top's shift-mode timing and scan shift simulation
-     - @MC6@
+     - open until the whole sign-off of release 1.1 has run
    * - MC-7
      - Comments and the specification's text were inexact: the model's note
        on shared clocks, "exactly" in shift, two statements of one rule,
