@@ -13,8 +13,9 @@ export PNR_THREADS
 # Synthesis: $(SYNTHESIZE) runs tools/synth.tcl on the SYNTH_* variables
 SYNTHESIZE = $(SYNTH_EXE) tools/synth.tcl
 
-# Place and route: $(PNR) SCRIPT runs one stage script to its end
-PNR = $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit
+# Place and route: $(PNR) SCRIPT runs one stage script to its end, with the
+# hook that gives the flow the tool's own options
+PNR = PNR_HOOK=tools/pnr_hook.tcl $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit
 
 # Open tool for pictures and the floorplan check, which read the DEF, since the
 # place and route tool draws no picture and writes a database of its own schema
