@@ -73,7 +73,7 @@ d. Early gated branch. The drain's output registers, behind their own clock
    (1,701 in all), since the estimate at the tree stage showed only 7.8 ps.
 
 e. Repair only the ends that miss. Hold repair now leaves ends that meet the
-   margin alone (``-hold_missed_only``, as in the tile). The top held 546
+   margin alone, as in the tile. The top held 546
    hold cells, but sign-off failed hold at FF and TT on the ``s_axis``
    capture registers::
 

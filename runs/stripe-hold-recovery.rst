@@ -74,7 +74,8 @@ b. The kit's delay cells. The platform bars every ``*xp*`` cell, the
 
 c. Repair only the ends that miss. The global-route repair added 261 cells
    although few ends missed, because the repair gives narrow ends spare
-   slack. It now repairs only ends under the margin (``-hold_missed_only``),
+   slack. It now repairs only ends under the margin (an option of the
+   router's repair, set in its hook in ``tools/``),
    at the tree, at global route and in the ECO stage. Hold cells fell to 524.
 
 Results

@@ -82,19 +82,21 @@ proc set_layer_parasitics {} {
   }
 }
 
-# Repair hold where an end misses the margin, and leave the ends that meet it
-# as they are, since the repair otherwise pads every narrow end with spare
-# slack. A block that lists hold_delay_cells lets the repair use the kit's
-# delay cells, which the platform's rules bar everywhere else: one of them
-# holds a path as long as a chain of four to six small buffers.
+# Repair hold where an end misses the margin. The tool's hook (tools/) adds
+# the options that leave the ends that meet it as they are, since the repair
+# otherwise pads every narrow end with spare slack. A block that lists
+# hold_delay_cells lets the repair use the kit's delay cells, which the
+# platform's rules bar everywhere else: one of them holds a path as long as a
+# chain of four to six small buffers.
 proc repair_hold {{margin ""}} {
   if {$margin eq ""} {
     set margin $::hold_margin
   }
+  set options [expr {[info exists ::hold_repair_options] ? $::hold_repair_options : {}}]
   if {[info exists ::hold_delay_cells]} {
     unset_dont_use $::hold_delay_cells
   }
-  repair_timing -hold -hold_margin $margin -hold_missed_only
+  repair_timing -hold -hold_margin $margin {*}$options
   if {[info exists ::hold_delay_cells]} {
     set_dont_use $::hold_delay_cells
   }
