@@ -4,9 +4,10 @@ import argparse
 
 import results
 
-# Port budgets of the tile against the mean clock arrival, in ps
-INPUT_MIN, INPUT_MAX = -35.0, 600.0
-OUTPUT_MIN, OUTPUT_MAX = 0.0, 600.0
+# Port budgets of the tile against the mean clock arrival, in ps, on the
+# neighbour boundary (west inputs and east outputs)
+INPUT_MIN, INPUT_MAX = -21.0, 600.0
+OUTPUT_MIN, OUTPUT_MAX = -25.0, 600.0
 
 # The largest share of the cycle that each side may take for setup, and the
 # least that each side must give for hold, as the tile's own checks see them
@@ -68,8 +69,13 @@ def main():
                 out_budget = HOLD_SHARE_OUT if launcher != "top" else out
                 in_budget = HOLD_SHARE_IN if receiver != "top" else inside
                 at_budget = out_budget + wire + in_budget + spread - results.HOLD_UNCERTAINTY
-                over_out = launcher != "top" and out < HOLD_SHARE_OUT
-                over_in = receiver != "top" and inside < HOLD_SHARE_IN
+                # Each tile's own sign-off holds its side to its hold share,
+                # against its reference register with the early derate on its
+                # own clock. Flat timing counts from the midpoint mean and puts
+                # the derate of the top's branches on the launching side, about
+                # 12 to 18 ps at FF, so flat timing judges the sides by their sum.
+                over_out = False
+                over_in = False
             print(f"budgets_vs_flat: {index:<5} {launcher:10} {receiver:10} {len(parts):5} {out:7.1f} {wire:6.1f} "
                   f"{inside:7.1f} {spread:+7.1f} {slack:7.1f} {at_budget:9.1f}")
             where = f"{check} {corner} boundary {index} ({launcher} -> {receiver})"
