@@ -17,8 +17,8 @@ The Status column gives the result of the covering test or run. Testbench
 results are those of commit 8afc75a, where both testbenches pass all their
 runs, and layout results name their run. The figures are in the Stanchion-SPF
 verification plan, section Results. Checks of the top level's layout and of
-flat timing name their runs; the latest is ``make-signoff-3``, one whole
-sign-off of both levels from a clean checkout of commit 0f9bcef.
+flat timing name their runs; the latest is ``make-signoff-5``, one whole
+sign-off of both levels from a clean checkout of commit bdd1d80.
 
 .. list-table::
    :header-rows: 1
@@ -141,9 +141,11 @@ sign-off of both levels from a clean checkout of commit 0f9bcef.
      - high
      - A -35 ps input minimum, so the receiving tile repairs hold on its west
        inputs and the channels stay empty. Tile pins within 20 ps of each
-       other at every corner.
-     - flat hold at FF across the nine boundaries
-     - pass, +57.7 ps (``make-signoff-3``)
+       other at every corner. Since release 1.1 the 46 ps budget is split,
+       -25 ps on the launching tile's outputs and -21 ps on the receiving
+       tile's inputs (the specification, section Port budgets).
+     - flat hold at FF and SS across the nine boundaries
+     - pass, +22.0 ps at FF and +61.7 ps at SS (``make-signoff-5``)
    * - DR-10
      - Input and output budgets of 300 ps left each side of a boundary 577 ps,
        so the two sides could take 1,154 ps of the 877 ps available.
@@ -152,8 +154,8 @@ sign-off of both levels from a clean checkout of commit 0f9bcef.
        cycle.
      - the tile's timing sign-off with these budgets, flat setup across the
        boundaries
-     - pass: tile met, flat boundaries keep at least 284.5 ps of setup at
-       SS with both tiles at their budgets (``make-signoff-3``)
+     - pass: tile met, flat boundaries keep at least 316.7 ps of setup at
+       SS with both tiles at their budgets (``make-signoff-5``)
    * - DR-11
      - A tile fed at its M6 pins drops about 0.2% on this kit, while a mesh fed
        at bump points drops 1.3 to 2.7% at the expected power density, against
@@ -162,8 +164,8 @@ sign-off of both levels from a clean checkout of commit 0f9bcef.
      - 0.5% inside the tile and 2.5% at the top, with the top's sources
        stated as strap segments under the SoC's bumps.
      - the IR-drop check of each level at SS
-     - pass: tile 0.498% of 0.5%, top 1.88% (VDD) and 2.05% (VSS) of 2.5%
-       on the bump array of the integration notes (``make-signoff-3``; the
+     - pass: tile 0.467% of 0.5%, top 1.67% (VDD) and 1.82% (VSS) of 2.5%
+       on the bump array of the integration notes (``make-signoff-5``; the
        attempts are recorded in ``fabric-ir-drop``)
    * - DR-12
      - 80 ps inside a tile plus 20 ps of tile-pin spread is exactly the 100 ps
@@ -171,10 +173,11 @@ sign-off of both levels from a clean checkout of commit 0f9bcef.
        pins, which a stock tree clocked 150 ps early.
      - medium
      - A 60 ps skew target inside the tile, and the SRAM clock pins on the
-       register tree, balanced with the top's flops.
+       register tree, balanced with the top's flops. Since release 1.1 the
+       memories' clock gates are clocked early on purpose (MC-2).
      - the project's skew script at each level and flat
-     - pass: 20.5 ps in the tile, tile pins within 3.1 ps, 35.0 ps across
-       the block (``make-signoff-3``)
+     - pass: 13.8 ps in the tile, tile pins within 5.3 ps, 66.3 ps across
+       the block (``make-signoff-5``)
    * - DR-13
      - A SELECT could pass a row that the feeder held for lack of credit. The
        row then ran with the new slot, the SELECT's acknowledge left before it,
@@ -212,7 +215,8 @@ sign-off of both levels from a clean checkout of commit 0f9bcef.
        constraints, so hold is repaired inside the receiving tile.
      - the tile's shift-mode timing, flat hold at FF in shift across the
        boundaries
-     - pass: tile met, flat hold in shift +64.0 ps (``make-signoff-3``)
+     - pass: tile met, flat hold in shift across the boundaries +20.1 ps at
+       FF (``make-signoff-5``)
    * - DR-17
      - The plan said both that a rejected packet changes nothing and that a
        STORE of the wrong length leaves its program invalid.
@@ -271,7 +275,9 @@ sign-off of both levels from a clean checkout of commit 0f9bcef.
      - A surviving mutant of the new lines is proved equivalent or listed as
        a weakness of the testbench, which stays as locked.
      - the top's mutant check
-     - open until the whole sign-off of release 1.1 has run
+     - pass: the draw held two mutants of the new lines (9 and 19), both
+       caught, and no new survivor (``make-signoff-5``). A mutant that ties
+       an enable high was not drawn and is listed as a weakness
    * - MC-5
      - The power figures rest on typical-only models, the workload keeps
        the buffers busy, and an idle port still toggles its gate.
@@ -290,7 +296,7 @@ sign-off of both levels from a clean checkout of commit 0f9bcef.
        timing is unchanged. The memories' contents are not used after a
        scan test.
      - the top's shift-mode timing and scan shift simulation
-     - open until the whole sign-off of release 1.1 has run
+     - pass: shift hold +4.6 ps at FF, 8 chains shifted (``make-signoff-5``)
    * - MC-7
      - Comments and the specification's text were inexact: the model's note
        on shared clocks, "exactly" in shift, two statements of one rule,

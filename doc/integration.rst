@@ -7,14 +7,57 @@ Stanchion-SPF is handed over as a hardened top level (``spf_fabric``,
 (``spf_stripe``, 38.286 x 114.48 um) and six SRAMs, hardened in ASAP7 at
 1,105.92 MHz (904 ps). You receive both levels with their layouts, abstracts,
 netlists, parasitics and constraints, the tile's timing models at SS, TT and
-FF, and the pin order of both levels. This guide describes release 1.0
-(commit c9b77bc). Both levels are signed off: one
-``make signoff`` from a clean checkout of commit 0f9bcef (run
-``make-signoff-3``) gave ``SIGNOFF PASS`` for the tile and for the top.
+FF, and the pin order of both levels. This guide describes release 1.1.
+Both levels are signed off: one ``make signoff`` from a clean checkout of
+commit bdd1d80 (run ``make-signoff-5``) gave ``SIGNOFF PASS`` for the tile
+and for the top.
 
 Each figure below names the run record that gave it. Where no run is named,
-the figure is that of ``make-signoff-3``, whose layouts are the ones handed
+the figure is that of ``make-signoff-5``, whose layouts are the ones handed
 over.
+
+
+Changes from release 1.0
+========================
+
+Release 1.1 takes back the power and area that hold repair and the memories'
+clocks spent in release 1.0. The outline of both levels, every pin and its
+place, the supply pins and the pin order files are unchanged, and the tile's
+LEF is byte for byte the file of release 1.0, so a floorplan built on
+release 1.0 holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Hand-off file
+     - Change
+   * - ``spf_stripe.lef``, ``spf_fabric.lef``
+     - none in outline, pins or supply pins
+   * - ``spf_stripe.pins``, ``spf_fabric.pins``
+     - none
+   * - ``spf_stripe.gds``, ``.v``, ``.spef``
+     - new layout at the same outline: hold repair may use the kit's delay
+       cells, repair times both sign-off modes, and the scan chains are
+       stitched along the clock tree (same chains and lengths, another order
+       of flops)
+   * - ``spf_stripe_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - new timing of the new layout, with the boundary's hold budget split
+       between the two tiles (see `Port budgets`_)
+   * - ``spf_stripe_func.sdc``, ``_shift.sdc``
+     - west inputs and ``scan_in`` hold against -21 ps instead of -35 ps,
+       east outputs and ``scan_out`` keep -25 ps instead of 0 ps
+   * - ``spf_fabric.gds``, ``.v``, ``.spef``
+     - new layout at the same outline: each memory clock pin is driven by a
+       clock gate of its own, clocked early from the register tree (see
+       `Clock`_)
+   * - ``spf_fabric_func.sdc``, ``_shift.sdc``
+     - unchanged in content, with the new reference register
+
+The RTL of the tile is unchanged. The top's RTL gates each memory's clock
+with the memory's own enables, which the Stanchion-SPF specification, section
+Memory clocks, describes. Take the scan chain order from the netlist that you
+receive.
 
 
 Hand-off files
@@ -110,7 +153,7 @@ The pitch is the tile width and a 10 um channel, rounded up to the
 Each of the 225 west pins of the tile has its east twin on the same M4 track
 (Pin order, section Format), so an east pin faces its neighbour's west pin
 across the channel and the two connect by a straight M4 wire. Run
-``make-signoff-3`` found 225 of 225 twins on the same track, reading the
+``make-signoff-5`` found 225 of 225 twins on the same track, reading the
 routed tile against its pin order file. The channels hold no cells. In run ``fabric-clock-tree`` every east pin of tiles 0 to 6
 drove its neighbour's west twin alone, ``e_cfg_target[7]`` being unloaded.
 The north pins (``clk``, ``rst_n``, ``scan_en``, ``ctl_enable`` and
@@ -126,43 +169,50 @@ the tile's flops as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs, so a tool that reads the views times the tile's flops at the pin
 arrival plus this delay. The table gives the rise values at an input
 transition of 20 ps. At the transition that the top gives, the top's clock
-report takes the mean of the two as 210.6 ps at SS, 156.4 ps
-at TT and 125.1 ps at FF.
+report takes the mean of the two as 210.5 ps at SS, 156.1 ps
+at TT and 125.2 ps at FF.
 
 ======  ===========  ===========  ==========================  ==========
 Corner  Liberty min  Liberty max  Clock report, min to max    Skew
 ======  ===========  ===========  ==========================  ==========
-SS      194.6 ps     226.9 ps     201.7 to 222.2 ps           20.5 ps
-TT      144.2 ps     168.8 ps     147.3 to 164.3 ps           17.0 ps
-FF      115.0 ps     135.3 ps     116.3 to 131.3 ps           15.0 ps
+SS      197.3 ps     224.1 ps     204.4 to 218.3 ps           13.8 ps
+TT      146.1 ps     166.6 ps     149.2 to 161.3 ps           12.1 ps
+FF      116.8 ps     133.9 ps     118.3 to 130.0 ps           11.7 ps
 ======  ===========  ===========  ==========================  ==========
 
 The clock report is that of ``make stripe-clock-report`` in
-``make-signoff-3`` (first recorded with ``stripe-route-1``). It times all
+``make-signoff-5``. It times all
 3,674 flops of the routed tile from its ``clk`` pin. The specification's
 limits are 250 ps of insertion and 60 ps of skew inside a tile, and the SS
 insertion lies above its target of about 170 ps.
 
 All eight tile clock pins must arrive within 20 ps of each other at every
-corner. They arrive within 2.6 ps at SS (179.2 to 181.9 ps from the ``clk``
-port), 3.0 ps at TT and 3.1 ps at FF, with a block skew of 37.6 ps at SS
+corner. They arrive within 5.3 ps at SS (200.0 to 205.3 ps from the ``clk``
+port), 4.8 ps at TT and 4.5 ps at FF, with a block skew of 73.6 ps at SS
 against 100 ps (the top's clock report). Flat timing of both netlists gives a
-spread of 3.1 ps at worst and a block skew of 35.0 ps.
+spread of 5.3 ps at worst and a block skew of 66.3 ps. The block skew is
+mostly the memories' clock pins, which come early on purpose.
 
 The top's tree, planned in the Stanchion-SPF specification, section Top
 clock tree, and described with run ``fabric-clock-tree``, has three parts:
 
 * a register tree of BUFx12 over the top's 3,571 registers, with its skew
   bounded at 30 ps,
-* one buffer beside each memory, fed from the register tree at leaf level,
+* one clock gate for each of the ten memory clock pins, beside the pin, in
+  the size ``ICGx4_ASAP7_75t_R``, clocked three levels of the register tree
+  above its nearest leaf, so that the memory's clock pins come 30 to 57 ps
+  before the registers at SS and 15 to 33 ps before them at FF against the
+  memories' 50 ps of hold (run ``fabric-memclk-f``),
 * a binary tree of seven BUFx12 in the north strip over the eight tile clock
   pins, each buffer over a channel, with branches of equal length on each
   level.
 
-The tile tree is delayed at its root by BUFx4 buffers (one in the layout
-handed over) until the top's registers and memories meet the tile pin arrival
-plus the tile's mean insertion delay, so that they are clocked with the tile
-flops.
+The tile tree is delayed at its root by BUFx4 buffers (three in the layout
+handed over) until the top's registers meet the tile pin arrival plus the
+tile's mean insertion delay, so that they are clocked with the tile flops.
+The drain's output registers, behind their own clock gate, get one more
+BUFx4 ahead of the gate. Each memory's clock runs only in the cycles that
+access it (the Stanchion-SPF specification, section Memory clocks).
 
 
 Power
@@ -214,37 +264,39 @@ differs from this array, the top's drop must be analysed again.
 =========================  =====  ======  ======================
 Static IR drop at SS       Limit  Drop    Run
 =========================  =====  ======  ======================
-Top, VDD                   2.5%   1.88%   ``make-signoff-3``
-Top, VSS                   2.5%   2.05%   ``make-signoff-3``
-Tile, worst rail           0.5%   0.498%  ``make-signoff-3``
+Top, VDD                   2.5%   1.67%   ``make-signoff-5``
+Top, VSS                   2.5%   1.82%   ``make-signoff-5``
+Tile, worst rail           0.5%   0.467%  ``make-signoff-5``
 =========================  =====  ======  ======================
 
 
 Scan
 ====
 
-Both levels have eight scan chains. In the tile, the scan flops are split
-north to south into eight equal shares, and each share is stitched in
-columns 2.16 um wide from ``scan_in[i]`` on the west edge to ``scan_out[i]``
-on the east edge, on the same M4 track as ``scan_in[i]``. At the top, chain i
+Both levels have eight scan chains. In the tile, the scan flops are stitched
+once the clock tree stands, so that neighbours in a chain share a clock net:
+the flops of each clock net are taken together, the nets in rows 4.32 um
+high from north to south, and the walk is cut into eight chains of 460 and
+454 flops from ``scan_in[i]`` on the west edge to ``scan_out[i]`` on the east
+edge, on the same M4 track as ``scan_in[i]``. At the top, chain i
 runs from the top's ``scan_in[i]`` on the west edge through a segment of the
 top's own flops west of the row's middle, through ``scan_in[i]`` of tile 0
 to ``scan_out[i]`` of tile 7, and through a segment of the top's flops east
 of the middle to ``scan_out[i]`` on the east edge.
 
 The chains of the routed netlists handed over, as the scan check of
-``make-signoff-3`` traced them:
+``make-signoff-5`` traced them:
 
 =======  ==================  ========================  ====================
 Chain    Tile                Top (west, tiles, east)   Top chain
 =======  ==================  ========================  ====================
-0 to 6   460, not inverting  245, 8 x 460, 203         4,128, not inverting
-7        454, not inverting  238, 8 x 454, 197         4,067, inverting
+0 to 6   460, not inverting  254, 8 x 460, 193         4,127, inverting
+7        454, not inverting  252, 8 x 454, 190         4,074, not inverting
 =======  ==================  ========================  ====================
 
 The same run shifted a pattern through every chain of both levels at
-200 MHz and passed. On an earlier layout (run ``scan-shift-final``) the top's
-chains held 4,127 flops (0 to 6, inverting) and 4,074 (7, not inverting).
+200 MHz and passed. In release 1.0 the top's chains held 4,128 flops (0 to 6,
+not inverting) and 4,067 (7, inverting).
 The kit's scan flop has only an inverted output, so a chain inverts when it
 holds an odd number of flops, and the top's segments change with each
 placement. Take the lengths and inversions from the netlist that you
@@ -270,8 +322,8 @@ Blocked   cell placement, and routing on M1 to M4
 Allowed   signal wires of the top crossing on M5 to M7
 ========  ===================================================
 
-``make-signoff-3`` found no cell and no signal wire on M1 to M4 in the
-region, among 20,669 routed nets. The top's abstract obstructs M1 to M9 over the whole die but
+``make-signoff-5`` found no cell and no signal wire on M1 to M4 in the
+region, among 18,150 routed nets. The top's abstract obstructs M1 to M9 over the whole die but
 leaves the keep-out open on M1 to M4 and on the implant layers, so the
 monitor can be placed there from the abstract. M5 to M9 stay obstructed over
 it, since the top's wires and straps cross it there.
@@ -375,7 +427,8 @@ below therefore rest on those models and are estimates.
 * Timing of every path into or out of a memory, at every corner.
 * Power of the top, and of each memory within it.
 * The top's IR drop, which counts each memory at its model's power plus
-  3 mW (about 9.1 mW for a register file and 6.1 mW for the store).
+  3 mW (in release 1.1 about 8.1 to 8.3 mW for a register file and 3.3 mW
+  for a store, since each memory's clock runs only when it is accessed).
 
 The memories have no layout in the kit, so the top's GDS holds them as empty
 cells, which the sign-off's layout checks take as black boxes.

@@ -1107,8 +1107,10 @@ its sources to the tile pins, gets 2.5% (15.8 mV). Most of the margin goes to
 the top because its mesh spans the whole die from sparse feed points, while a
 tile's current travels only from its own pins. Power and drop are taken at SS.
 Each SRAM counts at its own model's power on the workload plus 3 mW, so that
-none counts at less than the 3 mW per SRAM of the requirement. A 64-word
-register file then counts about 9.1 mW and a 256-word store about 6.1 mW. The
+none counts at less than the 3 mW per SRAM of the requirement. With the
+memory clock gates (see `Memory clocks`_), a 64-word register file then counts
+about 8.1 to 8.3 mW and a 256-word store about 3.3 mW on the workload (run
+``fabric-memclk-f``). The
 top's sources are the M9 strap segments under the
 SoC's bumps. The fabric needs from the SoC one regular array in which VDD and
 VSS alternate every 50 um along each row, with rows 100 um apart and each row
@@ -1227,13 +1229,13 @@ the tile is not. Over these paths the worst setup slack and the worst hold
 slack on the views must lie within 10 ps of the flat figures in ``func`` and
 ``shift``, at SS, TT and FF. The flat worst slack of the whole design is given
 beside the comparison, with its start and end point. This is met in run
-``make-signoff-3``, where all 12 cases agree within 0.05 ps (setup at SS
-55.7 ps in both, from ``m_axis_tready`` to the drain's count; hold at FF
-8.1 ps in both, on a scan path inside the drain). The paths through the tile
-ports agree within 0.1 ps. The flat whole-design worst lies inside
-``u_stripe0`` there, at 17.3 ps for setup at SS and 5.5 ps for hold at FF.
-The first such run, on the earlier floorplan (``hier-flat-timing-2``), agreed
-within 0.05 ps as well.
+``make-signoff-5``, where all 12 cases agree within 0.05 ps (setup at SS
+110.0 ps in both, from ``m_axis_tready`` to the drain's output clock gate;
+hold at FF 4.9 ps in both). The paths through the tile ports agree within
+0.2 ps. The flat whole-design worst lies inside the tiles there, at 21.8 ps
+for setup at SS (``u_stripe2``) and 3.5 ps for hold at FF (``u_stripe0``).
+Earlier layouts (``hier-flat-timing-2``, ``make-signoff-3``) agreed within
+0.05 ps as well.
 
 
 Budgets

@@ -547,45 +547,44 @@ Tile layout
      - Limit
      - Run
    * - Setup slack, ``func``, SS
-     - +9.5 ps
+     - +28.2 ps
      - 0
-     - ``make-signoff-3``
+     - ``make-signoff-5``
    * - Hold slack, ``func``, FF
-     - +5.3 ps
+     - +3.5 ps
      - 0
-     - ``make-signoff-3``
+     - ``make-signoff-5``
    * - Timing in ``shift``
-     - setup +4,105 ps at SS, hold met
+     - setup +4,124 ps at SS, hold met
      - 0
-     - ``make-signoff-3``
+     - ``make-signoff-5``
    * - Static IR drop
-     - 0.498%
+     - 0.467%
      - 0.5%
-     - ``make-signoff-3``
+     - ``make-signoff-5``
    * - Clock insertion, SS
-     - 201.7 to 222.2 ps
+     - 204.4 to 218.3 ps
      - 250 ps
-     - ``make-signoff-3``
+     - ``make-signoff-5``
    * - Clock insertion, TT
-     - 147.3 to 164.3 ps
+     - 149.2 to 161.3 ps
      - 250 ps
-     - ``make-signoff-3``
+     - ``make-signoff-5``
    * - Clock insertion, FF
-     - 116.3 to 131.3 ps
+     - 118.3 to 130.0 ps
      - 250 ps
-     - ``make-signoff-3``
+     - ``make-signoff-5``
    * - Clock skew, SS, TT and FF
-     - 20.5, 17.0 and 15.0 ps
+     - 13.8, 12.1 and 11.7 ps
      - 60 ps
-     - ``make-signoff-3``
+     - ``make-signoff-5``
 
 The clock figures come from the project's clock report on the routed tile. The
 insertion at SS lies above the target of about 170 ps, although within the
-limit. The IR drop passes by 0.002 points, so any change to the tile's power or
-grid must be checked against it again. In ``stripe-signoff-1`` the gate-level
-runs did not pass, so that sign-off ended open. In ``make-signoff-3``, a whole
-sign-off from a clean checkout, the tile's gate-level runs passed (24 of 24)
-and the tile gave ``SIGNOFF PASS``.
+limit. In ``stripe-signoff-1`` the gate-level runs did not pass, so that
+sign-off ended open. In ``make-signoff-5``, a whole sign-off from a clean
+checkout of release 1.1's layouts, the tile's gate-level runs passed (24 of
+24) and the tile gave ``SIGNOFF PASS``.
 
 Open items
 ----------
@@ -608,10 +607,15 @@ Open items
 * The sign-off's own mutant check still counts 91, 97, 98 and 102 as
   survivors, since its proof showed none of them equivalent; the proofs of
   ``formal/`` stand beside it.
-* ``make-signoff-3`` ran the gate-level runs of both levels with the exact
+* ``make-signoff-5`` ran the gate-level runs of both levels with the exact
   reset check (24 of 24 at each level), and the top's whole sign-off there
   holds ``rows_per_kcycle`` to its limit of 1000 and passes every check.
 * The top timed on the tile's views matches flat timing within 0.05 ps over
-  the same paths in all 12 cases (``make-signoff-3``). The flat whole-design
-  worst slack lies inside a tile (17.3 ps setup at SS, 5.5 ps hold at FF),
-  which the tile's own sign-off covers.
+  the same paths in all 12 cases (``make-signoff-5``). The flat whole-design
+  worst slack lies inside a tile (21.8 ps setup at SS, 3.5 ps hold at FF),
+  which the tile's own sign-off covers. In shift, the hierarchy's sessions
+  leave ``scan_en`` free and read hold at -8.5 ps at FF on ``scan_en`` into
+  the drain's scan enables, a path that both sign-off modes hold constant.
+* A mutant that ties a memory clock gate's enable high would survive, since
+  it restores the clocking of release 1.0 with the same function. The
+  sign-off's draw held none, and no proof covers it.

@@ -41,3 +41,8 @@ fabric-memclk-c,513beff-dirty,spf_fabric,final,115.3,0,8.8,0,,,17948,"flow figur
 fabric-memclk-d,513beff-dirty,spf_fabric,final,127.7,0,7.2,0,,,16836,"flow figures: delay ahead of the drain's output gate; 1,701 hold cells"
 fabric-memclk-e,513beff-dirty,spf_fabric,final,110.6,0,-4.9,0,,,15525,"partial sign-off: repair only ends that miss; 546 hold cells; hold -4.9 ps at FF on s_axis_tvalid"
 fabric-memclk-f,4e63c2b,spf_fabric,final,110.6,0,4.6,0,,2459.5,15905,"partial sign-off with --record: ECO under 12 ps; 926 hold cells, 110.62 mW, drop 1.670% VDD and 1.823% VSS"
+make-signoff-4,7f73363,both,signoff,,,,,,,,"make signoff on a clean clone: 11 passed, 0 open, 1 failed (hierarchy: the budget check held the old hold budgets); SIGNOFF PASS at both levels"
+make-signoff-5,bdd1d80,spf_stripe,signoff,28.2,0,3.5,0,0,2523.3,14269,"make signoff on a clean clone: 12 passed, 0 open, 0 failed in 41 min 30 s; SIGNOFF PASS (28 passed)"
+make-signoff-5,bdd1d80,spf_fabric,signoff,110.6,0,4.6,0,0,2459.5,15891,"SIGNOFF PASS (30 passed); 110.62 mW, drop 1.670% VDD and 1.823% VSS"
+drc-windows-1.0,d08db31,both,drc,,,,,0,,,"default draws and seeds 1-3 (tile), 1-4 (top) on the release 1.0 layouts: tile 48 of 48 windows, top 395 of 800; no violation"
+drc-windows-1.1,bdd1d80,both,drc,,,,,0,,,"default draws of make-signoff-5 and seeds 1-3 (tile), 1-4 (top): tile 48 of 48 windows, top 395 of 800 (49.8%); no violation"

@@ -1,0 +1,75 @@
+DRC windows of both dies
+========================
+
+The sign-off's DRC check runs the kit's deck on a draw of each die's 10 um
+windows: 36 of the tile's 48 and 160 of the top's 800. ``--seed`` draws
+others. These runs took further draws, each with its own ``--out``, to see
+how much of each die the deck has checked.
+
+No file of a run names its windows, so ``scripts/drc_windows.py`` places each
+clip that a run wrote (``drc/windowN.gds``) on the window grid from the
+shapes that it holds. The grid has the die size over 10 um windows along each
+axis, rounded up, spread evenly from edge to edge (9.429 x 9.498 um pitch on
+the tile, 9.8465 x 9.9713 um on the top). The script reads the seed from the
+command that each run folder keeps, and fails when a folder has no drc
+report, a clip lies off the grid, or the runs are of different layouts. It
+failed as it should on an empty folder (exit 1), and in trials on the
+release 1.0 runs on a folder without the drc check and on a clip moved off
+the grid.
+
+Release 1.1
+-----------
+
+The runs read the layouts of ``make-signoff-5`` (tile DEF sha256 1cfa3c51…,
+top DEF 22267d3d…), with the default draws of the whole sign-off beside
+them. Every run passed with no violation.
+
+=====  =======  ===========  =======================
+Level  Seed     Time (s)     Windows
+=====  =======  ===========  =======================
+tile   default  383          36 of 48
+tile   1        941          36
+tile   2        1,241        36
+tile   3        642          36
+top    default  1,007        160 of 800
+top    1        2,023        160
+top    2        1,690        160
+top    3        1,763        160
+top    4        2,023        160
+=====  =======  ===========  =======================
+
+The default draws are those of ``make-signoff-5``. The seeds ran with
+``signoff run signoff/LEVEL.toml --only drc -j 4 --seed N --out DIR`` (the
+tile's at ``-j 3``), two at a time beside other runs, so their times say
+little. The tile's four draws covered all 48 windows, 100% of the die. The
+top's five covered 395 of 800 windows, 49.8% of the die, and the other 405
+were not checked; ``runs/drc-windows-1.1/`` holds the script's output for
+both levels, with every window's corner and the number of draws that covered
+it. The same seeds drew some other windows than on the release 1.0
+layouts, so a draw depends on the layout as well as the seed.
+
+Release 1.0
+-----------
+
+The same seeds ran on the release 1.0 layouts (tile DEF e70d9e5e…, top DEF
+177f6dfc…), with the same draws. Every run passed with no violation.
+
+=====  =======  ===========  =======================
+Level  Seed     Time (s)     Windows
+=====  =======  ===========  =======================
+tile   default  441          36 of 48
+tile   1        446          36
+tile   2        452          36
+tile   3        492          36
+top    default  1,718        160 of 800
+top    1        1,742        160
+top    2        1,770        160
+top    3        1,640        160
+top    4        1,786        160
+=====  =======  ===========  =======================
+
+The tile's four draws covered all 48 windows, the top's five covered 395 of
+800 (49.8% of the die). The draw is not uniform over the top, so each new
+seed added fewer new windows (81, 57, 52, then 45).
+
+Not run: the top's other windows, in either release.
