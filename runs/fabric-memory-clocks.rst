@@ -23,15 +23,15 @@ Diagnosis
 
 In release 1.0 the hold cells ended at these pins:
 
-======================  =======  ========
-End class               Cells    End pins
-======================  =======  ========
-Memory inputs            1,022       388
-Data inputs (D)          1,410       291
-Scan inputs (SI)           260       187
-Output ports                44        44
-Other                      152       146
-======================  =======  ========
+================  =====  ========
+End class         Cells  End pins
+================  =====  ========
+Memory inputs     1,022  388
+Data inputs (D)   1,410  291
+Scan inputs (SI)  260    187
+Output ports      44     44
+Other             152    146
+================  =====  ========
 
 The memories' clock pins hung on the register tree beside the registers
 around them, so a write path of one flop and a little logic met the 50 ps
@@ -94,32 +94,32 @@ Results
 
 Power is that of the sign-off workload in mW, slack from sign-off in ps.
 
-===============================  ============  ==========
-Figure                           Release 1.0   Attempt f
-===============================  ============  ==========
-Placed cells                     18,408        15,905
-Hold cells                       2,888         926
-… at memory inputs               1,022         67
-… at data inputs                 1,410         376
-… at scan inputs                 260           291
-… at output ports                44            92
-… other                          152           100
-Memories (models)                30.680        21.378
-… each configuration store       3.109         0.344
-… each input buffer              6.11          5.28
-… each output buffer             6.12          5.06
-Flops                            4.650         4.642
-Clock buffers and gates          2.127         2.173
-Hold cells                       1.027         0.134
-Other buffers                    1.535         1.524
-Combinational                    0.674         0.692
-Top's own cells                  40.693        30.543
-Top with tiles and 3 mW a memory 126.86        110.62
-IR drop VDD / VSS (%)            1.883 / 2.048 1.670 / 1.823
-Setup at SS                      +56.6         +110.6
-Hold at FF                       +7.8          +4.6
-Hold at SS                       +22.0         +21.9
-===============================  ============  ==========
+================================  =============  =============
+Figure                            Release 1.0    Attempt f
+================================  =============  =============
+Placed cells                      18,408         15,905
+Hold cells                        2,888          926
+… at memory inputs                1,022          67
+… at data inputs                  1,410          376
+… at scan inputs                  260            291
+… at output ports                 44             92
+… other                           152            100
+Memories (models)                 30.680         21.378
+… each configuration store        3.109          0.344
+… each input buffer               6.11           5.28
+… each output buffer              6.12           5.06
+Flops                             4.650          4.642
+Clock buffers and gates           2.127          2.173
+Hold cells                        1.027          0.134
+Other buffers                     1.535          1.524
+Combinational                     0.674          0.692
+Top's own cells                   40.693         30.543
+Top with tiles and 3 mW a memory  126.86         110.62
+IR drop VDD / VSS (%)             1.883 / 2.048  1.670 / 1.823
+Setup at SS                       +56.6          +110.6
+Hold at FF                        +7.8           +4.6
+Hold at SS                        +22.0          +21.9
+================================  =============  =============
 
 The memories' paths on the final layout (``make fabric-memory-timing``),
 with the mean arrival of each memory's clock pins:

@@ -20,14 +20,14 @@ Diagnosis
 
 In release 1.0 the ends of the hold buffers were, by class:
 
-=====================  =======  ========
-End class              Buffers  End pins
-=====================  =======  ========
-Data inputs (D)          1,733       316
-Scan inputs (SI)           879       821
-Scan enable (SE)            54       398
-Other                       56        33
-=====================  =======  ========
+================  =======  ========
+End class         Buffers  End pins
+================  =======  ========
+Data inputs (D)   1,733    316
+Scan inputs (SI)  879      821
+Scan enable (SE)  54       398
+Other             56       33
+================  =======  ========
 
 Three causes stood behind them.
 
@@ -83,27 +83,27 @@ Results
 
 Slack is from sign-off in ps, power from the sign-off workload in mW.
 
-==========================  ============  ==========  ==========
-Figure                      Release 1.0   Attempt b   Attempt c
-==========================  ============  ==========  ==========
-Placed cells                16,893        14,609      14,269
-Hold cells                  2,722         856         524
-… at data inputs            1,733         586         463
-… at scan inputs            879           62          35
-… at ``SE`` pins            54            0           0
-… at output ports           0             202         20
-… other                     56            6           6
-Flops                       3.594         3.652       3.656
-Combinational               2.503         2.565       2.565
-Clock buffers and gates     0.996         0.947       0.948
-Hold cells                  0.786         0.207       0.108
-Other buffers               0.642         0.407       0.483
-Total power                 8.521         7.778       7.760
-IR drop VDD / VSS (%)       0.498 / 0.443 0.467 / 0.425 0.467 / 0.426
-Setup at SS                 +9.5          +28.8       +28.2
-Hold at FF                  +5.3          +4.6        +3.5
-Hold at SS                  +16.2         +16.7       +16.8
-==========================  ============  ==========  ==========
+=======================  =============  =============  =============
+Figure                   Release 1.0    Attempt b      Attempt c
+=======================  =============  =============  =============
+Placed cells             16,893         14,609         14,269
+Hold cells               2,722          856            524
+… at data inputs         1,733          586            463
+… at scan inputs         879            62             35
+… at ``SE`` pins         54             0              0
+… at output ports        0              202            20
+… other                  56             6              6
+Flops                    3.594          3.652          3.656
+Combinational            2.503          2.565          2.565
+Clock buffers and gates  0.996          0.947          0.948
+Hold cells               0.786          0.207          0.108
+Other buffers            0.642          0.407          0.483
+Total power              8.521          7.778          7.760
+IR drop VDD / VSS (%)    0.498 / 0.443  0.467 / 0.425  0.467 / 0.426
+Setup at SS              +9.5           +28.8          +28.2
+Hold at FF               +5.3           +4.6           +3.5
+Hold at SS               +16.2          +16.7          +16.8
+=======================  =============  =============  =============
 
 Attempt c is the tile of release 1.1. It meets every target: at most 1,250
 hold cells, at most 8.2 mW and at most 0.48% of drop, with setup and hold met
