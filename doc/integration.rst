@@ -7,8 +7,8 @@ Stanchion-SPF is handed over as a hardened top level (``spf_fabric``,
 (``spf_stripe``, 38.286 x 114.48 um) and six SRAMs, hardened in ASAP7 at
 1,105.92 MHz (904 ps). You receive both levels with their layouts, abstracts,
 netlists, parasitics and constraints, the tile's timing models at SS, TT and
-FF, and the pin order of both levels. This guide describes release 1.1.
-Both levels are signed off: one ``make signoff`` from a clean checkout of
+FF, and the pin order of both levels. This guide describes release 1.1
+(commit 50fe192). Both levels are signed off: one ``make signoff`` from a clean checkout of
 commit bdd1d80 (run ``make-signoff-5``) gave ``SIGNOFF PASS`` for the tile
 and for the top.
 

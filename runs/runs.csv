@@ -46,3 +46,6 @@ make-signoff-5,bdd1d80,spf_stripe,signoff,28.2,0,3.5,0,0,2523.3,14269,"make sign
 make-signoff-5,bdd1d80,spf_fabric,signoff,110.6,0,4.6,0,0,2459.5,15891,"SIGNOFF PASS (30 passed); 110.62 mW, drop 1.670% VDD and 1.823% VSS"
 drc-windows-1.0,d08db31,both,drc,,,,,0,,,"default draws and seeds 1-3 (tile), 1-4 (top) on the release 1.0 layouts: tile 48 of 48 windows, top 395 of 800; no violation"
 drc-windows-1.1,bdd1d80,both,drc,,,,,0,,,"default draws of make-signoff-5 and seeds 1-3 (tile), 1-4 (top): tile 48 of 48 windows, top 395 of 800 (49.8%); no violation"
+ci-2,4e3bdbd,both,ci,,,,,,,,".ci/run on a clean clone with an empty home: 8 passed, 0 open, 0 failed in 9 min 44 s"
+release-1.1,50fe192,spf_stripe,release,28.2,0,3.5,0,0,2523.3,14269,signoff run --release: SIGNOFF PASS (28 passed; lock passed)
+release-1.1,50fe192,spf_fabric,release,110.6,0,4.6,0,0,2459.5,15891,signoff run --release: SIGNOFF PASS (30 passed; lock passed); make handoff from a clean checkout wrote 19 files
