@@ -120,7 +120,7 @@ proc scan_remove_dangling {} {
     set removed 0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {![string match BUF* [$master getName]] && ![string match TIE* [$master getName]]} {
+      if {![string match BUF* [$master getName]] && ![string match TIE* [$master getName]] || [is_spare $inst]} {
         continue
       }
       set loads 0
@@ -154,7 +154,7 @@ proc scan_remove_dangling {} {
 # port's buffers from the scan input port
 proc scan_head_net {in_port} {
   set net [[[ord::get_db_block] findBTerm $in_port] getNet]
-  for {set step 0} {$step < 10} {incr step} {
+  for {set step 0} {$step < 100} {incr step} {
     set next ""
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
@@ -184,7 +184,7 @@ proc scan_head_net {in_port} {
 # port's buffers back from the scan output port
 proc scan_tail_pin {out_port} {
   set net [[[ord::get_db_block] findBTerm $out_port] getNet]
-  for {set step 0} {$step < 10} {incr step} {
+  for {set step 0} {$step < 100} {incr step} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -207,27 +207,27 @@ proc scan_tail_pin {out_port} {
 
 # Stitch the chains again after the clock tree, so that neighbours in a chain
 # share a clock net wherever they can. A shift path between two flops on one
-# leaf sees that leaf's skew only. The flops of each clock net are taken
-# together, the nets in rows of row_height from north to south, each row
-# walked in turn from west to east and back, and the walk is cut into the
-# same chains as before.
+# leaf sees that leaf's skew only.
 proc scan_restitch_by_clock {lanes row_height} {
-  set block [ord::get_db_block]
   set heads {}
   set tails {}
   for {set lane 0} {$lane < $lanes} {incr lane} {
     lappend heads [scan_head_net "scan_in\[$lane\]"]
     lappend tails [scan_tail_pin "scan_out\[$lane\]"]
   }
+  scan_restitch_segments $heads $tails [scan_flops] $row_height
+  scan_remove_dangling
+}
 
-  # Gather the flops of each clock net
-  set flops [scan_flops]
+# Return flops in the order of their clock nets: the flops of each net
+# together, the nets in rows of row_height from north to south, each row
+# walked in turn from west to east and back
+proc scan_clock_order {flops row_height} {
   set members [dict create]
   foreach inst $flops {
     set clock [[$inst findITerm CLK] getNet]
     lassign [$inst getLocation] x y
     dict lappend members [$clock getName] [list $x $y $inst]
-    [$inst findITerm SI] disconnect
   }
 
   # Order the clock nets in rows by their centroids
@@ -255,23 +255,35 @@ proc scan_restitch_by_clock {lanes row_height} {
     }
     set eastward [expr {!$eastward}]
   }
+  puts "scan: [llength $flops] flops on [dict size $members] clock nets, in [llength $rows] rows"
+  return $ordered
+}
 
-  # Cut the walk into chains and connect them
-  set share [expr {int(ceil([llength $ordered] / double($lanes)))}]
-  for {set lane 0} {$lane < $lanes} {incr lane} {
-    set chain [lrange $ordered [expr {$lane * $share}] [expr {($lane + 1) * $share - 1}]]
-    set previous [lindex $heads $lane]
+# Stitch flops into segments, each from a head net to a tail pin, in the order
+# of their clock nets, cut into equal shares. The flops named in first lead
+# the walk in their own order, so that a synchronizer's first stage drives
+# only its second.
+proc scan_restitch_segments {heads tails flops row_height {first {}}} {
+  foreach inst $flops {
+    [$inst findITerm SI] disconnect
+  }
+  set ordered [scan_clock_order $flops $row_height]
+  set ordered [concat $first [lmap inst $ordered {expr {$inst in $first ? [continue] : $inst}}]]
+
+  set segments [llength $heads]
+  set share [expr {int(ceil([llength $ordered] / double($segments)))}]
+  for {set segment 0} {$segment < $segments} {incr segment} {
+    set chain [lrange $ordered [expr {$segment * $share}] [expr {($segment + 1) * $share - 1}]]
+    set previous [lindex $heads $segment]
     foreach inst $chain {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
-    set tail [lindex $tails $lane]
+    set tail [lindex $tails $segment]
     $tail disconnect
     $tail connect $previous
-    puts "scan: chain $lane holds [llength $chain] flops after the clock tree"
+    puts "scan: segment $segment holds [llength $chain] flops after the clock tree"
   }
-  puts "scan: [llength $flops] flops on [dict size $members] clock nets, in [llength $rows] rows"
-  scan_remove_dangling
 }
 
 # Report the hold slack at the scan inputs: worst, mean and how many miss

@@ -4,6 +4,7 @@ set block $::env(BLOCK)
 set build_dir $::env(BLOCK_BUILD_DIR)
 set flow_dir flow/$block
 set sdc_file $::env(BLOCK_SDC)
+source flow/common/spares.tcl
 
 # Read the kit, with the slow corner for setup and the fast one for hold
 read_lef $::env(TECH_LEF)
@@ -124,34 +125,41 @@ proc report_stage_timing {name} {
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
 
-# Cell count, area, utilization and the share of SLVT cells
+# Cell count, area, utilization and the share of SLVT cells, with the spares
+# counted apart and their area in the utilization
 proc report_stage_cells {name} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set cells 0
   set slvt 0
+  set spares 0
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_WELLTAP" || [string match ENDCAP* [$master getType]]} {
       continue
     }
+    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[is_spare $inst]} {
+      incr spares
+      continue
+    }
     incr cells
     if {[string match *_SL [$master getName]]} {
       incr slvt
     }
-    set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   }
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
   set report [open $::build_dir/${name}_cells.rpt w]
   puts $report "cells $cells"
   puts $report "slvt_cells $slvt"
+  puts $report "spare_cells $spares"
   puts $report "cell_area_um2 [format %.1f $area]"
   puts $report "utilization [format %.3f [expr {$area / $core_area}]]"
   close $report
-  puts [format "%s: %d cells, %.1f%% SLVT, %.1f um2, utilization %.1f%%" $name $cells \
-    [expr {100.0 * $slvt / $cells}] $area [expr {100.0 * $area / $core_area}]]
+  puts [format "%s: %d cells and %d spares, %.1f%% SLVT, %.1f um2, utilization %.1f%%" $name $cells \
+    $spares [expr {100.0 * $slvt / $cells}] $area [expr {100.0 * $area / $core_area}]]
 }
 
 # Setup and hold at each corner, in ps

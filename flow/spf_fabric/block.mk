@@ -10,7 +10,7 @@ FABRIC_RTL := $(PKG_RTL) $(RTL_DIR)/spf_clock_gate.sv $(RTL_DIR)/spf_reset_sync.
 	$(RTL_DIR)/spf_sram_2p_64x64.sv $(RTL_DIR)/spf_sram_1p_256x64.sv \
 	$(sort $(wildcard $(RTL_DIR)/spf_fabric*.sv))
 FABRIC_SDC := constraints/spf_fabric.sdc constraints/spf_fabric_interface.sdc
-FABRIC_SETUP := flow/common/setup.tcl flow/common/scan.tcl flow/spf_fabric/setup.tcl
+FABRIC_SETUP := flow/common/setup.tcl flow/common/scan.tcl flow/common/spares.tcl flow/spf_fabric/setup.tcl
 
 # The memories have a typical view only, read at every corner with the
 # derate that the constraints set
@@ -85,7 +85,8 @@ $(FABRIC_DIR)/3_1_global_place.odb: $(FABRIC_DIR)/2_4_pins.odb flow/spf_fabric/p
 	$(fabric_env) $(PNR) flow/spf_fabric/place.tcl 2>&1 | tee $(FABRIC_DIR)/3_1_global_place.log
 
 # Detailed placement and the timing report at the slow corner
-$(FABRIC_DIR)/3_place.odb $(FABRIC_DIR)/3_place.def &: $(FABRIC_DIR)/3_1_global_place.odb flow/spf_fabric/detail_place.tcl
+$(FABRIC_DIR)/3_place.odb $(FABRIC_DIR)/3_place.def &: $(FABRIC_DIR)/3_1_global_place.odb flow/spf_fabric/detail_place.tcl \
+  $(FABRIC_SETUP)
 	$(fabric_env) $(PNR) flow/spf_fabric/detail_place.tcl 2>&1 | tee $(FABRIC_DIR)/3_place.log
 
 # Layout picture

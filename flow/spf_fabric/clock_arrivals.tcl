@@ -46,6 +46,20 @@ proc interpolate {xs ys x} {
 }
 
 # Clock pins of the tiles, of the memories and of the top's own registers
+# Spare flops have their clock pin on a tie cell and are no sinks
+proc tied_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc clock_sinks {} {
   set tiles {}
   set memories {}
@@ -60,7 +74,7 @@ proc clock_sinks {} {
           lappend memories $iterm
         }
       }
-    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && ![tied_clock $inst]} {
       lappend registers [$inst findITerm CLK]
     }
   }

@@ -45,6 +45,7 @@ set north_pin_step 4
 set scan_enable_port scan_en
 set scan_buffer BUFx2_ASAP7_75t_L
 set scan_column_width 4.32
+set scan_row_height 4.32
 
 # Routing, with M1 left to the cells' pins and M8 and M9 to the power mesh
 set signal_layers M2-M7
@@ -52,6 +53,12 @@ set clock_layers M4-M7
 
 # Placement
 set place_density 0.55
+
+# Spares: every cell within this many microns of a whole group, the first
+# groups beside these units, and cells counted in bins of this size
+set spare_reach 40.0
+set spare_units {{u_feeder.* u_parser.*} u_skip.* u_ctl_chain* u_drain.*}
+set spare_bin 2.0
 
 # Clock tree. The tiles get a binary tree of their own in the north strip,
 # whose buffers stand over the channels, clear of the control fences.

@@ -74,11 +74,25 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
-# Legalize, and connect the supplies of the new cells
+# Legalize
 detailed_placement
+
+# Insert the spare groups in free sites, two in each lane band, and more
+# wherever a cell would still be out of reach
+set seeds {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set y [expr {int([$core yMax] - ($lane + 0.5) * $band_height)}]
+  foreach fraction {0.25 0.75} {
+    lappend seeds [list [expr {int([$core xMin] + $fraction * [$core dx])}] $y]
+  }
+}
+spare_insert [spare_choose_centres $seeds [expr {int($spare_reach * $dbu)}] $dbu {}]
+
+# Check, and connect the supplies of the new cells
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+puts [format "spares: every cell within %.1f um of a whole group" [spare_worst_reach]]
 
 report_design_area
 report_stage_timing 3_place

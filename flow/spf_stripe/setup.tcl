@@ -27,6 +27,9 @@ set clock_layers M4-M6
 # Placement
 set place_density 0.68
 
+# Spares: every cell within this many microns of a whole group
+set spare_reach 20.0
+
 # Lane anchors: R1 and R5 registers stand in columns this many sites inside
 # the core edge, past the end caps
 set anchor_inset_sites 4
