@@ -1,6 +1,7 @@
 # Fabric top level clock tree
 
 source flow/common/setup.tcl
+source flow/common/scan.tcl
 source $flow_dir/setup.tcl
 source $flow_dir/clock_arrivals.tcl
 load_stage 3_place
@@ -265,6 +266,59 @@ puts [format "clock: %d delay buffers ahead of the %s, lag %.1f ps" [llength $ch
   [expr {$chain_name eq "clk_tile_delay" ? "tile tree" : "register tree"}] $lag]
 report_clock_skew
 report_corner_timing 4_cts_tree
+report_scan_input_hold 4_cts_tree
+
+# Stitch the top's chain segments again along the clock nets: the flops west
+# of the tile row's middle between the scan inputs and tile 0, the others
+# between tile 7 and the scan outputs. The flops of one clock net stay on one
+# side, and the reset synchronizer leads its segment, first stage first.
+set tile_names [lsort -dictionary [lmap inst [$block_db getInsts] {
+  expr {[[$inst getMaster] getName] eq "spf_stripe" ? [$inst getName] : [continue]}
+}]]
+set first_tile [$block_db findInst [lindex $tile_names 0]]
+set last_tile [$block_db findInst [lindex $tile_names end]]
+set row_middle [expr {([[$first_tile getBBox] xMin] + [[$last_tile getBBox] xMax]) / 2}]
+set chains [llength [lsearch -all -glob [lmap term [$block_db getBTerms] {$term getName}] {scan_in*}]]
+set west_heads {}
+set west_tails {}
+set east_heads {}
+set east_tails {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend west_heads [scan_head_net "scan_in\[$chain\]"]
+  lappend west_tails [$first_tile findITerm "scan_in\[$chain\]"]
+  lappend east_heads [[$last_tile findITerm "scan_out\[$chain\]"] getNet]
+  lappend east_tails [scan_tail_pin "scan_out\[$chain\]"]
+}
+set by_clock [dict create]
+foreach inst [scan_flops] {
+  dict lappend by_clock [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set west_flops {}
+set east_flops {}
+dict for {clock insts} $by_clock {
+  set sum 0.0
+  foreach inst $insts {
+    set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
+  }
+  if {$sum / [llength $insts] < $row_middle} {
+    lappend west_flops {*}$insts
+  } else {
+    lappend east_flops {*}$insts
+  }
+}
+set synchronizer [lmap name {u_reset_sync.stage1$_DFF_P_ u_reset_sync.stage2$_DFF_P_} {$block_db findInst $name}]
+foreach inst $synchronizer {
+  if {$inst eq "NULL" || $inst ni $west_flops} {
+    error "scan: the reset synchronizer is not among the west flops"
+  }
+}
+set row_height [expr {int($scan_row_height * $dbu)}]
+scan_restitch_segments $west_heads $west_tails $west_flops $row_height $synchronizer
+scan_restitch_segments $east_heads $east_tails $east_flops $row_height
+scan_remove_dangling
+puts "scan: [llength $west_flops] flops west of the tiles, [llength $east_flops] east"
+estimate_parasitics -placement
+report_scan_input_hold 4_cts_restitched
 
 # Repair setup, then hold at both corners
 repair_design
@@ -282,5 +336,6 @@ report_clock_skew
 report_corner_timing 4_cts
 report_stage_timing 4_cts
 report_stage_cells 4_cts
+report_scan_input_hold 4_cts
 save_stage 4_cts
 report_functional_timing 4_cts_func
