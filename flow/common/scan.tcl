@@ -180,8 +180,11 @@ proc scan_head_net {in_port} {
   error "scan: no scan input found behind $in_port"
 }
 
-# Return the buffer input that the last flop of a chain drives, following the
-# port's buffers back from the scan output port
+# Return the input of the first buffer on the scan output port's own path,
+# following the port's buffers back from the port. The walk stops where a
+# buffer's input net has other loads, since repair can buffer the last
+# flop's output for its functional loads and the scan path together, and
+# moving that buffer would move those loads too.
 proc scan_tail_pin {out_port} {
   set net [[[ord::get_db_block] findBTerm $out_port] getNet]
   for {set step 0} {$step < 100} {incr step} {
@@ -196,10 +199,17 @@ proc scan_tail_pin {out_port} {
     }
     set input [$driver findITerm A]
     set net [$input getNet]
+    set loads 0
+    set from_flop 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-        return $input
+      if {[$iterm isOutputSignal]} {
+        set from_flop [string match SDF* [[[$iterm getInst] getMaster] getName]]
+      } else {
+        incr loads
       }
+    }
+    if {$from_flop || $loads > 1 || [llength [$net getBTerms]] > 0} {
+      return $input
     }
   }
   error "scan: no buffer behind $out_port is driven by a scan flop"
