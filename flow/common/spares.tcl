@@ -206,22 +206,7 @@ proc spare_choose_centres {seeds reach bin_size keep_out} {
     }
     lappend centres $best
   }
-  set uncovered {}
-  dict for {key count} $bins {
-    lassign [split $key ,] bx by
-    set x [expr {$bx * $bin_size + $bin_size / 2}]
-    set y [expr {$by * $bin_size + $bin_size / 2}]
-    set covered 0
-    foreach centre $centres {
-      if {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) + $bin_size <= $limit} {
-        set covered 1
-        break
-      }
-    }
-    if {!$covered} {
-      lappend uncovered [list $x $y $count]
-    }
-  }
+  set uncovered [spare_uncovered_bins $bins $bin_size $limit $centres]
   while {[llength $uncovered] > 0} {
     set best ""
     set best_count 0
@@ -249,31 +234,34 @@ proc spare_choose_centres {seeds reach bin_size keep_out} {
   }
 
   # Drop added centres, latest first, whose bins the others cover as well
-  set seed_count [llength $seeds]
-  for {set index [expr {[llength $centres] - 1}]} {$index >= $seed_count} {incr index -1} {
+  for {set index [expr {[llength $centres] - 1}]} {$index >= [llength $seeds]} {incr index -1} {
     set others [lreplace $centres $index $index]
-    set needed 0
-    dict for {key count} $bins {
-      lassign [split $key ,] bx by
-      set x [expr {$bx * $bin_size + $bin_size / 2}]
-      set y [expr {$by * $bin_size + $bin_size / 2}]
-      set covered 0
-      foreach centre $others {
-        if {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) + $bin_size <= $limit} {
-          set covered 1
-          break
-        }
-      }
-      if {!$covered} {
-        set needed 1
-        break
-      }
-    }
-    if {!$needed} {
+    if {![llength [spare_uncovered_bins $bins $bin_size $limit $others]]} {
       set centres $others
     }
   }
   return $centres
+}
+
+# Return the bins, as x y count, that no centre brings within reach
+proc spare_uncovered_bins {bins bin_size limit centres} {
+  set uncovered {}
+  dict for {key count} $bins {
+    lassign [split $key ,] bx by
+    set x [expr {$bx * $bin_size + $bin_size / 2}]
+    set y [expr {$by * $bin_size + $bin_size / 2}]
+    set covered 0
+    foreach centre $centres {
+      if {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) + $bin_size <= $limit} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      lappend uncovered [list $x $y $count]
+    }
+  }
+  return $uncovered
 }
 
 # Return the centroid of the cells whose names match any of the patterns
