@@ -15,6 +15,7 @@ signoff: stripe-final stripe-views fabric-final
 	  "fabric-clock=$(MAKE) fabric-clock-report" \
 	  "memory-timing=$(MAKE) fabric-memory-timing" \
 	  "stripe-floorplan=$(MAKE) stripe-check-floorplan" \
+	  "fabric-floorplan=$(MAKE) fabric-check-floorplan" \
 	  "feed-points=python3 scripts/bump_sources.py --check" \
 	  "stripe-scan-shift=$(MAKE) check-scan-stripe STRIPE_SCAN_NETLIST=$(FINAL_STRIPE_NETLIST)" \
 	  "fabric-scan-shift=$(MAKE) check-scan-fabric FABRIC_SCAN_NETLIST=$(FINAL_FABRIC_NETLIST) FABRIC_TILE_NETLIST=$(FINAL_STRIPE_NETLIST)" \

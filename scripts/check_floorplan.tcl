@@ -1,4 +1,4 @@
-# Floorplan and scan check
+# Floorplan, scan and spare check
 
 set block_name $::env(CHECK_BLOCK)
 set def_file $::env(CHECK_DEF)
@@ -32,6 +32,22 @@ proc microns {value} {
   return [format %.3f [expr {$value / double($::dbu)}]]
 }
 
+# Spare group of both levels: member name, master and count, then the tie
+# cell whose output net holds every input of the group low
+set spare_mix {
+  nand2_l  NAND2x1_ASAP7_75t_L  3
+  nor2_l   NOR2x1_ASAP7_75t_L   2
+  inv_l    INVx1_ASAP7_75t_L    2
+  aoi21_l  AOI21x1_ASAP7_75t_L  1
+  oai21_l  OAI21x1_ASAP7_75t_L  1
+  xor2_l   XOR2x2_ASAP7_75t_L   2
+  buf_l    BUFx2_ASAP7_75t_L    1
+  dffhqn_l DFFHQNx1_ASAP7_75t_L 1
+  nand2_sl NAND2x1_ASAP7_75t_SL 1
+  inv_sl   INVx1_ASAP7_75t_SL   1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+
 # Targets of each level
 switch $block_name {
   spf_stripe {
@@ -45,6 +61,10 @@ switch $block_name {
     set supply_pin_layer M6
     set chain_count 8
     set keepout {}
+    set spare_groups_min 16
+    set spare_groups_max 16
+    set spare_reach 20.0
+    set spare_keep_off {}
   }
   spf_fabric {
     set aspect_range {0.25 0.45}
@@ -57,6 +77,11 @@ switch $block_name {
     set supply_pin_layer M9
     set chain_count 8
     set keepout {25 25 10}
+    # The top's group count follows from the reach, so only a floor is set
+    set spare_groups_min 20
+    set spare_groups_max ""
+    set spare_reach 40.0
+    set spare_keep_off {tile_row memories blockages}
   }
   default {
     puts "check_floorplan FAIL: no targets for $block_name"
@@ -349,6 +374,7 @@ proc scan_loads {net} {
       continue
     }
     dict set seen [$current getName] 1
+    dict set ::chain_nets [$current getName] 1
     foreach bterm [$current getBTerms] {
       if {[$bterm getIoType] eq "OUTPUT"} {
         lappend found [list port [$bterm getName]]
@@ -376,8 +402,12 @@ proc scan_loads {net} {
   return $found
 }
 
+# Spare flops are left out here and held to their own rules below
 set all_flops 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[is_scan_flop $inst]} {
     incr all_flops
   } elseif {[string match DFF* [[$inst getMaster] getName]]} {
@@ -385,6 +415,7 @@ foreach inst [$block getInsts] {
   }
 }
 set on_chains {}
+set chain_nets {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set in_term [$block findBTerm "scan_in\[$chain\]"]
   if {$in_term eq "NULL"} {
@@ -433,6 +464,359 @@ if {[dict size $on_chains] != $all_flops} {
   fail "[expr {$all_flops - [dict size $on_chains]}] of $all_flops scan flops are on no chain"
 } else {
   pass "all $all_flops scan flops are on a chain"
+}
+
+# Spare cells: whole groups of the mix above, inputs tied low, outputs open,
+# held in place and within reach of every cell
+set spare_expected {}
+foreach {member master count} $spare_mix {
+  for {set number 0} {$number < $count} {incr number} {
+    dict set spare_expected $member$number $master
+  }
+}
+dict set spare_expected tie $spare_tie_cell
+
+# Sort the spares into groups by name
+set spares {}
+set spare_groups {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  lappend spares $inst
+  if {[regexp {^(spare_g[0-9]{2,})_(.+)$} $name -> group member]} {
+    dict lappend spare_groups $group $inst
+  } else {
+    fail "instance $name is named spare_ but belongs to no group"
+  }
+}
+set spare_groups [dict create {*}[lsort -stride 2 -dictionary $spare_groups]]
+set group_count [dict size $spare_groups]
+set limits "at least $spare_groups_min"
+if {$spare_groups_max ne ""} {
+  set limits [expr {$spare_groups_min == $spare_groups_max ? "exactly $spare_groups_min" : "$spare_groups_min to $spare_groups_max"}]
+}
+if {$group_count < $spare_groups_min || ($spare_groups_max ne "" && $group_count > $spare_groups_max)} {
+  fail "$group_count spare groups, $limits wanted"
+} else {
+  pass "$group_count spare groups, $limits wanted"
+}
+
+# Number the groups from g00 without a gap
+set index 0
+foreach group [dict keys $spare_groups] {
+  if {$group ne [format spare_g%02d $index]} {
+    fail "spare group $group stands where [format spare_g%02d $index] is due"
+    break
+  }
+  incr index
+}
+
+# Hold each group to the mix, by member name and master
+set whole_groups {}
+foreach {group members} $spare_groups {
+  set missing $spare_expected
+  set whole 1
+  foreach inst $members {
+    regexp {^spare_g[0-9]+_(.+)$} [$inst getName] -> member
+    set master [[$inst getMaster] getName]
+    if {![dict exists $missing $member]} {
+      fail "spare [$inst getName] ($master) is no member of the group's mix"
+      set whole 0
+    } elseif {[dict get $missing $member] ne $master} {
+      fail "spare [$inst getName] is $master, not [dict get $missing $member]"
+      set whole 0
+      dict unset missing $member
+    } else {
+      dict unset missing $member
+    }
+  }
+  if {[dict size $missing]} {
+    fail "spare group $group lacks [join [lmap member [dict keys $missing] {set member ${group}_$member}] {, }]"
+    set whole 0
+  }
+  if {$whole} {
+    lappend whole_groups $group
+  }
+}
+set mix_size [expr {[dict size $spare_expected] - 1}]
+if {$group_count == 0} {
+  fail "no spare group to hold to the mix of $mix_size cells and a tie cell"
+} elseif {[llength $whole_groups] == $group_count} {
+  pass "every spare group holds the mix of $mix_size cells and one $spare_tie_cell"
+}
+
+# Allow no net named spare_ but the tie nets of the groups
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string match spare_* $name] && ![regexp {^(spare_g[0-9]+)_tie_lo$} $name -> group]} {
+    fail "net $name is named spare_ but is no group's tie net"
+  } elseif {[string match spare_* $name] && ![dict exists $spare_groups $group]} {
+    fail "net $name is the tie net of no group"
+  }
+}
+
+# Tie every input to the group's tie net, which its tie cell alone drives,
+# and leave every output open
+set tied_inputs 0
+set open_outputs 0
+set spare_flops 0
+set wrong_pins 0
+foreach {group members} $spare_groups {
+  set tie [$block findInst ${group}_tie]
+  if {$tie eq "NULL"} {
+    fail "spare group $group has no tie cell"
+    incr wrong_pins
+    continue
+  }
+  set tie_net NULL
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set tie_net [$iterm getNet]
+    }
+  }
+  if {$tie_net eq "NULL"} {
+    fail "tie cell ${group}_tie drives no net"
+    incr wrong_pins
+    continue
+  }
+  if {[$tie_net getName] ne "${group}_tie_lo"} {
+    fail "tie cell ${group}_tie drives [$tie_net getName], not ${group}_tie_lo"
+    incr wrong_pins
+  }
+  if {[$tie_net getSigType] eq "CLOCK"} {
+    fail "tie net [$tie_net getName] is a clock net"
+    incr wrong_pins
+  }
+  if {[llength [$tie_net getBTerms]]} {
+    fail "tie net [$tie_net getName] reaches a port"
+    incr wrong_pins
+  }
+  foreach iterm [$tie_net getITerms] {
+    set inst [$iterm getInst]
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    if {![string match ${group}_* [$inst getName]]} {
+      fail "tie net [$tie_net getName] reaches $pin outside its group"
+      incr wrong_pins
+    } elseif {[$iterm isOutputSignal] && $inst ne $tie} {
+      fail "tie net [$tie_net getName] is driven by $pin too"
+      incr wrong_pins
+    }
+  }
+  foreach inst $members {
+    if {$inst eq $tie} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$inst getName]/[$mterm getName]
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        if {$net ne "NULL"} {
+          fail "spare output $pin drives $net_name"
+          incr wrong_pins
+        } else {
+          incr open_outputs
+        }
+      } elseif {$net ne $tie_net} {
+        fail "spare input $pin is on $net_name, not [$tie_net getName]"
+        incr wrong_pins
+      } else {
+        incr tied_inputs
+        if {[$mterm getSigType] eq "CLOCK"} {
+          incr spare_flops
+        }
+      }
+    }
+  }
+}
+if {$group_count == 0} {
+  fail "no spare pins to look at"
+} elseif {!$wrong_pins} {
+  pass "$tied_inputs spare inputs on their group's tie net, $open_outputs spare outputs open"
+}
+
+# Keep the spare flops out of scan: clocked from their tie net, no scan
+# twin, and on no chain
+set scan_spares 0
+foreach inst $spares {
+  if {[is_scan_flop $inst]} {
+    fail "spare [$inst getName] is a scan flop"
+    incr scan_spares
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $chain_nets [$net getName]]} {
+      fail "spare [$inst getName]/[[$iterm getMTerm] getName] is on the scan chain net [$net getName]"
+      incr scan_spares
+    }
+  }
+}
+set flops_wanted [expr {[llength [lsearch -all [dict values $spare_expected] DFF*]] * $group_count}]
+if {$group_count == 0} {
+  fail "no spare flops to look at"
+} elseif {$spare_flops != $flops_wanted} {
+  fail "$spare_flops spare flop clocks on a tie net, $flops_wanted wanted"
+} elseif {!$scan_spares} {
+  pass "$spare_flops spare flops clocked from their tie net, none a scan flop or on a chain"
+}
+
+# Hold every spare in place: FIRM in the database, FIXED in the DEF
+set loose 0
+foreach inst $spares {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "spare [$inst getName] is [$inst getPlacementStatus], not FIXED"
+    incr loose
+  }
+}
+if {![llength $spares]} {
+  fail "no spares to look at for FIXED"
+} elseif {!$loose} {
+  pass "all [llength $spares] spares FIXED"
+}
+
+# Reach: the farthest member of each whole group, Manhattan from cell
+# centres. The sums and differences of the member centres give the farthest
+# member of a group exactly.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set group_spans {}
+foreach group $whole_groups {
+  set span {}
+  foreach inst [dict get $spare_groups $group] {
+    lassign [centre $inst] x y
+    set sum [expr {$x + $y}]
+    set difference [expr {$x - $y}]
+    if {![llength $span]} {
+      set span [list $sum $sum $difference $difference]
+    }
+    lassign $span sum_low sum_high difference_low difference_high
+    set span [list [expr {min($sum_low, $sum)}] [expr {max($sum_high, $sum)}] \
+      [expr {min($difference_low, $difference)}] [expr {max($difference_high, $difference)}]]
+  }
+  dict set group_spans $group $span
+}
+
+set reach_limit [expr {$spare_reach * $dbu}]
+set reach_cells 0
+set out_of_reach 0
+set worst -1
+# Tie cells are left out, since they hold constants that a change ties
+# again in metal rather than rebuilds from spares. The top's ties of unused
+# tile inputs stand in the channels, out of any group's reach.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_TIEHIGH CORE_TIELOW}
+      || [string match ENDCAP* [$master getType]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr reach_cells
+  if {![dict size $group_spans]} {
+    continue
+  }
+  lassign [centre $inst] x y
+  set sum [expr {$x + $y}]
+  set difference [expr {$x - $y}]
+  set nearest ""
+  dict for {group span} $group_spans {
+    lassign $span sum_low sum_high difference_low difference_high
+    set farthest [expr {max($sum - $sum_low, $sum_high - $sum, $difference - $difference_low, $difference_high - $difference)}]
+    if {$nearest eq "" || $farthest < $nearest} {
+      set nearest $farthest
+      set nearest_group $group
+    }
+  }
+  if {$nearest > $reach_limit} {
+    incr out_of_reach
+    if {$out_of_reach <= 10} {
+      fail "cell [$inst getName] lies [microns $nearest] um from the farthest member of $nearest_group, over $spare_reach um"
+    }
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_cell [$inst getName]
+    set worst_group $nearest_group
+  }
+}
+if {![dict size $group_spans]} {
+  fail "no whole spare group within reach of the $reach_cells cells"
+} elseif {!$reach_cells} {
+  fail "no cells to measure the reach of the spares from"
+} else {
+  set text "worst [microns $worst] um from $worst_cell to the farthest member of $worst_group"
+  if {$out_of_reach} {
+    fail "$out_of_reach of $reach_cells cells over $spare_reach um from every whole group, $text"
+  } else {
+    pass "$reach_cells cells within $spare_reach um of a whole group, $text"
+  }
+}
+
+# Keep the spares off the tile row, the memories with their halo and the
+# placement blockages
+if {[llength $spare_keep_off]} {
+  set keep_off {}
+  set tile_row {}
+  set memories 0
+  set halo [expr {round($macro_halo * $dbu)}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$master getName] eq "spf_stripe"} {
+      if {![llength $tile_row]} {
+        set tile_row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      lassign $tile_row x0 y0 x1 y1
+      set tile_row [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      incr memories
+      lappend keep_off [list "memory [$inst getName] with its halo" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  if {![llength $tile_row]} {
+    fail "no spf_stripe instance to give the tile row"
+  } else {
+    lappend keep_off [list "the tile row" {*}$tile_row]
+  }
+  if {!$memories} {
+    fail "no memory to keep the spares off"
+  }
+  set blockages 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    incr blockages
+    lappend keep_off [list "the placement blockage at ([microns [$box xMin]] [microns [$box yMin]])" \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set trespass 0
+  foreach inst $spares {
+    set box [$inst getBBox]
+    foreach area $keep_off {
+      lassign $area label x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        fail "spare [$inst getName] lies over $label"
+        incr trespass
+      }
+    }
+  }
+  set text "[llength $spares] spares clear of the tile row, $memories memories with a $macro_halo um halo and $blockages placement blockages"
+  if {![llength $spares]} {
+    fail "no spares to keep off the tile row, the memories and the blockages"
+  } elseif {!$trespass} {
+    pass $text
+  }
 }
 
 if {$failures} {

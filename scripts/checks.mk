@@ -42,6 +42,13 @@ check-scan-fabric: $(SCAN_CELLS_DIR)/done
 
 .PHONY: check-scan-stripe check-scan-fabric
 
+# Floorplan, scan and spare targets on the placed top, read with the
+# memories and the tile abstract
+fabric-check-floorplan: $(FABRIC_DIR)/3_place.def scripts/check_floorplan.tcl
+	$(fabric_env) CHECK_BLOCK=spf_fabric CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FABRIC_DIR)/check_floorplan.log
+
+.PHONY: fabric-check-floorplan
+
 # RTL of the four-state check, which can be pointed at a modified copy
 XPROP_RTL_DIR ?= $(RTL_DIR)
 CLOCK_GATE_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
