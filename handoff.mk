@@ -29,7 +29,8 @@ HANDOFF_STRIPE := $(addprefix $(HANDOFF_DIR)/spf_stripe,.gds .lef .v \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 HANDOFF_FABRIC := $(addprefix $(HANDOFF_DIR)/spf_fabric,.gds .lef .v .spef $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 HANDOFF_PINS := $(HANDOFF_DIR)/spf_stripe.pins $(HANDOFF_DIR)/spf_fabric.pins
-HANDOFF_FILES := $(HANDOFF_STRIPE) $(HANDOFF_FABRIC) $(HANDOFF_PINS)
+HANDOFF_SPARES := $(HANDOFF_DIR)/spf_stripe_spares.csv $(HANDOFF_DIR)/spf_fabric_spares.csv
+HANDOFF_FILES := $(HANDOFF_STRIPE) $(HANDOFF_FABRIC) $(HANDOFF_PINS) $(HANDOFF_SPARES)
 HANDOFF_CHECKS := $(foreach level,spf_stripe spf_fabric,$(foreach mode,$(HANDOFF_MODES),\
 	$(HANDOFF_CHECK_DIR)/$(level)_$(mode).log $(HANDOFF_CHECK_DIR)/$(level)_$(mode)_project.rpt))
 
@@ -56,6 +57,14 @@ $(HANDOFF_DIR)/spf_fabric.spef: $(FABRIC_DIR)/6_final.spef
 	$(handoff_copy)
 $(HANDOFF_DIR)/%.pins: pins/%.pins
 	$(handoff_copy)
+
+# Spare cell maps of the routed levels, for metal-only changes
+$(HANDOFF_DIR)/spf_stripe_spares.csv: $(STRIPE_DIR)/6_final.def scripts/spare_map.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py $< $@
+$(HANDOFF_DIR)/spf_fabric_spares.csv: $(FABRIC_DIR)/6_final.def scripts/spare_map.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_map.py $< $@
 
 # Settings of a timing session on the handed-off netlist, Liberty and SPEF
 handoff_stripe_env = HANDOFF_TOP=spf_stripe HANDOFF_NETLIST=$(HANDOFF_DIR)/spf_stripe.v \
