@@ -6,7 +6,7 @@ import re
 import sys
 
 GROUPS = ["flops", "clock buffers", "clock gates", "hold buffers", "other buffers",
-          "combinational", "memories", "tiles", "fill and taps"]
+          "combinational", "spares", "memories", "tiles", "fill and taps"]
 
 
 def group_of(instance, cell):
@@ -14,6 +14,8 @@ def group_of(instance, cell):
         return "memories"
     if cell == "spf_stripe":
         return "tiles"
+    if instance.startswith("spare_"):
+        return "spares"
     if cell.startswith(("FILLER", "DECAP", "TAPCELL")):
         return "fill and taps"
     if cell.startswith(("DFF", "SDF", "DHL", "DLL")):

@@ -26,6 +26,7 @@ class Cells:
         self.repeaters = {}
         self.scan_flops = {}
         self.plain_flops = set()
+        self.ties = set()
         self.names = set()
 
     def known(self, name):
@@ -40,7 +41,9 @@ class Cells:
             function = body.split("specify")[0]
             primitives = PRIMITIVE.findall(function)
             kinds = [kind for kind, _ in primitives]
-            if len(primitives) == 1 and kinds[0] in ("buf", "not") and sorted(ports) == ["A", "Y"]:
+            if len(primitives) == 1 and kinds[0] == "buf" and len(ports) == 1 and "1'b" in primitives[0][1]:
+                self.ties.add(name)
+            elif len(primitives) == 1 and kinds[0] in ("buf", "not") and sorted(ports) == ["A", "Y"]:
                 self.repeaters[name] = 1 if kinds[0] == "not" else 0
             elif any(kind.startswith("altos_dff") for kind in kinds):
                 if "SI" in ports and "SE" in ports:
@@ -328,6 +331,21 @@ class Design:
                         pending.append((following, parity ^ self.cells.repeaters[master]))
         return found
 
+    def idle(self, module, instance):
+        """A flop clocked from a tie cell whose outputs drive nothing, such as an
+        unused spare, which can never capture and needs no scan."""
+        find, loads, drives, outputs = self.view(module)
+        clock = drives.get((instance.name, ("CLK", None)))
+        if clock is None or not any(other.master in self.cells.ties for other, _ in loads.get(clock, [])):
+            return False
+        for pin in ("Q", "QN"):
+            net = drives.get((instance.name, (pin, None)))
+            if net is None:
+                continue
+            if outputs.get(net) or any(other is not instance for other, _ in loads.get(net, [])):
+                return False
+        return True
+
     def flop_total(self, name):
         if name in self.flop_totals:
             return self.flop_totals[name]
@@ -508,14 +526,18 @@ def main():
     for name, module in modules.items():
         flops = sum(1 for instance in module.instances if instance.master in cells.scan_flops)
         blocks = sum(1 for instance in module.instances if instance.master in modules)
-        plain = sum(1 for instance in module.instances if instance.master in cells.plain_flops)
+        plain = [instance for instance in module.instances if instance.master in cells.plain_flops]
+        idle = [instance for instance in plain if design.idle(module, instance)]
         unknown = sorted({instance.master for instance in module.instances
                           if instance.master not in modules and not cells.known(instance.master)})
         if unknown:
             print(f"scan_chains: module {name} instances {' '.join(unknown[:8])}, left to their own models")
-        print(f"scan_chains: module {name} holds {flops} scan flops, {blocks} traced blocks, {plain} flops without scan")
-        if plain:
-            faults.append(f"module {name} holds {plain} flops without scan")
+        print(f"scan_chains: module {name} holds {flops} scan flops, {blocks} traced blocks, {len(plain)} flops without scan, "
+              f"{len(idle)} of them idle with a tied clock and open outputs")
+        for instance in idle:
+            print(f"scan_chains: idle flop without scan {name}.{instance.name}")
+        if len(plain) > len(idle):
+            faults.append(f"module {name} holds {len(plain) - len(idle)} flops without scan that are not idle")
 
     # Trace each chain from its scan input
     chain_ports = [p for p in ("scan_in", "scan_out") if p in top.directions]
