@@ -415,6 +415,47 @@ before then. The Stanchion-SPF interface, section Fabric reset, gives the
 details.
 
 
+Metal-only changes
+==================
+
+Both levels carry groups of spare cells, so that a logic change can be made
+in metal alone. The tile holds 16 groups and the top 22, each with 14
+spare gates, a spare flop and a tie cell that holds their inputs low. The
+Stanchion-SPF specification, section Spare cells, gives the mix and how it was
+chosen. No change has used the spares in release 1.2.
+
+The spare map of each level is in the hand-off folder as
+``spf_stripe_spares.csv`` and ``spf_fabric_spares.csv``, written from the
+routed DEF, with one row for each spare and tie cell. The first line is a
+comment that names the DEF and its SHA-256.
+
+=========================  =====================================================
+Column                     Contents
+=========================  =====================================================
+``group``                  group name, ``spare_g00`` upwards
+``instance``               instance name, for example ``spare_g05_nand2_l0``
+``cell``                   library cell
+``x_um``, ``y_um``         lower-left corner of the cell in the DEF, in um
+``orientation``            orientation in the routed DEF
+=========================  =====================================================
+
+A metal-only change may alter the routing layers, M2 to M9, and the vias
+between them and to M1, V1 to V8. The router starts at M2, so M1 and V0 hold
+only the cells' own shapes and stay as released, as do wells, diffusion, poly,
+gate cut, the threshold implants and the contacts to diffusion and gate. The eight
+tiles are instances of one cell, so a change to the tile changes all eight at
+once, and the tile's map gives the spares of every instance in the tile's own
+coordinates.
+
+You make the change as a scripted ECO on the routed database of the level. It
+takes the spares' inputs off the group's tie net, connects them and reroutes
+only the nets that it touches. A spare flop also needs its clock pin on the
+clock tree, so time the change again for hold and skew. The sign-off's frozen
+check shows a change to be metal-only. Its ``[frozen]`` table names the
+released layout as the start and keeps ``base_layers``, which holds only when
+every cell, fill included, stands where it stood.
+
+
 Estimates from the memory models
 ================================
 

@@ -1120,6 +1120,152 @@ corner, which gives 10 bumps of each net on the die. Each bump is taken as a
 16 um pad that feeds the M9 straps of its net under it.
 
 
+Spare cells
+===========
+
+Both levels carry groups of spare cells, so that a logic change found after
+release can be made in the metal and via layers alone. The spares are not part
+of the planned cell count (see `Budgets`_) and add about 1% to 2% to each
+level's placed cells. They are placed in free sites once the placement is
+legalized, so that no other cell moves, and are then fixed.
+
+Group
+-----
+
+A group holds 15 spare cells and one ``TIELOx1_ASAP7_75t_L``, whose output
+net ``spare_gNN_tie_lo`` ties every spare input of group ``spare_gNN`` low,
+the flop's D and clock pins included. Every spare output is left open. The
+flop has no scan input and is on no clock net and in no scan chain, so a
+register built from it is not scanned. Members are named
+``spare_gNN_<kind>_<flavour><n>``, for example ``spare_g05_nand2_l0``.
+
+==========================================  =====  ===========================
+Cell                                        Count  Sized by
+==========================================  =====  ===========================
+``NAND2x1_ASAP7_75t_L``                     3      saturation condition
+``NOR2x1_ASAP7_75t_L``                      2      saturation condition
+``INVx1_ASAP7_75t_L``                       2      three cases, and polarity
+``AOI21x1_ASAP7_75t_L``                     1      credit count
+``OAI21x1_ASAP7_75t_L``                     1      three cases
+``XOR2x2_ASAP7_75t_L``                      2      predicate on two bits
+``BUFx2_ASAP7_75t_L``                       1      predicate select
+``DFFHQNx1_ASAP7_75t_L``                    1      saturation, added register
+``NAND2x1_ASAP7_75t_SL``, ``INVx1_..._SL``  1, 1   paths with little slack
+==========================================  =====  ===========================
+
+Each count is the largest need of its kind among the changes below, which are
+the ones each level is likeliest to need. No case needs two inverters, but the
+flops of the design have only an inverted output, so a change often needs a
+signal's other polarity and the group keeps a second one. The XOR is the x2
+size because it is narrower than the x1 in this kit (0.594 against 0.648 um).
+A threshold flavour is set by implant layers and cannot be changed in metal,
+so one SLVT NAND2 and one SLVT inverter are placed in advance for a change on
+a path with little slack. The other spares are LVT, the design's default
+flavour.
+
+=========================  ====================================================
+Cells                      Change
+=========================  ====================================================
+3 NAND2, 2 NOR2, INV, DFF  Saturation condition in one element's ALU
+                           (``spf_stripe_alu``). For example SHR (7) flags
+                           ``overflow`` from ``shl_overflow``. The gates form
+                           the term from ``opcode_r2``, the flop registers it
+                           on ``gclk_r3``, and a NAND2 ORs it into
+                           ``alu_overflow_r3`` at the saturation select.
+NAND2, NOR2, BUF           Predicate select at R5 (``spf_stripe_pe``). A
+                           compare element passes its data lane through. The
+                           NAND2 and NOR2 drop ``compare_r4`` from the data
+                           select, and the BUFx2 drives its 16 multiplexers.
+2 XOR2, OAI21              Predicate on two bits (``spf_stripe_pe``).
+                           ``pass_cond_r1`` must match ``pred_sense_r1`` too.
+                           The OAI21 of both XOR2 and ``pred_en_r1`` replaces
+                           the inverted ``predicate_fail``.
+DFF, INV                   Register added in one lane. The flop takes a flag
+                           on its stage's gated clock (``gclk_r2`` to
+                           ``gclk_r4``), and the inverter restores the
+                           polarity.
+OAI21, NAND2, INV          Configuration bit decoded otherwise
+                           (``spf_stripe``). Context 5 passes the row through,
+                           so ``enable`` takes ``ctl_context_q`` < 5 from the
+                           OAI21.
+OAI21                      Packet check (``spf_fabric_parser``). RANGE also
+                           rejects slot 5. The OAI21 of ``head_slot`` replaces
+                           ``slot_in_range``.
+8 NAND2 or NOR2            Enable in the skip controller (``spf_fabric_skip``).
+                           The bits that leave stripe 7 count as demanded, so
+                           each ``demand`` flop takes ``mask_start`` OR its
+                           next value.
+AOI21                      Credit count in the drain (``spf_fabric_drain``).
+                           A row is read and its credit returned only while the
+                           stage and the read in flight hold under two rows.
+                           The AOI21 of ``count`` and ``arrival_valid``
+                           replaces ``space``.
+=========================  ====================================================
+
+The largest case, the saturation condition, fits one group with eight cells
+to spare. The change in the skip controller repeats one gate on eight bits, so
+it takes two neighbouring groups. The saturation term is registered apart
+because ``alu_overflow_r3`` has the tile's least register slack, while the
+saturation select feeds ``alu_result_r4`` with 557 ps to spare (run
+``spare-cells``). The flop's clock pin then joins a leaf of
+``gclk_r3``, so the change is timed again for hold and skew.
+
+Reach and count
+---------------
+
+A change adds the spare's delay and the wire to the spare and back, each up to
+the reach. The table gives what a NAND2x1 spare adds at SS, driven by an LVT
+NAND2x1 and loaded by three NAND2x1 inputs, with the kit's signal wire
+estimate (32.3 ohm and 0.173 fF per um) and the 5% late derate, against the
+same path without the spare (``make spare-detour-timing``). With no wire the
+gate alone adds 15.9 ps in LVT and 11.6 ps in SLVT.
+
+======================  =========  ==========  ===============
+Level and wire          LVT spare  SLVT spare  Share of 904 ps
+======================  =========  ==========  ===============
+Tile, 2 x 20 um         62.1 ps    52.2 ps     6.9%, 5.8%
+Top, 2 x 40 um          111.3 ps   95.8 ps     12.3%, 10.6%
+======================  =========  ==========  ===============
+
+Most of the cost is the x1 gates charging the wire (3.5 fF per 20 um), and
+the wire's own RC adds only about 1 ps at 20 um. The slack that a change can
+spend was read on the routed layouts of release 1.2 with the router's
+parasitics (``make spare-endpoint-slack``, run ``spare-cells``). In the tile,
+126 of the 3,396 register data inputs reached from registers have less slack
+than an LVT spare adds at 20 um, 58 less than an SLVT one and 158 less than
+an LVT spare at 40 um. Nearly all of them are the adder results and flags
+into R3 (``alu_result_r3``, ``alu_overflow_r3``, ``alu_negative_r3``, 32.2 ps
+at worst), so a change there is made beside them, within about 5 um (21.2 ps
+for an SLVT spare at 2 x 5 um), as in the saturation case. The other cases
+have 367 ps or more. A 10 um reach would save 23.5 ps on an LVT spare but
+take about 64 groups, so the tile's reach is 20 um. At the top no endpoint has
+less than 111.3 ps, the delay of an LVT spare at 2 x 40 um, seven have less
+than 125 ps, and the cases have 137 ps or more. At 2 x 50 um an SLVT spare
+adds 118.7 ps, so the top's reach is 40 um.
+
+A cell is in reach when its centre lies within the reach, in Manhattan
+distance, of the farthest member of the nearest whole group. Every placed
+standard cell counts except taps, end caps, fill, tie cells and the spares
+themselves. Tie cells hold constants, which a change ties again in metal. A
+group takes the free sites nearest its centre, about 3 um wide and 2 um tall
+in the tile, so that its farthest member lies up to about 2.5 um from the
+centre. In the tile, two groups in each of the eight lane bands (14.04 um
+tall), at a quarter and three quarters of the core's width (36.13 um) and
+mid-band, reach their half band within 9.03 + 7.02 + 2.5 = 18.6 um, where one
+group per band would need 27.6 um. The placed tile reads 17.8 um at worst in
+the floorplan check. The tile holds 16 groups, 240 spare cells and 16 tie
+cells, 1.7% of its 14,287 other placed cells (run ``spare-cells``).
+The flow adds a group wherever a cell is still out of reach. At the top a
+group reaches 59 um of the north strip, or about 35 x 41 um of the west column
+and 45 x 32 um of the east column, which bounds the count at about 20. Groups
+stand beside the feeder and parser, the skip controller, the control chain and
+the drain, and then over the bins of cells still out of reach, never over the
+tile row with its channels, the SRAMs with their halos or the keep-out. The top
+holds 22 groups, 330 spare cells and 22 tie cells, 2.1% of its 15,807 other
+placed cells, and reads 38.3 um at worst in the floorplan check (run
+``spare-cells``).
+
+
 Clock plan
 ==========
 

@@ -85,3 +85,43 @@ hold-report: $(BUILD_DIR)/spf_stripe/6_final.def $(BUILD_DIR)/spf_fabric/6_final
 	  HOLD_REPORT=$(BUILD_DIR)/spf_fabric/hold_buffers.rpt $(OPENROAD) scripts/hold_buffers.tcl
 
 .PHONY: hold-report
+
+# Delay that a spare NAND2 adds at SS with its wire to and from the logic,
+# for the reach in the specification's section Spare cells
+SPARE_DETOUR_DIR := $(BUILD_DIR)/spares
+SPARE_DETOUR_WIRES := 0 5 10 20 40 50
+SPARE_STA ?= sta -no_init -no_splash -threads 1 -exit
+
+spare-detour-timing: scripts/spares/spare_path.v scripts/spares/spare_path.tcl scripts/spares/wire_spef.py
+	@rm -rf $(SPARE_DETOUR_DIR) && mkdir -p $(SPARE_DETOUR_DIR)
+	@for wire in $(SPARE_DETOUR_WIRES); do \
+	  python3 scripts/spares/wire_spef.py $$wire $(SPARE_DETOUR_DIR)/wire_$$wire.spef || exit 1; \
+	  SPARE_WIRE_UM=$$wire SPARE_WIRE_SPEF=$(SPARE_DETOUR_DIR)/wire_$$wire.spef \
+	    $(SPARE_STA) scripts/spares/spare_path.tcl > $(SPARE_DETOUR_DIR)/wire_$$wire.log 2>&1 || exit 1; \
+	  grep -h '^wire' $(SPARE_DETOUR_DIR)/wire_$$wire.log | tee -a $(SPARE_DETOUR_DIR)/detour.rpt; \
+	done
+	@test $$(grep -c '^wire' $(SPARE_DETOUR_DIR)/detour.rpt) -eq 12
+
+.PHONY: spare-detour-timing
+
+# Setup slack of the routed levels against the delay of a spare, by endpoint
+# and for the endpoints of each case in the specification's section Spare cells
+SPARE_LIMITS := 52.2 62.1 95.8 111.3 125
+SPARE_STRIPE_CASES := opcode_decode {u_pe*.opcode_r2*/D} saturation_flag {u_pe*.alu_overflow_r3*/D} \
+	saturated_result {u_pe*.alu_result_r4*/D} predicate_select {u_pe*.data_r5*/D u_pe*.cond_r5*/D} \
+	enable_decode {u_cg_r1.u_icg/ENA}
+SPARE_FABRIC_CASES := parser_check {u_parser.state*/D u_parser.packet_legal*/D} \
+	skip_enable {u_skip.demand*/D u_skip.mask_result*/D} drain_credit {u_drain.count*/D u_drain.arrival_valid*/D}
+
+spare-endpoint-slack: $(BUILD_DIR)/spf_stripe/6_final.v $(BUILD_DIR)/spf_fabric/6_final.v scripts/spares/endpoint_slack.tcl
+	@mkdir -p $(SPARE_DETOUR_DIR)
+	SPARE_TOP=spf_stripe SPARE_NETLIST=$(BUILD_DIR)/spf_stripe/6_final.v SPARE_SPEF=$(BUILD_DIR)/spf_stripe/6_final.spef \
+	  SPARE_LIBS="$(SLOW_LIBS)" SPARE_SDC=constraints/spf_stripe_interface.sdc SPARE_CASES="$(SPARE_STRIPE_CASES)" \
+	  SPARE_LIMITS="$(SPARE_LIMITS)" $(SPARE_STA) scripts/spares/endpoint_slack.tcl 2>&1 | tee $(SPARE_DETOUR_DIR)/stripe_slack.rpt
+	SPARE_TOP=spf_fabric SPARE_NETLIST=$(BUILD_DIR)/spf_fabric/6_final.v SPARE_SPEF=$(BUILD_DIR)/spf_fabric/6_final.spef \
+	  SPARE_LIBS="$(SLOW_LIBS) $(FABRIC_SRAM_LIBS) $(FABRIC_TILE_SLOW_LIB)" SPARE_SDC=constraints/spf_fabric_interface.sdc \
+	  SPARE_CASES="$(SPARE_FABRIC_CASES)" SPARE_LIMITS="$(SPARE_LIMITS)" \
+	  $(SPARE_STA) scripts/spares/endpoint_slack.tcl 2>&1 | tee $(SPARE_DETOUR_DIR)/fabric_slack.rpt
+	@! grep -q 'FAIL\|Error' $(SPARE_DETOUR_DIR)/stripe_slack.rpt $(SPARE_DETOUR_DIR)/fabric_slack.rpt
+
+.PHONY: spare-endpoint-slack
