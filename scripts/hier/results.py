@@ -1,6 +1,7 @@
 """Hierarchy timing results"""
 
 import json
+import math
 import os
 import sys
 
@@ -103,6 +104,8 @@ def read_clock_pins(build_dir, mode, corner):
                 early, late = float(words[3]), float(words[4])
             except ValueError as error:
                 raise CheckError(f"no clock arrival at {pin} in {path}") from error
+            if not (math.isfinite(early) and math.isfinite(late)):
+                raise CheckError(f"no finite clock arrival at {pin} in {path}: {early} {late}")
             found[kind].append((pin, owner(pin), cell, (early + late) / 2, early, late))
     if not found["register"] or len(found["tile_entry"]) < len(TILES):
         raise CheckError(f"{path} lacks registers or tile clock entries")

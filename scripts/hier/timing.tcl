@@ -137,9 +137,9 @@ if {$view eq "views" && $mode eq "func"} {
   }
 
   # Copy the constraints with their sourced files inline and the reference fixed.
-  # Shift leaves scan_en free in every session: held at 1 it stops the clock at
-  # every clock gate in this timer, which would leave the gated registers and
-  # three of the eight scan links between the tiles untimed in the flat run.
+  # The shift constraints' hold of scan_en at the port is left out here and
+  # placed pin by pin once they are read.
+  set ::scan_enable_held 0
   proc copy_constraints {source_file output reference} {
     set input [open $source_file]
     set text [string map [list "\\\n" " "] [read $input]]
@@ -151,6 +151,7 @@ if {$view eq "views" && $mode eq "func"} {
       }
       if {$::mode eq "shift" && [regexp {^\s*set_case_analysis\s+1\s+\[get_ports scan_en\]} $line]} {
         puts $output "# $line"
+        set ::scan_enable_held 1
         continue
       }
       set line [string map [list {[at_mean_arrival clk]} "\[list -clock clk -reference_pin \[get_pins {$reference}\]\]"] $line]
@@ -167,6 +168,44 @@ if {$view eq "views" && $mode eq "func"} {
   }
   read_sdc $session_sdc
   progress "mean arrival fixed at $reference"
+
+  # Hold scan_en at 1 on every pin it reaches but the clock gates. Held at a
+  # gate's SE, it makes this timer disable the gate's only rising CLK to GCLK
+  # arc, which leaves every gated register and memory without a clock. The
+  # gates' SE and ENA checks are disabled instead, as SE at 1 disables them
+  # (the library conditions the ENA checks on SE low). A pin that scan_en at 1
+  # leaves unknown stays free, and the check for paths from scan_en stops on it.
+  if {$::scan_enable_held} {
+    set reached [get_fanout -from [get_ports scan_en] -flat -endpoints_only -trace_arcs timing]
+    set_case_analysis 1 [get_ports scan_en]
+    set held {0 {} 1 {}}
+    set gates {}
+    foreach pin $reached {
+      set cell [get_cells -of_objects $pin]
+      if {[string match ICG* [get_property $cell ref_name]]} {
+        lappend gates $cell
+        continue
+      }
+      set value [sta::pin_sim_logic_value $pin]
+      if {$value in {0 1}} {
+        dict lappend held $value $pin
+      }
+    }
+    unset_case_analysis [get_ports scan_en]
+    set held_count 0
+    dict for {value pins} $held {
+      if {[llength $pins]} {
+        set_case_analysis $value $pins
+        incr held_count [llength $pins]
+      }
+    }
+    set gates [lsort -unique $gates]
+    if {[llength $gates]} {
+      set_disable_timing -from CLK -to SE $gates
+      set_disable_timing -from CLK -to ENA $gates
+    }
+    progress "scan_en held on $held_count pins, [llength $gates] clock gates left free"
+  }
 }
 set_propagated_clock [all_clocks]
 
@@ -176,6 +215,62 @@ set hold [worst_slack -min]
 progress [format "worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 report_checks -path_delay max -format json > $out_dir/worst_max.json
 report_checks -path_delay min -format json > $out_dir/worst_min.json
+
+# Stop on a timed path from scan_en, which both modes hold constant
+set paths [find_timing_paths -from [get_ports scan_en] -path_delay min_max -group_path_count 1 -endpoint_path_count 1]
+if {[llength $paths]} {
+  puts "timing FAIL: scan_en has a timed path, to [get_full_name [get_property [lindex $paths 0] endpoint]]"
+  exit 1
+}
+
+# Stop on a register without a clock. Registers with a tied clock pin have
+# none by design.
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e9}]
+}
+proc constant {pin} {
+  return [expr {[sta::pin_sim_logic_value $pin] in {0 1}}]
+}
+set registers 0
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[constant $pin]} {
+    continue
+  }
+  incr registers
+  if {![finite [get_property $pin arrival_max_rise]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked]} {
+  puts "timing FAIL: [llength $unclocked] of $registers registers have no clock, such as [lrange $unclocked 0 2]"
+  exit 1
+}
+
+# Count the register inputs and output ports that are not constant, and those
+# with a setup or hold check
+set endpoints 0
+set timed_setup 0
+set timed_hold 0
+set output [open $out_dir/untimed_endpoints.txt w]
+set register_inputs {}
+foreach pin [all_registers -edge_triggered -data_pins] {
+  if {![constant $pin]} {
+    lappend register_inputs $pin
+  }
+}
+foreach pin [concat $register_inputs [all_outputs]] {
+  incr endpoints
+  foreach {property count check} {slack_max timed_setup setup slack_min timed_hold hold} {
+    if {[finite [get_property $pin $property]]} {
+      incr $count
+    } else {
+      puts $output "$check [get_full_name $pin]"
+    }
+  }
+}
+close $output
+progress "$registers registers clocked, $endpoints endpoints, $timed_setup timed for setup, $timed_hold for hold"
 
 # Tile ports, all but the clock
 set tile_ports {}
@@ -260,14 +355,24 @@ if {$view eq "flat"} {
     incr index
   }
 
-  # Clock arrivals at every register, memory and tile entry, early and late
+  # Clock arrivals at every clocked register, memory and tile entry, early
+  # and late. Registers with a tied clock pin, the spare flops, are listed
+  # apart, since they have no arrival.
   set output [open $out_dir/clock_pins.txt w]
+  set tied [open $out_dir/tied_clock_pins.txt w]
   set count 0
+  set tied_count 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[constant $pin]} {
+      puts $tied "[get_full_name $pin] $cell"
+      incr tied_count
+      continue
+    }
     puts $output "register [get_full_name $pin] $cell [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
     incr count
   }
+  close $tied
   foreach memory [get_cells -hierarchical -filter "ref_name =~ fake*"] {
     foreach pin [get_pins -of_objects $memory -filter "is_clock == 1"] {
       puts $output "memory [get_full_name $pin] [get_property $memory ref_name] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
@@ -281,7 +386,7 @@ if {$view eq "flat"} {
     }
   }
   close $output
-  progress "clock arrivals at $count registers"
+  progress "clock arrivals at $count registers, $tied_count registers with a tied clock pin listed apart"
 }
 
 # Summary for the checks
@@ -297,5 +402,9 @@ puts $output [format "setup_wns_ps %.3f" $setup]
 puts $output [format "hold_wns_ps %.3f" $hold]
 puts $output "tile_ports [llength $tile_ports]"
 puts $output "outside_cells_and_ports [llength $outside]"
+puts $output "registers $registers"
+puts $output "endpoints $endpoints"
+puts $output "timed_setup $timed_setup"
+puts $output "timed_hold $timed_hold"
 close $output
 progress "done"
