@@ -296,6 +296,9 @@ given only where a result has been recorded.
      - Shifts a pattern through every one of the eight chains in shift mode on
        the scan-inserted netlist, and checks that it reaches ``scan_out``
        after exactly the chain's length.
+       A flop without scan fails the trace unless its clock comes from a tie
+       cell and its outputs drive nothing, as the spare flops' do; those are
+       listed by name.
      - tile, top
      - pass on both routed netlists (``scan-shift-final``)
    * - Four-state reset
@@ -307,7 +310,9 @@ given only where a result has been recorded.
    * - Flat timing
      - Setup at SS and hold at SS and FF, in ``func`` and ``shift``, on the
        flattened top with the tiles' parasitics, reported at each of the nine
-       boundaries. The top's worst slack with the tile's Liberty at SS, TT
+       boundaries. Each mode holds ``scan_en`` as the sign-off's modes do,
+       in shift on the flops' scan enables, since the timer passes no clock
+       through a clock gate whose test enable is held at 1. The top's worst slack with the tile's Liberty at SS, TT
        and FF must lie within 10 ps of the flat figure at each corner.
      - top
      - boundaries pass; views against flat miss at SS over the whole design
@@ -351,10 +356,15 @@ given only where a result has been recorded.
        views (``fabric-place-1``)
    * - Floorplan and scan in CI
      - On the placed design and the flow's settings: utilization, keep-out,
-       pin sides, macro orientation, scan chains and routing layers.
+       pin sides, macro orientation, scan chains and routing layers. The
+       spares: the group count, each group's mix and tie cell, tied inputs
+       and open outputs, flops off the clock and the chains, FIXED places,
+       every cell but taps, fill and tie cells within 20 um (tile) or 40 um
+       (top) of a whole group, and at the top no group over the tile row, a
+       memory's halo or the keep-out.
      - tile, top
-     - pass on the tile in CI; the top's placement is judged by the early
-       sign-off in CI
+     - pass at both levels (``spare-cells``); failed on the release 1.1
+       placements, which hold no spares
 
 
 Results
@@ -613,9 +623,22 @@ Open items
 * The top timed on the tile's views matches flat timing within 0.05 ps over
   the same paths in all 12 cases (``make-signoff-5``). The flat whole-design
   worst slack lies inside a tile (21.8 ps setup at SS, 3.5 ps hold at FF),
-  which the tile's own sign-off covers. In shift, the hierarchy's sessions
-  leave ``scan_en`` free and read hold at -8.5 ps at FF on ``scan_en`` into
-  the drain's scan enables, a path that both sign-off modes hold constant.
+  which the tile's own sign-off covers. Since release 1.2 the shift
+  sessions hold ``scan_en``, so no row of the table comes from a path that
+  neither sign-off mode has.
+* The spares' outputs reach nothing, so the equivalence checks and the
+  gate-level runs cannot see a fault inside a spare. The sign-off's structure
+  check passes with them in and notes none, so it cannot tell an unused spare
+  from a cell whose load was lost. The floorplan check and the spare maps hold
+  the spares to the plan instead.
+* The spare flops are outside the scan chains. A change that uses one makes a
+  register that the scan trace reports as a fault until it is stitched or
+  listed.
+* The spares' reach is measured on the placed layout. The clock buffers,
+  hold cells and repair buffers added later are not held to it, and tie cells
+  are left out, since they hold constants. The top's ties of unused tile
+  inputs stand in the channels, 54 um or more from any place a group may
+  take.
 * A mutant that ties a memory clock gate's enable high would survive, since
   it restores the clocking of release 1.0 with the same function. The
   sign-off's draw held none, and no proof covers it.
