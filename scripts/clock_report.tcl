@@ -58,12 +58,22 @@ proc mid_arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
-set flops [all_registers -edge_triggered -clock_pins]
+# Leave out the registers whose clock pin is tied, the spare flops, and
+# name them
+set flops {}
+set tied {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    lappend tied [get_full_name $pin]
+  } else {
+    lappend flops $pin
+  }
+}
 if {![llength $flops]} {
   fail "no register clock pins found"
   exit 1
 }
-puts "clock_report: [llength $flops] register clock pins from $clock_port"
+puts "clock_report: [llength $flops] register clock pins from $clock_port, [llength $tied] tied and left out: $tied"
 
 set lines {}
 lappend lines [format "%-6s %10s %10s %10s %10s %s" corner min_ps mean_ps max_ps skew_ps "latest register"]
