@@ -17,6 +17,46 @@ the figure is that of ``make-signoff-5``, whose layouts are the ones handed
 over.
 
 
+Changes from release 1.1
+========================
+
+Release 1.2 adds groups of spare cells to both levels for metal-only changes
+(see `Metal-only changes`_), and the spare map of each level to the hand-off
+folder. The outline of both levels, every pin and its place, the supply pins
+and the pin order files are unchanged, and the tile's LEF is byte for byte
+the file of release 1.1. The RTL of both levels is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Hand-off file
+     - Change
+   * - ``spf_stripe.lef``, ``spf_fabric.lef``
+     - none in outline, pins or supply pins
+   * - ``spf_stripe.pins``, ``spf_fabric.pins``
+     - none
+   * - ``spf_stripe.gds``, ``.v``, ``.spef``
+     - new layout at the same outline, with 16 spare groups placed in free
+       sites; every other cell of the placement stands where it stood
+   * - ``spf_stripe_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - new timing of the new layout, with the same port budgets
+   * - ``spf_stripe_func.sdc``, ``_shift.sdc``
+     - unchanged in content, with the new reference register
+   * - ``spf_fabric.gds``, ``.v``, ``.spef``
+     - new layout at the same outline, with 22 spare groups, and the top's
+       scan segments stitched along the clock tree (same chains, another
+       order of the top's flops)
+   * - ``spf_fabric_func.sdc``, ``_shift.sdc``
+     - unchanged in content, with the new reference register
+   * - ``spf_stripe_spares.csv``, ``spf_fabric_spares.csv``
+     - new: every spare and tie cell of the level with its group, cell,
+       place and orientation
+
+Take the scan chain order from the netlist that you receive. The spare flops
+are outside the scan chains and have their clock pins tied low.
+
+
 Changes from release 1.0
 ========================
 
@@ -102,6 +142,9 @@ date.
      - top constraints, one file per mode
    * - ``spf_stripe.pins``, ``spf_fabric.pins``
      - pin order of both levels, copied unchanged
+   * - ``spf_stripe_spares.csv``, ``spf_fabric_spares.csv``
+     - spare map of each level, written from the routed DEF by
+       ``scripts/spare_map.py`` (see `Metal-only changes`_)
    * - ``MANIFEST``
      - commit, then name, size in bytes and SHA-256 of every file above
 

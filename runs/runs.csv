@@ -49,3 +49,9 @@ drc-windows-1.1,bdd1d80,both,drc,,,,,0,,,"default draws of make-signoff-5 and se
 ci-2,4e3bdbd,both,ci,,,,,,,,".ci/run on a clean clone with an empty home: 8 passed, 0 open, 0 failed in 9 min 44 s"
 release-1.1,50fe192,spf_stripe,release,28.2,0,3.5,0,0,2523.3,14269,signoff run --release: SIGNOFF PASS (28 passed; lock passed)
 release-1.1,50fe192,spf_fabric,release,110.6,0,4.6,0,0,2459.5,15891,signoff run --release: SIGNOFF PASS (30 passed; lock passed); make handoff from a clean checkout wrote 19 files
+stripe-spares-a,57f6f61-dirty,spf_stripe,final,20.9,0,3.4,0,0,,14462,"spares inserted before legalization: 716 hold cells, 192 of them at output ports (flow's own timing)"
+stripe-spares-b,57f6f61,spf_stripe,final,4.6,0,3.2,0,0,2546.6,14287,"spares in free sites after legalization, kept: 554 hold cells (flow's own timing)"
+stripe-spares-c,57f6f61-dirty,spf_stripe,final,27.6,0,3.3,0,0,,,"spares fixed before timing-driven placement: 17 groups, 743 hold cells (flow's own timing)"
+fabric-spares,d406b40,spf_fabric,final,118.8,0,12.2,0,0,,15743,"22 spare groups and scan restitch along the clock nets: 549 hold cells, 41 at scan inputs (flow's own timing)"
+make-signoff-6,e63a417,spf_stripe,signoff,6.1,0,5.3,0,0,2546.6,14287,"make signoff on a clean clone: 10 passed, 0 open, 3 failed in 33 min 25 s (record not renewed; clock report stopped on spare flops)"
+make-signoff-6,e63a417,spf_fabric,signoff,123.8,0,11.0,0,0,2519.9,15743,"record and levels failed; then SIGNOFF PASS with --record at both levels; 110.60 mW, drop 1.678% VDD and 1.812% VSS"
