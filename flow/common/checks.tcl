@@ -15,13 +15,38 @@ set_layer_parasitics
 estimate_parasitics -placement
 with_output_to_variable gaps {
   check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
-    -no_clock -multiple_clock -loops -generated_clocks
+    -multiple_clock -loops -generated_clocks
 }
 if {[string trim $gaps] ne ""} {
   puts $gaps
   fail "constraints leave endpoints, ports or clocks untimed"
 } else {
   puts "check pass: every endpoint and port is constrained"
+}
+
+# Registers without a clock fail, but for idle ones whose clock pin is tied
+# to a constant, such as the spare flops, which are named
+with_output_to_variable unclocked {
+  check_setup -verbose -no_clock
+}
+set idle {}
+set missing {}
+foreach line [split $unclocked "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning*" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 1 && [sta::pin_sim_logic_value $pin] in {0 1}} {
+    lappend idle $name
+  } else {
+    lappend missing $name
+  }
+}
+if {[llength $missing]} {
+  fail "[llength $missing] register clock pins have no clock, such as [lrange $missing 0 4]"
+} else {
+  puts "check pass: every register has a clock but [llength $idle] with a tied clock pin: $idle"
 }
 
 # Read every constraint file of the block in turn; a query that finds nothing fails
