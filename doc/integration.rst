@@ -7,13 +7,13 @@ Stanchion-SPF is handed over as a hardened top level (``spf_fabric``,
 (``spf_stripe``, 38.286 x 114.48 um) and six SRAMs, hardened in ASAP7 at
 1,105.92 MHz (904 ps). You receive both levels with their layouts, abstracts,
 netlists, parasitics and constraints, the tile's timing models at SS, TT and
-FF, and the pin order of both levels. This guide describes release 1.1
-(commit 50fe192). Both levels are signed off: one ``make signoff`` from a clean checkout of
-commit bdd1d80 (run ``make-signoff-5``) gave ``SIGNOFF PASS`` for the tile
-and for the top.
+FF, the pin order and the spare map of both levels. This guide describes
+release 1.2. Both levels are signed off: one ``make signoff`` from a clean
+checkout of commit 821fd19 (run ``make-signoff-7``) gave ``SIGNOFF PASS`` for
+the tile and for the top.
 
 Each figure below names the run record that gave it. Where no run is named,
-the figure is that of ``make-signoff-5``, whose layouts are the ones handed
+the figure is that of ``make-signoff-7``, whose layouts are the ones handed
 over.
 
 
@@ -196,8 +196,9 @@ The pitch is the tile width and a 10 um channel, rounded up to the
 Each of the 225 west pins of the tile has its east twin on the same M4 track
 (Pin order, section Format), so an east pin faces its neighbour's west pin
 across the channel and the two connect by a straight M4 wire. Run
-``make-signoff-5`` found 225 of 225 twins on the same track, reading the
-routed tile against its pin order file. The channels hold no cells. In run ``fabric-clock-tree`` every east pin of tiles 0 to 6
+``make-signoff-7`` found 225 of 225 twins on the same track, reading the
+routed tile against its pin order file. The channels hold no logic, only
+the tie cells of unused tile inputs and a few clock buffers. In run ``fabric-clock-tree`` every east pin of tiles 0 to 6
 drove its neighbour's west twin alone, ``e_cfg_target[7]`` being unloaded.
 The north pins (``clk``, ``rst_n``, ``scan_en``, ``ctl_enable`` and
 ``ctl_context``) lie on M5 in the middle of the north edge.
@@ -212,28 +213,29 @@ the tile's flops as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs, so a tool that reads the views times the tile's flops at the pin
 arrival plus this delay. The table gives the rise values at an input
 transition of 20 ps. At the transition that the top gives, the top's clock
-report takes the mean of the two as 210.5 ps at SS, 156.1 ps
+report takes the mean of the two as 209.2 ps at SS, 155.9 ps
 at TT and 125.2 ps at FF.
 
 ======  ===========  ===========  ==========================  ==========
 Corner  Liberty min  Liberty max  Clock report, min to max    Skew
 ======  ===========  ===========  ==========================  ==========
-SS      197.3 ps     224.1 ps     204.4 to 218.3 ps           13.8 ps
-TT      146.1 ps     166.6 ps     149.2 to 161.3 ps           12.1 ps
-FF      116.8 ps     133.9 ps     118.3 to 130.0 ps           11.7 ps
+SS      195.5 ps     223.3 ps     202.5 to 219.5 ps           17.0 ps
+TT      145.8 ps     166.3 ps     148.7 to 162.4 ps           13.7 ps
+FF      117.1 ps     133.7 ps     118.4 to 130.1 ps           11.8 ps
 ======  ===========  ===========  ==========================  ==========
 
 The clock report is that of ``make stripe-clock-report`` in
-``make-signoff-5``. It times all
-3,674 flops of the routed tile from its ``clk`` pin. The specification's
+``make-signoff-7``. It times all 3,674 clocked flops of the routed tile from
+its ``clk`` pin, and names and leaves out the 16 spare flops, whose clock
+pins are tied low. The specification's
 limits are 250 ps of insertion and 60 ps of skew inside a tile, and the SS
 insertion lies above its target of about 170 ps.
 
 All eight tile clock pins must arrive within 20 ps of each other at every
-corner. They arrive within 5.3 ps at SS (200.0 to 205.3 ps from the ``clk``
-port), 4.8 ps at TT and 4.5 ps at FF, with a block skew of 73.6 ps at SS
+corner. They arrive within 1.6 ps at SS (199.1 to 200.7 ps from the ``clk``
+port), 1.4 ps at TT and 1.3 ps at FF, with a block skew of 86.4 ps at SS
 against 100 ps (the top's clock report). Flat timing of both netlists gives a
-spread of 5.3 ps at worst and a block skew of 66.3 ps. The block skew is
+spread of 1.6 ps at worst and a block skew of 81.2 ps. The block skew is
 mostly the memories' clock pins, which come early on purpose.
 
 The top's tree, planned in the Stanchion-SPF specification, section Top
@@ -307,9 +309,9 @@ differs from this array, the top's drop must be analysed again.
 =========================  =====  ======  ======================
 Static IR drop at SS       Limit  Drop    Run
 =========================  =====  ======  ======================
-Top, VDD                   2.5%   1.67%   ``make-signoff-5``
-Top, VSS                   2.5%   1.82%   ``make-signoff-5``
-Tile, worst rail           0.5%   0.467%  ``make-signoff-5``
+Top, VDD                   2.5%   1.68%   ``make-signoff-7``
+Top, VSS                   2.5%   1.81%   ``make-signoff-7``
+Tile, worst rail           0.5%   0.471%  ``make-signoff-7``
 =========================  =====  ======  ======================
 
 
@@ -325,10 +327,12 @@ edge, on the same M4 track as ``scan_in[i]``. At the top, chain i
 runs from the top's ``scan_in[i]`` on the west edge through a segment of the
 top's own flops west of the row's middle, through ``scan_in[i]`` of tile 0
 to ``scan_out[i]`` of tile 7, and through a segment of the top's flops east
-of the middle to ``scan_out[i]`` on the east edge.
+of the middle to ``scan_out[i]`` on the east edge. Since release 1.2 the top's
+segments are stitched once the clock tree stands as well, each clock net's
+flops on one side. The spare flops of both levels are in no chain.
 
 The chains of the routed netlists handed over, as the scan check of
-``make-signoff-5`` traced them:
+``make-signoff-7`` traced them:
 
 =======  ==================  ========================  ====================
 Chain    Tile                Top (west, tiles, east)   Top chain
@@ -365,7 +369,7 @@ Blocked   cell placement, and routing on M1 to M4
 Allowed   signal wires of the top crossing on M5 to M7
 ========  ===================================================
 
-``make-signoff-5`` found no cell and no signal wire on M1 to M4 in the
+``make-signoff-7`` found no cell and no signal wire on M1 to M4 in the
 region, among 18,150 routed nets. The top's abstract obstructs M1 to M9 over the whole die but
 leaves the keep-out open on M1 to M4 and on the implant layers, so the
 monitor can be placed there from the abstract. M5 to M9 stay obstructed over

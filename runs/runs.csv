@@ -55,3 +55,5 @@ stripe-spares-c,57f6f61-dirty,spf_stripe,final,27.6,0,3.3,0,0,,,"spares fixed be
 fabric-spares,d406b40,spf_fabric,final,118.8,0,12.2,0,0,,15743,"22 spare groups and scan restitch along the clock nets: 549 hold cells, 41 at scan inputs (flow's own timing)"
 make-signoff-6,e63a417,spf_stripe,signoff,6.1,0,5.3,0,0,2546.6,14287,"make signoff on a clean clone: 10 passed, 0 open, 3 failed in 33 min 25 s (record not renewed; clock report stopped on spare flops)"
 make-signoff-6,e63a417,spf_fabric,signoff,123.8,0,11.0,0,0,2519.9,15743,"record and levels failed; then SIGNOFF PASS with --record at both levels; 110.60 mW, drop 1.678% VDD and 1.812% VSS"
+make-signoff-7,821fd19,spf_stripe,signoff,6.1,0,5.3,0,0,2546.6,14287,"make signoff on a clean clone: 13 passed, 0 open, 0 failed in 36 min 35 s; SIGNOFF PASS (28 passed)"
+make-signoff-7,821fd19,spf_fabric,signoff,123.8,0,11.0,0,0,2519.9,15743,"SIGNOFF PASS (30 passed); 110.60 mW, drop 1.678% VDD and 1.812% VSS"
