@@ -57,3 +57,6 @@ make-signoff-6,e63a417,spf_stripe,signoff,6.1,0,5.3,0,0,2546.6,14287,"make signo
 make-signoff-6,e63a417,spf_fabric,signoff,123.8,0,11.0,0,0,2519.9,15743,"record and levels failed; then SIGNOFF PASS with --record at both levels; 110.60 mW, drop 1.678% VDD and 1.812% VSS"
 make-signoff-7,821fd19,spf_stripe,signoff,6.1,0,5.3,0,0,2546.6,14287,"make signoff on a clean clone: 13 passed, 0 open, 0 failed in 36 min 35 s; SIGNOFF PASS (28 passed)"
 make-signoff-7,821fd19,spf_fabric,signoff,123.8,0,11.0,0,0,2519.9,15743,"SIGNOFF PASS (30 passed); 110.60 mW, drop 1.678% VDD and 1.812% VSS"
+ci-3,ffb6b4e,both,ci,,,,,,,,".ci/run on a clean clone with an empty home: 8 passed, 0 open, 0 failed in 9 min 32 s"
+release-1.2,ffb6b4e,spf_stripe,release,6.1,0,5.3,0,0,2546.6,14287,signoff run --release: SIGNOFF PASS (28 passed; lock passed)
+release-1.2,ffb6b4e,spf_fabric,release,123.8,0,11.0,0,0,2519.9,15743,signoff run --release: SIGNOFF PASS (30 passed; lock passed); make handoff from a clean checkout wrote 21 files
