@@ -17,6 +17,37 @@ failed as it should on an empty folder (exit 1), and in trials on the
 release 1.0 runs on a folder without the drc check and on a clip moved off
 the grid.
 
+Release 1.2
+-----------
+
+The runs read the layouts of ``make-signoff-7`` and of the release runs
+(tile DEF sha256 54e25f41…, top DEF a9134000…), which the closure runs in
+``build/`` reproduced byte for byte. Every run passed with no violation.
+Each seed ran with ``signoff run signoff/LEVEL.toml --only drc -j N --seed N
+--out DIR`` and its own folder, two to four at a time beside the sign-off,
+release and CI runs (``-j 3`` or ``-j 4``), so their times say little; each
+top draw took 1,016 to 1,560 s in the check. ``runs/drc-windows-1.2/`` holds
+the script's output for both levels, with every draw's windows and the
+number of draws that covered each window.
+
+=====  ==========================================  =========================
+Level  Draws                                       Union
+=====  ==========================================  =========================
+tile   default, seeds 1 to 4                       48 of 48 windows, 100%
+top    default, seeds 1 to 28 and 101 to 110       770 of 800 windows, 96.3%
+=====  ==========================================  =========================
+
+The tile's default draw took 36 windows, seed 1 added 8, seed 2 three, seed
+3 none and seed 4 the last one. The top's draws kept adding windows to the
+end: the union stood at 441 after six draws, 540 after nine, 644 after 15,
+702 after 21, 737 after 27, 751 after 31 and 770 after 39, so no three seeds
+in a row added nothing. The draw is not uniform over the top. The windows
+over the west and east columns and the north strip were drawn in most
+draws, and those over the tile row about once in eight, so the last windows
+came slowly. The 30 windows left, 23 of them over the tile row and the others in the
+columns and strips (listed in ``runs/drc-windows-1.2/spf_fabric.txt``), were
+not checked, because the session's time ran out while the draws went on.
+
 Release 1.1
 -----------
 

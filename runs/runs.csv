@@ -60,3 +60,4 @@ make-signoff-7,821fd19,spf_fabric,signoff,123.8,0,11.0,0,0,2519.9,15743,"SIGNOFF
 ci-3,ffb6b4e,both,ci,,,,,,,,".ci/run on a clean clone with an empty home: 8 passed, 0 open, 0 failed in 9 min 32 s"
 release-1.2,ffb6b4e,spf_stripe,release,6.1,0,5.3,0,0,2546.6,14287,signoff run --release: SIGNOFF PASS (28 passed; lock passed)
 release-1.2,ffb6b4e,spf_fabric,release,123.8,0,11.0,0,0,2519.9,15743,signoff run --release: SIGNOFF PASS (30 passed; lock passed); make handoff from a clean checkout wrote 21 files
+drc-windows-1.2,ffb6b4e,both,drc,,,,,0,,,"default draws and seeds 1-4 (tile), 1-28 and 101-110 (top) on the release 1.2 layouts: tile 48 of 48 windows, top 770 of 800 (96.3%); no violation"
