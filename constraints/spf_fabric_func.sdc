@@ -1,6 +1,6 @@
 # Fabric top level, functional mode
 
-create_clock -name clk -period 904 [get_ports clk]
+create_clock -name clk -period 813 [get_ports clk]
 
 # Hold scan_en low, as in mission mode and at-speed capture
 set_case_analysis 0 [get_ports scan_en]

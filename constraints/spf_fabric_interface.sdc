@@ -62,5 +62,5 @@ set_output_delay {*}$outside -min 0 $scan_outputs
 # period so that the synchronizer sees one clean edge, and drop the hold check,
 # since no clock launches it. The zero input delay only marks the port as timed.
 set_input_delay {*}$outside 0 [get_ports rst_n]
-set_max_delay 904 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 813 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -6,9 +6,10 @@ kit = "asap7"
 # twice the planned 14,000 cells of the top level's own logic
 cells = 28000
 
-# 3% per rail in all, shared with the stripe tiles
+# 3% per rail in all, shared with the stripe tiles; split again for the
+# 1,228.8 MHz grade, whose tile current rises with its clock
 [limits]
-ir_drop_pct = 2.5
+ir_drop_pct = 2.35
 
 [routing]
 top_layer = "M7"
@@ -20,11 +21,12 @@ corner = "SS"
 macro_mw.fakeregfile_64x64 = 3.0
 macro_mw.fakeram_256x64 = 3.0
 
-# core clock, the only functional clock
+# core clock, the only functional clock: the 1,228.8 MHz speed grade,
+# ten times the 122.88 MHz radio base rate
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.904
+period_ns = 0.813
 uncertainty_ns = [0.008, 0.027]
 
 # scan shift at 200 MHz

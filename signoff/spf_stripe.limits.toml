@@ -7,9 +7,10 @@ kit = "asap7"
 # at the first synthesis
 cells = 34000
 
-# 3% per rail in all, shared with the top level
+# 3% per rail in all, shared with the top level; split again for the
+# 1,228.8 MHz grade, whose tile current rises with its clock
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 0.65
 
 # power and drop at the slow corner
 [power]
@@ -19,11 +20,12 @@ corner = "SS"
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# core clock, the only functional clock
+# core clock, the only functional clock: the 1,228.8 MHz speed grade,
+# ten times the 122.88 MHz radio base rate
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.904
+period_ns = 0.813
 uncertainty_ns = [0.008, 0.027]
 
 # scan shift at 200 MHz

@@ -9,7 +9,7 @@ PS = 1e12
 TILES = [f"u_stripe{index}" for index in range(8)]
 
 # Clock of each mode, in ps
-PERIOD = {"func": 904.0, "shift": 5000.0}
+PERIOD = {"func": 813.0, "shift": 5000.0}
 SETUP_UNCERTAINTY = 27.0
 HOLD_UNCERTAINTY = 8.0
 

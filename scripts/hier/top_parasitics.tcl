@@ -18,7 +18,7 @@ puts "top_parasitics: read $def_file"
 # M5. The clock is defined only so that its nets take the clock figures.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
-create_clock -name clk -period 904 [get_ports clk]
+create_clock -name clk -period 813 [get_ports clk]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement -spef_file $spef_file
 puts "top_parasitics: wrote $spef_file"

@@ -8,7 +8,7 @@ link_design $::env(SPARE_TOP)
 read_spef $::env(SPARE_SPEF)
 
 # Time the functional mode, with the port budgets of the interface
-create_clock -name clk -period 904 [get_ports clk]
+create_clock -name clk -period 813 [get_ports clk]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 source $::env(SPARE_SDC)

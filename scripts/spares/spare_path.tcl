@@ -6,7 +6,7 @@ foreach lib $::env(SLOW_LIBS) {
 read_verilog scripts/spares/spare_path.v
 link_design spare_path
 
-create_clock -name clk -period 904
+create_clock -name clk -period 813
 set_input_delay 0 -clock clk [all_inputs]
 set_output_delay 0 -clock clk [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
