@@ -52,13 +52,8 @@ set rows [expr {int(ceil(($tile_y + $tile_height + $north_strip - 2 * $core_marg
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
-# Widen both columns in proportion until the macros and cells fill no more
-# than the target share of the core
-set needed_width [expr {($macro_area + $cell_area + $scan_area) / $utilization / $core_height + 2 * $core_margin}]
-set base_width [expr {$west_column + $row_width + $east_column}]
-set extra [expr {max(0.0, $needed_width - $base_width)}]
-set west [snap_up [expr {$west_column + $extra * $west_column / ($west_column + $east_column)}] $tile_grid_x]
-set die_width [snap_up [expr {max($needed_width, $west + $row_width + $east_column)}] $tile_grid_x]
+# Take the width and the west column of the released outline
+set west $west_column
 set east [expr {$die_width - $west - $row_width}]
 set core_width [expr {$die_width - 2 * $core_margin}]
 

@@ -1,11 +1,11 @@
 # Fabric top level settings
 
-# Outline
-set utilization 0.52
+# Outline of release 1.0, sized then for 52% utilization and kept since, so
+# that the LEF, the pins and the bump array stay
+set die_width 492.480
+set west_column 70.848
 set channel_width 10.0
 set channel_width_max 12.0
-set west_column 55.0
-set east_column 35.0
 set south_strip 28.0
 set north_strip 17.0
 set core_margin 2.16

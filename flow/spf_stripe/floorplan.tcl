@@ -16,16 +16,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set scan_area [scan_swap_area_increase]
 
-# Size the core for the target utilization, about one wide by three tall, with
-# a whole number of rows in each lane band
+# Take the core of the released outline, which the LEF and the pin order
+# files are made for
 set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $scan_area) / $utilization}]
-set rows [expr {$lanes * int(ceil(sqrt($core_target * $aspect_ratio) / $row_height / $lanes))}]
+set rows $core_rows
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_target / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
+set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

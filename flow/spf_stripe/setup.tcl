@@ -1,8 +1,9 @@
 # Stripe tile settings
 
-# Outline
-set utilization 0.58
-set aspect_ratio 3.0
+# Outline of release 1.0, sized then for 58% utilization at about one wide by
+# three tall, and kept since
+set core_sites 669
+set core_rows 416
 set core_margin 1.08
 set lanes 8
 
