@@ -30,20 +30,20 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # North controls
-set_input_delay {*}$outside -max 600 $north_inputs
+set_input_delay {*}$outside -max 300 $north_inputs
 set_input_delay {*}$outside -min -35 $north_inputs
 
 # Neighbour boundary. The hold budget is split between the two tiles: the
 # launching tile keeps its east pins at least 25 ps after its mean clock
 # arrival, and the receiving tile holds against data 21 ps before its own.
-set_input_delay {*}$outside -max 600 $west_inputs
+set_input_delay {*}$outside -max 440 $west_inputs
 set_input_delay {*}$outside -min -21 $west_inputs
-set_output_delay {*}$outside -max 600 $east_outputs
+set_output_delay {*}$outside -max 450 $east_outputs
 set_output_delay {*}$outside -min -25 $east_outputs
 
 # Scan ports take the same split, because hold from the last scan flop of one
 # tile to the first of the next is only live in shift
-set_input_delay {*}$outside -max 600 $scan_inputs
+set_input_delay {*}$outside -max 440 $scan_inputs
 set_input_delay {*}$outside -min -21 $scan_inputs
-set_output_delay {*}$outside -max 600 $scan_outputs
+set_output_delay {*}$outside -max 450 $scan_outputs
 set_output_delay {*}$outside -min -25 $scan_outputs

@@ -14,36 +14,48 @@ sdc = ["constraints/spf_stripe_func.sdc"]
 name = "shift"
 sdc = ["constraints/spf_stripe_shift.sdc"]
 
-# tile port budgets against the mean clock arrival; the neighbour boundary's
-# hold budget is split, 25 ps in the launching tile and 21 ps in the receiving one
+# tile port budgets against the mean clock arrival, derived for 813 ps from
+# the top's flat timing; the neighbour boundary's hold budget is split, 25 ps
+# in the launching tile and 21 ps in the receiving one
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
-input_ns = [-0.021, 0.600]
-output_ns = [-0.025, 0.600]
+input_ns = [-0.021, 0.300]
+output_ns = [-0.025, 0.450]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
+
+# west and scan inputs come from the neighbour tile, whose outputs take 450 ps
+[[timing.port]]
+name = "w_*"
+modes = ["func", "shift"]
+input_ns = [-0.021, 0.440]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [-0.021, 0.440]
 
 # north controls come from the top's registers and keep the whole hold budget
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [-0.035, 0.600]
+input_ns = [-0.035, 0.300]
 
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [-0.035, 0.600]
+input_ns = [-0.035, 0.300]
 
 [[timing.port]]
 name = "ctl_enable"
 modes = ["func"]
-input_ns = [-0.035, 0.600]
+input_ns = [-0.035, 0.300]
 
 [[timing.port]]
 name = "ctl_context*"
 modes = ["func"]
-input_ns = [-0.035, 0.600]
+input_ns = [-0.035, 0.300]
 
 # scan chains are stitched after the floorplan; the RTL has the ports only
 [[inserted]]
