@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.904,
-      "target_ns": 0.904
+      "period_ns": 0.813,
+      "target_ns": 0.813
     }
   ],
   "reset": {
@@ -48,18 +48,18 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=skip",
-      "+test=store_overwrite",
-      "+test=acks",
-      "+test=tready",
-      "+test=select",
-      "+test=malformed",
-      "+test=reset",
-      "+test=reset_pulse",
-      "+test=datapath",
-      "+test=random_1",
-      "+test=random_2"
+      "+test=workload +period_ns=0.813",
+      "+test=skip +period_ns=0.813",
+      "+test=store_overwrite +period_ns=0.813",
+      "+test=acks +period_ns=0.813",
+      "+test=tready +period_ns=0.813",
+      "+test=select +period_ns=0.813",
+      "+test=malformed +period_ns=0.813",
+      "+test=reset +period_ns=0.813",
+      "+test=reset_pulse +period_ns=0.813",
+      "+test=datapath +period_ns=0.813",
+      "+test=random_1 +period_ns=0.813",
+      "+test=random_2 +period_ns=0.813"
     ]
   },
   "spec": "doc/spec.rst",

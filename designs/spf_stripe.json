@@ -11,7 +11,7 @@
     "rtl/spf_stripe.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.904, "target_ns": 0.904}],
+  "clocks": [{"port": "clk", "period_ns": 0.813, "target_ns": 0.813}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "spf_stripe_tb",
@@ -20,18 +20,18 @@
     "data": ["tests/cases/stripe"],
     "seconds": 10,
     "plusargs": [
-      "+test=latency",
-      "+test=opcodes",
-      "+test=predicate",
-      "+test=skip",
-      "+test=contexts",
-      "+test=slots",
-      "+test=config_chain",
-      "+test=reset",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=latency +period_ns=0.813",
+      "+test=opcodes +period_ns=0.813",
+      "+test=predicate +period_ns=0.813",
+      "+test=skip +period_ns=0.813",
+      "+test=contexts +period_ns=0.813",
+      "+test=slots +period_ns=0.813",
+      "+test=config_chain +period_ns=0.813",
+      "+test=reset +period_ns=0.813",
+      "+test=random +seed=1 +period_ns=0.813",
+      "+test=random +seed=2 +period_ns=0.813",
+      "+test=random +seed=3 +period_ns=0.813",
+      "+test=random +seed=4 +period_ns=0.813"
     ]
   },
   "spec": "doc/spec.rst",
