@@ -6,8 +6,8 @@ import results
 
 # Port budgets of the tile against the mean clock arrival, in ps, on the
 # neighbour boundary (west inputs and east outputs)
-INPUT_MIN, INPUT_MAX = -21.0, 600.0
-OUTPUT_MIN, OUTPUT_MAX = -25.0, 600.0
+INPUT_MIN, INPUT_MAX = -21.0, 440.0
+OUTPUT_MIN, OUTPUT_MAX = -25.0, 450.0
 
 # The largest share of the cycle that each side may take for setup, and the
 # least that each side must give for hold, as the tile's own checks see them
