@@ -24,13 +24,25 @@ proc is_spare {inst} {
 # Return the cells that a spare group may have to reach: every placed
 # standard cell but taps, end caps, fill and the spares themselves
 proc spare_reach_cells {} {
+  set skip [expr {[info exists ::spare_reach_skip] ? $::spare_reach_skip : {}}]
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE" || [is_spare $inst]} {
       continue
     }
-    lappend cells $inst
+    lassign [spare_centre $inst] x y
+    set inside 0
+    foreach box $skip {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      lappend cells $inst
+    }
   }
   return $cells
 }
@@ -224,7 +236,9 @@ proc spare_choose_centres {seeds reach bin_size keep_out} {
       }
     }
     if {$best eq ""} {
-      error "spares: [llength $uncovered] bins of cells are out of reach of every candidate"
+      set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+      set places [lmap bin [lrange $uncovered 0 7] {format "(%.1f %.1f)" [expr {[lindex $bin 0] / double($dbu)}] [expr {[lindex $bin 1] / double($dbu)}]}]
+      error "spares: [llength $uncovered] bins of cells are out of reach of every candidate, at [join $places]"
     }
     lappend centres $best
     lassign $best cx cy
@@ -352,4 +366,103 @@ proc spare_worst_reach {} {
     }
   }
   return [expr {$worst / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Return the farthest, in microns, that a register of a change case stands
+# from the farthest member of its count-th nearest whole group
+proc spare_case_reach {patterns count} {
+  set boxes [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_spare $inst] || ![regexp "^$::spare_prefix\(g\[0-9\]+\)_" [$inst getName] -> group]} {
+      continue
+    }
+    lassign [spare_centre $inst] x y
+    if {![dict exists $boxes $group]} {
+      dict set boxes $group [list $x $y $x $y]
+    }
+    lassign [dict get $boxes $group] x0 y0 x1 y1
+    dict set boxes $group [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+  }
+  set worst ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set matched 1
+        break
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    lassign [spare_centre $inst] x y
+    set distances {}
+    dict for {group box} $boxes {
+      lassign $box x0 y0 x1 y1
+      lappend distances [expr {max(abs($x - $x0), abs($x - $x1)) + max(abs($y - $y0), abs($y - $y1))}]
+    }
+    set distance [lindex [lsort -integer $distances] [expr {$count - 1}]]
+    if {$worst eq "" || $distance > $worst} {
+      set worst $distance
+    }
+  }
+  if {$worst eq ""} {
+    error "spares: no register matches $patterns"
+  }
+  return [expr {$worst / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Return seeds for a change case: its registers split along the longer side
+# at the median until every part lies within limit of its centroid, and count
+# seeds at the centroid of each part
+proc spare_case_seeds {patterns count limit} {
+  set points {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential] || [is_spare $inst]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend points [spare_centre $inst]
+        break
+      }
+    }
+  }
+  if {![llength $points]} {
+    error "spares: no register matches $patterns"
+  }
+  set seeds {}
+  set parts [list $points]
+  while {[llength $parts]} {
+    set part [lindex $parts 0]
+    set parts [lrange $parts 1 end]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $part {
+      set sum_x [expr {$sum_x + [lindex $point 0]}]
+      set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set cx [expr {int($sum_x / [llength $part])}]
+    set cy [expr {int($sum_y / [llength $part])}]
+    set farthest 0
+    foreach point $part {
+      set farthest [expr {max($farthest, abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy))}]
+    }
+    if {$farthest <= $limit || [llength $part] == 1} {
+      for {set index 0} {$index < $count} {incr index} {
+        lappend seeds [list $cx $cy]
+      }
+      continue
+    }
+    set xs [lmap point $part {lindex $point 0}]
+    set ys [lmap point $part {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $part]
+    set half [expr {[llength $sorted] / 2}]
+    lappend parts [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  }
+  return $seeds
 }

@@ -16,10 +16,11 @@ repair_timing -setup -setup_margin 20
 # Legalize the new cells
 detailed_placement
 
-# Insert the spare groups in free sites beside the units that a late change
-# is likeliest to touch, and more wherever a cell would still be out of
-# reach. No group stands over the tile row with its channels, on a memory or
-# its halo, or in the keep-out.
+# Insert the spare groups in free sites: beside the registers of each change
+# case, then beside the other units, then wherever a cell outside the tile
+# row would still be out of reach. No group stands over the tile row with its
+# channels, on a memory or its halo, or in the keep-out, and the repeaters
+# and ties in the channels are left out of the cover.
 set block_db [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set keep_out {}
@@ -38,16 +39,31 @@ foreach inst [$block_db getInsts] {
   lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
-lappend keep_out [list [tcl::mathfunc::min {*}[lmap box $tile_boxes {lindex $box 0}]] \
+set tile_row [list [tcl::mathfunc::min {*}[lmap box $tile_boxes {lindex $box 0}]] \
   [tcl::mathfunc::min {*}[lmap box $tile_boxes {lindex $box 1}]] \
   [tcl::mathfunc::max {*}[lmap box $tile_boxes {lindex $box 2}]] \
   [tcl::mathfunc::max {*}[lmap box $tile_boxes {lindex $box 3}]]]
+lappend keep_out $tile_row
 foreach blockage [$block_db getBlockages] {
   set box [$blockage getBBox]
   lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set seeds [lmap unit $spare_units {spare_unit_centroid $unit}]
+set ::spare_reach_skip [list $tile_row]
+set seeds {}
+foreach {name patterns count reach} $spare_cases {
+  lappend seeds {*}[spare_case_seeds $patterns $count [expr {int(($reach / 2.0) * $dbu)}]]
+}
+lappend seeds {*}[lmap unit $spare_units {spare_unit_centroid $unit}]
 spare_insert [spare_choose_centres $seeds [expr {int($spare_reach * $dbu)}] [expr {int($spare_bin * $dbu)}] $keep_out]
+
+# Hold each change case's registers within the reach that their slack allows
+foreach {name patterns count reach} $spare_cases {
+  set worst [spare_case_reach $patterns $count]
+  puts [format "spares: case %s within %.1f um of %d groups, %.1f um allowed" $name $worst $count $reach]
+  if {$worst > $reach} {
+    error "spares: case $name stands [format %.1f $worst] um from its groups, over its reach of $reach um"
+  }
+}
 
 # Check, and connect the supplies of the new cells
 check_placement -verbose

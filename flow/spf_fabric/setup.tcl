@@ -54,10 +54,17 @@ set clock_layers M4-M7
 # Placement
 set place_density 0.55
 
-# Spares: every cell within this many microns of a whole group, the first
-# groups beside these units, and cells counted in bins of this size
+# Spares: groups beside each change case's registers, within the reach that
+# their slack leaves for the detour (name, registers, groups, reach in um),
+# then beside these units, then every cell within the general reach, counted
+# in bins of this size
+set spare_cases {
+  parser_check {u_parser.state* u_parser.packet_legal*} 1 40.0
+  skip_enable {u_skip.demand* u_skip.mask_result*} 2 40.0
+  drain_credit {u_drain.count* u_drain.arrival_valid*} 1 10.0
+}
+set spare_units {u_feeder.* u_ctl_chain*}
 set spare_reach 40.0
-set spare_units {{u_feeder.* u_parser.*} u_skip.* u_ctl_chain* u_drain.*}
 set spare_bin 2.0
 
 # Clock tree. The tiles get a binary tree of their own in the north strip,

@@ -86,7 +86,32 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     lappend seeds [list [expr {int([$core xMin] + $fraction * [$core dx])}] $y]
   }
 }
+
+# Move the nearest of those to each change case whose slack leaves a short
+# reach, so that the group stands beside the case's register
+foreach {name patterns count reach} $spare_cases {
+  foreach case_seed [spare_case_seeds $patterns $count [expr {int(($reach / 2.0) * $dbu)}]] {
+    set nearest 0
+    set nearest_distance ""
+    for {set index 0} {$index < [llength $seeds]} {incr index} {
+      lassign [lindex $seeds $index] x y
+      set distance [expr {abs($x - [lindex $case_seed 0]) + abs($y - [lindex $case_seed 1])}]
+      if {$nearest_distance eq "" || $distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
+    }
+    lset seeds $nearest $case_seed
+  }
+}
 spare_insert [spare_choose_centres $seeds [expr {int($spare_reach * $dbu)}] $dbu {}]
+foreach {name patterns count reach} $spare_cases {
+  set worst [spare_case_reach $patterns $count]
+  puts [format "spares: case %s within %.1f um of %d groups, %.1f um allowed" $name $worst $count $reach]
+  if {$worst > $reach} {
+    error "spares: case $name stands [format %.1f $worst] um from its groups, over its reach of $reach um"
+  }
+}
 
 # Check, and connect the supplies of the new cells
 check_placement -verbose

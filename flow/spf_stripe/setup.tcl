@@ -28,8 +28,13 @@ set clock_layers M4-M6
 # Placement
 set place_density 0.68
 
-# Spares: every cell within this many microns of a whole group
+# Spares: every cell within this many microns of a whole group, and a group
+# beside each change case's registers within the reach that their slack
+# leaves for the detour (name, registers, groups, reach in um)
 set spare_reach 20.0
+set spare_cases {
+  saturation_flag {u_pe*.alu_overflow_r3*} 1 10.0
+}
 
 # Lane anchors: R1 and R5 registers stand in columns this many sites inside
 # the core edge, past the end caps
