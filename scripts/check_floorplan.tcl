@@ -64,7 +64,11 @@ switch $block_name {
     set spare_groups_min 16
     set spare_groups_max 16
     set spare_reach 20.0
+    set spare_reach_skip_tile_row 0
     set spare_keep_off {}
+    set spare_cases {
+      saturation_flag {u_pe*.alu_overflow_r3*} 1 10.0
+    }
   }
   spf_fabric {
     set aspect_range {0.25 0.45}
@@ -81,7 +85,13 @@ switch $block_name {
     set spare_groups_min 20
     set spare_groups_max ""
     set spare_reach 40.0
+    set spare_reach_skip_tile_row 1
     set spare_keep_off {tile_row memories blockages}
+    set spare_cases {
+      parser_check {u_parser.state* u_parser.packet_legal*} 1 40.0
+      skip_enable {u_skip.demand* u_skip.mask_result*} 2 40.0
+      drain_credit {u_drain.count* u_drain.arrival_valid*} 1 10.0
+    }
   }
   default {
     puts "check_floorplan FAIL: no targets for $block_name"
@@ -705,18 +715,47 @@ foreach group $whole_groups {
   dict set group_spans $group $span
 }
 
+# The top's repeaters and ties in the tile row's channels are left out,
+# since no group may stand there
+set reach_skip {}
+if {$spare_reach_skip_tile_row} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "spf_stripe"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![llength $reach_skip]} {
+      set reach_skip [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lassign $reach_skip x0 y0 x1 y1
+    set reach_skip [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+  if {![llength $reach_skip]} {
+    fail "no spf_stripe instance to leave the tile row out of the reach"
+  }
+}
+
 set reach_limit [expr {$spare_reach * $dbu}]
 set reach_cells 0
+set skipped_cells 0
 set out_of_reach 0
 set worst -1
 # Tie cells are left out, since they hold constants that a change ties
-# again in metal rather than rebuilds from spares. The top's ties of unused
-# tile inputs stand in the channels, out of any group's reach.
+# again in metal rather than rebuilds from spares
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_TIEHIGH CORE_TIELOW}
       || [string match ENDCAP* [$master getType]] || [string match spare_* [$inst getName]]} {
     continue
+  }
+  if {[llength $reach_skip]} {
+    lassign [centre $inst] x y
+    lassign $reach_skip x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      incr skipped_cells
+      continue
+    }
   }
   incr reach_cells
   if {![dict size $group_spans]} {
@@ -752,10 +791,61 @@ if {![dict size $group_spans]} {
   fail "no cells to measure the reach of the spares from"
 } else {
   set text "worst [microns $worst] um from $worst_cell to the farthest member of $worst_group"
+  if {$skipped_cells} {
+    append text ", $skipped_cells cells in the tile row left out"
+  }
   if {$out_of_reach} {
     fail "$out_of_reach of $reach_cells cells over $spare_reach um from every whole group, $text"
   } else {
     pass "$reach_cells cells within $spare_reach um of a whole group, $text"
+  }
+}
+
+# Hold the registers of each change case within the case's reach of as many
+# whole groups as the change takes
+foreach {case patterns count reach} $spare_cases {
+  set registers 0
+  set case_worst -1
+  set over 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set matched 1
+        break
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    incr registers
+    lassign [centre $inst] x y
+    set sum [expr {$x + $y}]
+    set difference [expr {$x - $y}]
+    set distances {}
+    dict for {group span} $group_spans {
+      lassign $span sum_low sum_high difference_low difference_high
+      lappend distances [expr {max($sum - $sum_low, $sum_high - $sum, $difference - $difference_low, $difference_high - $difference)}]
+    }
+    if {[llength $distances] < $count} {
+      continue
+    }
+    set distance [lindex [lsort -real $distances] [expr {$count - 1}]]
+    if {$distance > $reach * $dbu} {
+      incr over
+      fail "case $case: register [$inst getName] lies [microns $distance] um from its group number $count, over $reach um"
+    }
+    set case_worst [expr {max($case_worst, $distance)}]
+  }
+  if {!$registers} {
+    fail "case $case: no register matches $patterns"
+  } elseif {[dict size $group_spans] < $count} {
+    fail "case $case: $count groups wanted, [dict size $group_spans] whole groups placed"
+  } elseif {!$over} {
+    pass "case $case: $registers registers within [microns $case_worst] um of $count whole groups, reach $reach um"
   }
 }
 

@@ -1,7 +1,9 @@
 # Fabric top level settings
 
 # Outline of release 1.0, sized then for 52% utilization and kept since, so
-# that the LEF, the pins and the bump array stay
+# that the LEF, the pins and the bump array stay. The floorplan check holds
+# the placement to that start.
+set utilization 0.52
 set die_width 492.480
 set west_column 70.848
 set channel_width 10.0

@@ -1,7 +1,9 @@
 # Stripe tile settings
 
 # Outline of release 1.0, sized then for 58% utilization at about one wide by
-# three tall, and kept since
+# three tall, and kept since. The floorplan check holds the placement to that
+# start.
+set utilization 0.58
 set core_sites 669
 set core_rows 416
 set core_margin 1.08
