@@ -61,8 +61,10 @@ switch $block_name {
     set supply_pin_layer M6
     set chain_count 8
     set keepout {}
+    # Two groups in each lane band, and more where the case's group moves
+    # a band's cover off
     set spare_groups_min 16
-    set spare_groups_max 16
+    set spare_groups_max ""
     set spare_reach 20.0
     set spare_reach_skip_tile_row 0
     set spare_keep_off {}
