@@ -2,8 +2,10 @@
 Stanchion-SPF specification
 ===========================
 
-Stanchion-SPF is the predicated pipeline fabric of the DSP, hardened in ASAP7
-at 1,105.92 MHz (904 ps, nine times the 122.88 MHz radio base rate). A row of
+Stanchion-SPF is the predicated pipeline fabric of the DSP, hardened in ASAP7.
+Releases 1.0 to 1.2 run at 1,105.92 MHz (904 ps, nine times the 122.88 MHz
+radio base rate), and the speed grade of 1,228.8 MHz (813 ps, ten times that
+rate) is specified in `Speed grade: 1,228.8 MHz`_. A row of
 eight 16-bit lanes enters the fabric on the west, passes eight identical
 stripes with a fixed latency and leaves on the east. Every lane operand carries
 a condition bit. A stripe holds eight processing elements, and each element can
@@ -66,7 +68,7 @@ The only clock is ``clk`` at both levels. Two modes are timed.
      - Use
    * - ``func``
      - 0
-     - 904 ps
+     - 813 ps (904 ps in releases 1.0 to 1.2)
      - normal operation and at-speed capture
    * - ``shift``
      - 1
@@ -1102,8 +1104,10 @@ IR drop
 -------
 
 The drops of the two levels add, so the 3% limit per rail is shared out. The
-tile, fed at its own M6 pins, gets 0.5% (3.2 mV at 0.63 V), and the top, from
-its sources to the tile pins, gets 2.5% (15.8 mV). Most of the margin goes to
+tile, fed at its own M6 pins, gets 0.65% (4.1 mV at 0.63 V), and the top, from
+its sources to the tile pins, gets 2.35% (14.8 mV). Releases 1.0 to 1.2 had
+0.5% and 2.5%, and the split moved with the faster clock (see
+`Speed grade: 1,228.8 MHz`_). Most of the margin goes to
 the top because its mesh spans the whole die from sparse feed points, while a
 tile's current travels only from its own pins. Power and drop are taken at SS.
 Each SRAM counts at its own model's power on the workload plus 3 mW, so that
@@ -1303,8 +1307,9 @@ must reach the tile pins within 345 ps, since a tile adds up to 250 ps.
 Port budgets
 ------------
 
-The tile's port budgets are given against the mean clock arrival inside the
-tile in ``func`` mode.
+The tile's port budgets are external delays, given against the mean clock
+arrival inside the tile in ``func`` mode. The maxima below are those of the
+1,228.8 MHz grade. Releases 1.0 to 1.2 gave every port a maximum of 600 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1314,21 +1319,47 @@ tile in ``func`` mode.
      - Maximum
    * - North inputs (``rst_n``, ``scan_en``, ``ctl_enable``, ``ctl_context``)
      - -35 ps
-     - 600 ps
+     - 300 ps
    * - West inputs (``w_*``) and ``scan_in``
      - -21 ps
-     - 600 ps
+     - 440 ps
    * - East outputs (``e_*``) and ``scan_out``
      - -25 ps
-     - 600 ps
+     - 450 ps
 
-The period leaves 877 ps after setup uncertainty. A 600 ps budget outside the
-tile leaves 277 ps inside, from the mean clock to R1 on the input side and from
-the mean clock to the pin on the output side. Across one boundary the two
-inside shares add to 554 ps, which leaves about 320 ps of the 877 ps for the
-channel wire, the tile-pin spread and OCV on the top's branches. A tile that
-meets both budgets therefore also meets the boundary, although 600 ps plus
-600 ps exceeds the period.
+The maxima are derived from the top's flat timing of release 1.2's layouts at
+813 ps and SS (run ``grade-813-baseline``), with every time counted from the
+tile's mean clock arrival.
+
+The north inputs come from the top's registers in the north strip. The top
+uses 99 to 134 ps of the period before a tile's north pins, and 222.5 ps at
+``u_stripe0``'s ``ctl_context``. A 300 ps budget stays at least 77 ps above
+that worst arrival and leaves 486 ps inside the tile.
+
+Across a boundary between two tiles, the launching tile's output path takes
+175 ps, the channel wire 38 ps and the receiving tile's input path 240 ps. At
+the top's own boundaries the feeder takes 177 ps to tile 0's west pins, with
+5 ps of wire, and the top takes 132 ps from tile 7's east pins, after 155 ps
+in the tile and 4 ps of wire. The west inputs and ``scan_in`` get 440 ps, of
+which the upstream side takes at most 177 + 38 = 215 ps. The east outputs and
+``scan_out`` get 450 ps, of which the downstream side takes at most
+240 + 38 = 278 ps.
+
+The period leaves 786 ps after setup uncertainty. The tile's own share is
+786 - 450 = 336 ps on the output side, from the mean clock to the pin, and
+786 - 440 = 346 ps on the input side, from the mean clock to R1. Across one
+boundary the two shares add to 682 ps, which leaves 104 ps for the channel wire
+(38 ps at SS), the tile-pin spread (20 ps in the clock plan) and OCV on the
+top's branches (up to 18 ps, the estimate of the Stanchion-SPF design review,
+finding DR-09). These take 76 ps, so 28 ps remain. A tile that meets both
+budgets therefore also meets the boundary, although 450 ps plus 440 ps exceeds
+the period. The flat setup check across the nine boundaries at 813 ps, on the
+grade's own layouts, is the proof.
+
+At 904 ps the 600 ps maxima left each side 277 ps. At 813 ps they leave
+186 ps, less than the tile's north and west inputs need with their hold cells
+at SS, and the budgets had to be derived again (see
+`Speed grade: 1,228.8 MHz`_).
 
 Hold across a boundary is shared by the two tiles. Each tile's own sign-off
 counts from its own mean clock arrival and already sees its early flops, its
@@ -1374,14 +1405,15 @@ among them, and a path between two registers of one tile that never leaves
 the tile is not. Over these paths the worst setup slack and the worst hold
 slack on the views must lie within 10 ps of the flat figures in ``func`` and
 ``shift``, at SS, TT and FF. The flat worst slack of the whole design is given
-beside the comparison, with its start and end point. This is met in run
-``make-signoff-5``, where all 12 cases agree within 0.05 ps (setup at SS
-110.0 ps in both, from ``m_axis_tready`` to the drain's output clock gate;
-hold at FF 4.9 ps in both). The paths through the tile ports agree within
+beside the comparison, with its start and end point. This is met at 904 ps
+on release 1.1's layouts in run ``make-signoff-5``, where all 12 cases agree
+within 0.05 ps (setup at SS 110.0 ps in both, from ``m_axis_tready`` to the
+drain's output clock gate; hold at FF 4.9 ps in both). The paths through the tile ports agree within
 0.2 ps. The flat whole-design worst lies inside the tiles there, at 21.8 ps
 for setup at SS (``u_stripe2``) and 3.5 ps for hold at FF (``u_stripe0``).
 Earlier layouts (``hier-flat-timing-2``, ``make-signoff-3``) agreed within
-0.05 ps as well.
+0.05 ps as well. Release 1.2's layouts agree within 0.05 ps at 904 ps
+(``make-signoff-7``) and at 813 ps (``grade-813-baseline``).
 
 
 Budgets
@@ -1399,7 +1431,8 @@ Budgets
        first synthesis and in the layouts). The first estimate of about
        202,000 is replaced (see `Tile outline`_).
    * - Period
-     - 904 ps, setup uncertainty 27 ps, hold uncertainty 8 ps, 5% OCV
+     - 813 ps (904 ps for releases 1.0 to 1.2), setup uncertainty 27 ps, hold
+       uncertainty 8 ps, 5% OCV
    * - Corners
      - SS for setup, SS and FF for hold
    * - Stripe latency
@@ -1411,11 +1444,12 @@ Budgets
    * - Stream ports
      - ``s_axis`` 360 ps, ``m_axis`` 450 ps
    * - Tile ports
-     - north inputs [-35, 600] ps, west inputs and ``scan_in`` [-21, 600] ps,
-       outputs [-25, 600] ps
+     - north inputs [-35, 300] ps, west inputs and ``scan_in`` [-21, 440] ps,
+       outputs [-25, 450] ps (maxima of 600 ps for releases 1.0 to 1.2)
    * - Logic per stage
-     - at most 5% of the period negative at placement, with scan, clock gates,
-       OCV and uncertainty in, or the RTL is restaged
+     - at most 5% of the period negative at placement (41 ps at 813 ps), with
+       scan, clock gates, OCV and uncertainty in, or the RTL is restaged. For
+       the 1,228.8 MHz grade it is judged after the threshold assignment.
    * - Clock latency
      - tile pin to flop at most 250 ps (target 170 ps), root to flop at most
        595 ps
@@ -1424,9 +1458,10 @@ Budgets
    * - Utilization
      - tile 58%, top 52% at the start
    * - Threshold voltage
-     - LVT by default, SLVT at most 32% of cells
+     - LVT by default, SLVT at most 32% of cells at each level
    * - IR drop
-     - 0.5% in a tile and 2.5% at the top, 3% per rail in all, 3 mW per SRAM
+     - 0.65% in a tile and 2.35% at the top (0.5% and 2.5% for releases 1.0
+       to 1.2), 3% per rail in all, 3 mW per SRAM
    * - Pins
      - every east pin within one track of its west twin
    * - Channels
@@ -1436,6 +1471,187 @@ Budgets
    * - Scan
      - eight chains per tile from ``scan_in`` to ``scan_out``, chained through
        the tiles between the top's own segments, shifted at 200 MHz
+
+
+Speed grade: 1,228.8 MHz
+========================
+
+The 1,228.8 MHz grade runs ``clk`` in ``func`` mode at ten times the
+122.88 MHz radio base rate. Its period of 813.8 ps is rounded down to 813 ps,
+as the 904.2 ps of releases 1.0 to 1.2 was rounded to 904 ps, and it holds for
+the tile and the top alike. A design closed at 813 ps is not thereby claimed
+for 904 ps in this specification.
+
+What changes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Item
+     - Releases 1.0 to 1.2
+     - 1,228.8 MHz grade
+   * - ``func`` period
+     - 904 ps
+     - 813 ps
+   * - IR drop
+     - 0.5% in a tile, 2.5% at the top
+     - 0.65% in a tile, 2.35% at the top, still 3% per rail in all
+   * - Tile port maxima
+     - 600 ps on every port
+     - north inputs 300 ps, west inputs and ``scan_in`` 440 ps, east outputs
+       and ``scan_out`` 450 ps (see `Port budgets`_)
+   * - Spare cell reach
+     - derived from the slack at 904 ps
+     - derived again at 813 ps (see `Spare cells`_)
+   * - Logic per stage
+     - judged at placement
+     - judged at placement after the threshold assignment
+
+A tile's current rises with its clock, so the split of the drop moves toward
+the tile. Release 1.2's tile dropped 0.471% at 904 ps (``make-signoff-7``).
+Scaled by 904 / 813 and with the threshold swaps of closure, about 0.55% is
+expected at 813 ps, and 0.65% keeps about a sixth of the budget as margin. The
+top's 1.81% (VSS) of release 1.2 gives about 2.1% in the same way, and 2.35%
+keeps about a ninth.
+
+For this grade the logic-per-stage rule of `Budgets`_ is judged on the placed
+tile after the threshold assignment. A stage may then be at most 41 ps (5% of
+813 ps) negative, with the SLVT cells within their share, or it is restaged.
+Judged on release 1.2's layout, whose thresholds were assigned for 904 ps, the
+rule would restage the ALU at once, with the adders into R3 at -63.0 ps in the
+tile and -68.6 ps flat (run ``grade-813-baseline``), although that miss lies
+in the cells and the wire takes under 4 ps (see `Closure plan`_).
+
+What stays
+----------
+
+* The function, the stripe latency of five cycles, one row per cycle, the
+  memories, both outlines, the pins and pin order, the supply pins and the
+  keep-out.
+* Setup uncertainty 27 ps and hold uncertainty 8 ps, 5% OCV, the corners SS,
+  TT and FF, and scan shift at 5.0 ns.
+* The stream ports' external delays of 360 ps on ``s_axis`` and 450 ps on
+  ``m_axis``. They are absolute, because the front end's and the consumer's
+  delays do not scale with the fabric's clock.
+* The clock limits: tile pin to flop at most 250 ps and equal in every
+  instance, root to flop at most 595 ps, skew at most 60 ps in a tile and
+  100 ps across the block, and the tile pins within 20 ps of each other.
+* SLVT at most 32% of the cells at each level.
+* The port minima of -35 ps (north inputs), -21 ps (west inputs and
+  ``scan_in``) and -25 ps (outputs).
+
+Power and hold targets
+----------------------
+
+The project sets itself two further targets for the grade, against release
+1.2's figures of ``make-signoff-7``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Tile
+     - Top
+   * - Power on the sign-off workload
+     - at most 9.03 mW (release 1.2: 7.72 mW)
+     - at most 129.4 mW (release 1.2: 110.60 mW)
+   * - Hold cells
+     - at most 692 (release 1.2: 554)
+     - at most 686 (release 1.2: 549)
+
+The power target is 1.17 times release 1.2's at each level. The faster clock
+accounts for 11.2% and the threshold swaps and sizing for about 5%. Hold cells
+may grow by 25%, because faster cells shorten the early paths as well as the
+late ones.
+
+Closure plan
+------------
+
+Release 1.2's layouts were timed at 813 ps with release 1.2's port budgets
+(run ``grade-813-baseline``). The tile misses setup at SS by 84.9 ps on 416
+endpoints, and nothing fails hold at either level. The top meets setup and
+hold on the tile's views, with +32.8 ps at worst (scan), but its
+minimum-period check fails by 68.7 ps. The tile's SS view gives the tile's
+``clk`` a minimum period of 881.7 ps, because the view was written from the
+tile's timing at 904 ps. The check passes only once the views are written
+from a tile closed at 813 ps, and the top needs nothing else.
+
+Each failing class is closed by the means below, taken in this order. A class
+goes on to a later means only while the earlier ones leave it failing.
+
+1. The tile's port budgets.
+2. The threshold flavour and drive of the cells on the failing paths, within
+   the SLVT share.
+3. Placement and the floorplan's data flow.
+4. RTL restaging, with the stripe latency kept at five cycles.
+
+.. list-table:: Tile classes at SS, release 1.2's layout at 813 ps
+   :header-rows: 1
+   :widths: 17 13 30 40
+
+   * - Class
+     - Setup slack
+     - Cause
+     - Means and expected gain
+   * - North controls and ``rst_n``
+     - -84.9 ps, 15 of 19 failing
+     - two or three hold cells sized for FF take 80 to 180 ps at SS, under a
+       600 ps budget that leaves 186 ps
+     - 1: maximum 300 ps, a gain of 300 ps, about +215 ps if the hold cells
+       stay as they are
+   * - Adders and flags into R3
+     - -63.0 ps, 139 of 160
+     - about 790 ps of adder carry chain (``FAx1``, ``MAJx2``, 14 to 23 of
+       the cells already SLVT) against 786 ps
+     - 2: synthesis and repair at 813 ps, then SLVT and drive on the chain.
+       The 4 to 10 LVT cells left on the worst chains give about 9 ps each,
+       about 35 ps on the worst path. Means 1 gives nothing, and means 3 at
+       most the wire, under 4 ps. 4, only if the placed check reads more than
+       41 ps negative: the upper bits of the add move into the ALU's stage
+       into R4, whose endpoints have +284.5 ps or more.
+   * - West inputs
+     - -52.9 ps, 247 of 250
+     - two ``HB4xp67`` cells take 161.3 ps of the worst path's 185.4 ps
+     - 1: maximum 440 ps, a gain of 160 ps, about +107 ps
+   * - Multiplier stages
+     - -40.6 ps, 7 of 376
+     - the carry-propagate add from ``carry_r3`` into ``product_r4``
+     - 2: synthesis and repair at 813 ps, then SLVT and drive on the upper
+       bits' carry path. At about 9 ps a cell, five swaps cover the miss if
+       the path holds that many LVT cells. 4, only if needed: part of the add
+       moves into the stage into R5, whose endpoints have +284.5 ps or
+       more.
+   * - Scan
+     - -31.2 ps, 8 of 3,682
+     - hold cells on the paths from ``scan_in``
+     - 1: maximum 440 ps, a gain of 160 ps, about +129 ps
+   * - East outputs
+     - +35.2 ps, none of 217
+     - meets
+     - 1: maximum 450 ps, a gain of 150 ps, about +185 ps
+   * - Contexts and configuration, result select, crossbar, predicate
+     - +149.5 ps or better
+     - meet
+     - none
+
+The north, west and scan classes fail on hold padding, and only the budgets
+cure them. Their hold cells meet the minima at FF (+11.7 ps north, +12.3 ps
+west) and were counted in full at SS against 186 ps. The budgets are
+therefore derived again before any cell is swapped, so that no swap is spent
+on these paths.
+
+The adders into R3 and the multiplier stages fail on logic alone, and no
+budget reaches them. The gain per swapped cell is an estimate: a cell of the
+worst chain takes about 33 ps (793.8 ps of logic in 24 cells), and an SLVT
+cell is about a quarter faster than its LVT twin, as the NAND2x1 spares
+compare (15.9 ps against 11.6 ps for the gate alone, see `Spare cells`_).
+Swaps alone therefore leave the worst adder
+path about 28 ps short, within the 41 ps of the logic-per-stage rule, and the
+new period's synthesis and repair must take the rest with a shorter or faster
+carry path. The power target, rather than the SLVT share (4.6% of the tile's
+cells in release 1.2), is expected to limit how many cells can be swapped.
 
 
 References
