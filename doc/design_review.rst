@@ -11,7 +11,8 @@ of the plan found DR-13 to DR-17. Every case below held for the plan as
 written, and every fix is part of the Stanchion-SPF specification. The clock
 gates on the memories' clock pins, an RTL change of release 1.1, were reviewed
 against the requirements and the specification alone, with the change in
-hand, and findings MC-1 to MC-7 come from that review.
+hand, and findings MC-1 to MC-7 come from that review. Findings SG-01 to
+SG-04 concern the 1,228.8 MHz speed grade and stand in a section of their own.
 
 The Status column gives the result of the covering test or run. Testbench
 results are those of commit 8afc75a, where both testbenches pass all their
@@ -305,3 +306,78 @@ sign-off of both levels from a clean checkout of commit bdd1d80.
      - Corrected.
      - reading
      - pass
+
+
+Review of the 1,228.8 MHz speed grade
+=====================================
+
+The plan of the 1,228.8 MHz grade (813 ps) was read against release 1.2's
+layouts timed at 813 ps (run ``grade-813-baseline``), and findings SG-01 to
+SG-04 come from that reading. Every fix is part of the Stanchion-SPF
+specification, section Speed grade: 1,228.8 MHz, or of the sections it names.
+The covering checks run on the grade's own layouts, which are not built yet,
+so a row stays open until its run is recorded here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - SG-01
+     - The spare cells' reach was set from the endpoint slack at 904 ps. At
+       813 ps every register path loses 91 ps. At the top no endpoint had
+       less than the 111.3 ps of an LVT spare at 2 x 40 um, but on release
+       1.2's layout at 813 ps the scan, configuration store, stream port and
+       drain classes have 32.8 to 43.9 ps at worst, so a change there at the
+       40 um reach would miss setup. In the tile, the endpoints with less
+       slack than a spare adds can only grow in number.
+     - high
+     - The reach is derived again at 813 ps from the slack of the grade's
+       layouts (the specification, section Spare cells).
+     - the spare endpoint slack (``make spare-endpoint-slack``) and the
+       detour timing (``make spare-detour-timing``) at 813 ps on the grade's
+       layouts, and the floorplan check against the new reach
+     - open
+   * - SG-02
+     - At 904 ps the tile's worst path is hold padding under the 600 ps north
+       budget, ``rst_n`` to ``enable_r1`` at +6.1 ps through three hold cells
+       (``make-signoff-7``). At 813 ps the same path reads -84.9 ps, and the
+       north, west and scan classes fail on the same padding
+       (``grade-813-baseline``). Cell swaps made first would spend SLVT cells
+       and power on paths that the budget, not the logic, makes late.
+     - high
+     - The tile's port budgets are derived again at 813 ps from the top's
+       flat timing before any cell is swapped: north inputs 300 ps, west
+       inputs and ``scan_in`` 440 ps, east outputs and ``scan_out`` 450 ps
+       (the specification, section Port budgets).
+     - the baseline run ``grade-813-baseline``, the tile's sign-off at
+       813 ps with the new budgets, and flat setup and hold across the nine
+       boundaries at 813 ps
+     - open: baseline recorded, the other two not run
+   * - SG-03
+     - The logic-per-stage rule allows a stage 5% of the period negative at
+       placement, 41 ps at 813 ps. On release 1.2's layout at 813 ps the
+       ALU's endpoints into R3 read -63.0 ps in the tile and the flat worst
+       is -68.6 ps (``grade-813-baseline``), so the rule would force RTL
+       restaging at once, before synthesis and threshold assignment at the
+       new period had been tried.
+     - medium
+     - For the grade the rule is judged at placement after the threshold
+       assignment, with the SLVT cells within their share.
+     - the placed tile's timing after threshold assignment, recorded before
+       routing
+     - open
+   * - SG-04
+     - The grade's plan said that both drop budgets keep about a sixth as
+       margin. That holds in the tile (0.65% against about 0.55%), but at the
+       top 2.35% against about 2.1% keeps about a ninth.
+     - low
+     - The specification states a sixth for the tile and a ninth for the
+       top.
+     - the IR-drop check of each level at SS on the grade's layouts
+     - open
