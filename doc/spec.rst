@@ -1209,43 +1209,130 @@ AOI21                      Credit count in the drain (``spf_fabric_drain``).
 The largest case, the saturation condition, fits one group with eight cells
 to spare. The change in the skip controller repeats one gate on eight bits, so
 it takes two neighbouring groups. The saturation term is registered apart
-because ``alu_overflow_r3`` has the tile's least register slack, while the
-saturation select feeds ``alu_result_r4`` with 557 ps to spare (run
-``spare-cells``). The flop's clock pin then joins a leaf of
+because ``alu_overflow_r3`` is among the tile's registers with the least
+slack, while the saturation select feeds ``alu_result_r4`` with 472.2 ps to
+spare at 813 ps (run ``spare-reach-813``). Release 1.2 had 557 ps there at
+904 ps (run ``spare-cells``). The flop's clock pin then joins a leaf of
 ``gclk_r3``, so the change is timed again for hold and skew.
 
 Reach and count
 ---------------
 
-A change adds the spare's delay and the wire to the spare and back, each up to
-the reach. The table gives what a NAND2x1 spare adds at SS, driven by an LVT
+A change made in metal adds the spare's own delay and the wire to the spare
+and back. The table gives what a NAND2x1 spare adds at SS, driven by an LVT
 NAND2x1 and loaded by three NAND2x1 inputs, with the kit's signal wire
 estimate (32.3 ohm and 0.173 fF per um) and the 5% late derate, against the
-same path without the spare (``make spare-detour-timing``). With no wire the
-gate alone adds 15.9 ps in LVT and 11.6 ps in SLVT.
+same path without the spare (``make spare-detour-timing``, run
+``spare-reach-813``). The delays do not depend on the period, but their share
+of it has grown with the 1,228.8 MHz grade.
 
-======================  =========  ==========  ===============
-Level and wire          LVT spare  SLVT spare  Share of 904 ps
-======================  =========  ==========  ===============
-Tile, 2 x 20 um         62.1 ps    52.2 ps     6.9%, 5.8%
-Top, 2 x 40 um          111.3 ps   95.8 ps     12.3%, 10.6%
-======================  =========  ==========  ===============
+==========  =========  ==========  ===============
+Wire        LVT spare  SLVT spare  Share of 813 ps
+==========  =========  ==========  ===============
+none        15.9 ps    11.6 ps     2.0%, 1.4%
+2 x 5 um    27.0 ps    21.2 ps     3.3%, 2.6%
+2 x 10 um   38.6 ps    31.5 ps     4.7%, 3.9%
+2 x 20 um   62.1 ps    52.2 ps     7.6%, 6.4%
+2 x 40 um   111.3 ps   95.8 ps     13.7%, 11.8%
+2 x 50 um   137.0 ps   118.7 ps    16.9%, 14.6%
+==========  =========  ==========  ===============
 
 Most of the cost is the x1 gates charging the wire (3.5 fF per 20 um), and
-the wire's own RC adds only about 1 ps at 20 um. The slack that a change can
-spend was read on the routed layouts of release 1.2 with the router's
-parasitics (``make spare-endpoint-slack``, run ``spare-cells``). In the tile,
-126 of the 3,396 register data inputs reached from registers have less slack
-than an LVT spare adds at 20 um, 58 less than an SLVT one and 158 less than
-an LVT spare at 40 um. Nearly all of them are the adder results and flags
-into R3 (``alu_result_r3``, ``alu_overflow_r3``, ``alu_negative_r3``, 32.2 ps
-at worst), so a change there is made beside them, within about 5 um (21.2 ps
-for an SLVT spare at 2 x 5 um), as in the saturation case. The other cases
-have 367 ps or more. A 10 um reach would save 23.5 ps on an LVT spare but
-take about 64 groups, so the tile's reach is 20 um. At the top no endpoint has
-less than 111.3 ps, the delay of an LVT spare at 2 x 40 um, seven have less
-than 125 ps, and the cases have 137 ps or more. At 2 x 50 um an SLVT spare
-adds 118.7 ps, so the top's reach is 40 um.
+the wire's own RC adds only about 1 ps at 20 um. Only the NAND2 was timed, so
+a change built on a NOR2, AOI21 or OAI21 spare must be timed again.
+
+The slack that a change can spend is the worst setup slack at SS, at 813 ps
+and with the router's parasitics, of the endpoints where the change ends
+(``make spare-endpoint-slack`` on the grade's routed layouts, run
+``spare-reach-813``). A case fits in metal at a reach when the detour at that
+reach is less than its slack. Every case fits. No case has less than 21.2 ps,
+the SLVT detour at 2 x 5 um, and the narrowest, the saturation flag, keeps
+50.0 ps. The margin is what an LVT and an SLVT spare leave at the case's
+reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and case
+     - Endpoints
+     - Worst slack
+     - Longest reach that fits, LVT and SLVT
+     - Reach
+     - Margin at the reach, LVT and SLVT
+   * - Tile, opcode decode (``opcode_r2``)
+     - 32
+     - 568.3 ps
+     - 50 um or more, both
+     - 20 um
+     - 506.2, 516.1 ps
+   * - Tile, saturation flag (``alu_overflow_r3``)
+     - 8
+     - 50.0 ps
+     - 10 um, 10 um
+     - 10 um
+     - 11.4, 18.5 ps
+   * - Tile, saturated result (``alu_result_r4``)
+     - 128
+     - 472.2 ps
+     - 50 um or more, both
+     - 20 um
+     - 410.1, 420.0 ps
+   * - Tile, predicate select (``data_r5``, ``cond_r5``)
+     - 136
+     - 214.3 ps
+     - 50 um or more, both
+     - 20 um
+     - 152.2, 162.1 ps
+   * - Tile, enable decode (``u_cg_r1`` enable)
+     - 1
+     - 343.1 ps
+     - 50 um or more, both
+     - 20 um
+     - 281.0, 290.9 ps
+   * - Top, packet check (``u_parser`` ``state``, ``packet_legal``)
+     - 3
+     - 194.5 ps
+     - 50 um or more, both
+     - 40 um
+     - 83.2, 98.7 ps
+   * - Top, skip enables (``u_skip`` ``demand``, ``mask_result``)
+     - 16
+     - 119.4 ps
+     - 40 um, 50 um
+     - 40 um
+     - 8.1, 23.6 ps
+   * - Top, credit count (``u_drain`` ``count``, ``arrival_valid``)
+     - 3
+     - 83.5 ps
+     - 20 um, 20 um
+     - 10 um
+     - 44.9, 52.0 ps
+
+"50 um or more" means that the longest wire timed, 2 x 50 um, still fits.
+The saturation flag is held to 10 um, because at 2 x 20 um even the SLVT spare
+(52.2 ps) would take more than its 50.0 ps. The tile's other cases are served
+by the tile's general cover of 20 um. At the top the packet check and the skip
+enables are held to 40 um and the credit count to 10 um. The credit count
+could now take 20 um, where an LVT spare would leave 21.4 ps, and the 10 um
+are kept. The skip enables leave the thinnest margin of any case, 8.1 ps with
+an LVT spare at 40 um.
+
+A general cover serves only the endpoints whose slack the detour at its reach
+fits. In the tile, 18 of the 7,600 endpoints keep less than 62.1 ps, the LVT
+detour at 2 x 20 um, and 3 of them less than the SLVT one. All 18 are adder
+results and flags into R3 (13 ``alu_result_r3``, 2 ``alu_negative_r3`` and 3
+``alu_overflow_r3`` inputs, 47.9 ps at worst), so a change that ends there is
+made from the saturation group of its lane, within 10 um. Some
+``alu_result_r3`` registers stand up to about 13 um from their nearest group,
+which the placement does not hold. At the top, the general cover of
+40 um serves the endpoints that keep at least 111.3 ps. 104 of the top's 9,586
+endpoints keep less, and 20 of them less than 95.8 ps. Among them are 37
+inputs of ``u_ackq.entry`` (85.0 ps at worst), 48 of ``u_skip.slot_mask``
+(101.7 ps) and the drain's output clock gate enable (81.7 ps). All 104 keep
+more than 62.1 ps, so a change that ends at one of them is made from a group
+within 20 um. The nearest group stands up to about 31 um from the
+``u_ackq.entry`` registers, so the placement does not keep these endpoints
+within 20 um of a group.
 
 A cell is in reach when its centre lies within the reach, in Manhattan
 distance, of the farthest member of the nearest whole group. Every placed
@@ -1253,21 +1340,70 @@ standard cell counts except taps, end caps, fill, tie cells and the spares
 themselves. Tie cells hold constants, which a change ties again in metal. A
 group takes the free sites nearest its centre, about 3 um wide and 2 um tall
 in the tile, so that its farthest member lies up to about 2.5 um from the
-centre. In the tile, two groups in each of the eight lane bands (14.04 um
-tall), at a quarter and three quarters of the core's width (36.13 um) and
-mid-band, reach their half band within 9.03 + 7.02 + 2.5 = 18.6 um, where one
-group per band would need 27.6 um. The placed tile reads 17.8 um at worst in
-the floorplan check. The tile holds 16 groups, 240 spare cells and 16 tie
-cells, 1.7% of its 14,287 other placed cells (run ``spare-cells``).
-The flow adds a group wherever a cell is still out of reach. At the top a
-group reaches 59 um of the north strip, or about 35 x 41 um of the west column
-and 45 x 32 um of the east column, which bounds the count at about 20. Groups
-stand beside the feeder and parser, the skip controller, the control chain and
-the drain, and then over the bins of cells still out of reach, never over the
-tile row with its channels, the SRAMs with their halos or the keep-out. The top
-holds 22 groups, 330 spare cells and 22 tie cells, 2.1% of its 15,807 other
-placed cells, and reads 38.3 um at worst in the floorplan check (run
-``spare-cells``).
+centre.
+
+Groups are placed once the placement is legalized, in this order:
+
+#. Each case's groups are seeded at its registers. The registers are split at
+   the median along the longer side until every part lies within half the
+   case's reach of its centroid, and each part takes at its centroid as many
+   groups as the change needs (two for the skip enables, one otherwise).
+#. The tile starts from two groups in each of the eight lane bands, at a
+   quarter and three quarters of the core's width and mid-band, and moves the
+   nearest of them to each seed of the saturation flag. The top adds groups
+   beside the feeder and the control chain.
+#. The cover adds a group where cells are still out of the general reach, over
+   the bin of 2 um (tile: 1 um) that brings the most of them into reach, and
+   then drops added groups that the others cover. At the top no group stands
+   over the tile row with its channels, the SRAMs with their halos or the
+   keep-out, and the repeaters and tie cells in the channels are left out of
+   the cover.
+#. Placement stops with an error if a case's registers stand farther from
+   their groups than the case's reach.
+
+In the grade's tile the flags of lanes 0 and 1 stand 3.8 um apart and share
+one group, so seven groups serve the eight lanes. Note that a group holds
+one saturation change. If the change is made in lanes 0 and 1 at once, one
+of them takes the next group, whose centre stands 12.2 um or more from its
+flag, beyond the 10 um reach.
+
+===========================  ================  ================
+Figure                       Tile              Top
+===========================  ================  ================
+Groups                       18                24
+Spare cells, tie cells       270, 18           360, 24
+Other placed cells           14,438            15,622
+Spares in other cells        1.9%              2.3%
+Spares and ties              2.0%              2.5%
+===========================  ================  ================
+
+The other placed cells are every standard cell but the taps, end caps, fill
+and decap cells and the spares with their tie cells (run ``spare-reach-813``).
+The tile's count lies inside the guide of 1% to 2%. The top's count lies above
+it, as release 1.2's 22 groups (2.1%) already did. Release 1.2's tile held 16
+groups (1.7%, run ``spare-cells``).
+
+The floorplan check holds the placed DEF to the general reach of its level and
+to the reach of each case, counting a case's registers against as many whole
+groups as its change takes. On the tile placed without the case seeds it
+failed as it should, with the flags of lanes 0 and 4 at 13.6 and 13.3 um from
+their nearest group against 10 um (commit 8ba723f). On the grade's placed layouts it passes
+(run ``spare-reach-813``):
+
+=================================  ==========  ============  ==========
+Reach                              Limit       Check         Placement
+=================================  ==========  ============  ==========
+Tile, every cell                   20 um       18.7 um       19.4 um
+Tile, saturation flag              10 um       3.5 um        4.2 um
+Top, every cell off the tile row   40 um       38.6 um       39.4 um
+Top, packet check                  40 um       15.3 um       16.1 um
+Top, skip enables, two groups      40 um       16.0 um       17.2 um
+Top, credit count                  10 um       2.6 um        3.6 um
+=================================  ==========  ============  ==========
+
+The placement's figure is larger because it measures to the corners of the
+box around a group's members, while the check measures to the members
+themselves.
 
 
 Clock plan
