@@ -64,3 +64,5 @@ drc-windows-1.2,ffb6b4e,both,drc,,,,,0,,,"default draws and seeds 1-4 (tile), 1-
 grade-813-baseline,0e3dffb,spf_stripe,timing,-84.9,-14318.5,5.3,,,,14287,"release 1.2's tile at 813 ps, signoff --only slack: 416 setup endpoints fail at SS (north 15, adders 139, west 247, multiplier 7, scan 8); hold met"
 grade-813-baseline,0e3dffb,spf_fabric,timing,32.8,0,11.0,,,,15743,"release 1.2's top at 813 ps on the tile's views, signoff --only slack: setup and hold met; min_period -68.7 ps at the tiles' clk (tile view 881.7 ps); check-hier budgets_vs_flat FAIL"
 spare-reach-813,b8c9ee1,both,spares,,,,,,,,"layouts 0d94ab57 (tile) and 97e6d9dd (top) at 813 ps, SS: every change case fits in metal; saturation flag 50.0 ps at 10 um (11.4 ps left, LVT), skip enables 119.4 ps at 40 um (8.1 ps left); 104 top endpoints under 111.3 ps; 18 and 24 groups, 1.9% and 2.3% of other cells; floorplan check passed on both"
+grade-813-closure,b8c9ee1,spf_stripe,signoff,50.3,0,5.0,,0,2596,14438,"attempt 1 at 813 ps: budgets 300/440/450 ps and synthesis and repair at 813 ps; signoff --record PASS; SLVT 2.4%; hold cells 530; 8.40 mW; drop 0.475%"
+grade-813-closure,b8c9ee1,spf_fabric,signoff,79.0,0,3.0,,0,2505,15622,"attempt 1 at 813 ps on the tile's new views; signoff --record PASS; SLVT 2.5%; hold cells 596; 119.06 mW; drop 1.965% (VSS); check-hier PASS"
