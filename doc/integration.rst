@@ -5,16 +5,104 @@ Stanchion-SPF integration
 Stanchion-SPF is handed over as a hardened top level (``spf_fabric``,
 492.48 x 159.57 um) that holds eight instances of one hardened stripe tile
 (``spf_stripe``, 38.286 x 114.48 um) and six SRAMs, hardened in ASAP7 at
-1,105.92 MHz (904 ps). You receive both levels with their layouts, abstracts,
+1,228.8 MHz (813 ps). You receive both levels with their layouts, abstracts,
 netlists, parasitics and constraints, the tile's timing models at SS, TT and
 FF, the pin order and the spare map of both levels. This guide describes
-release 1.2. Both levels are signed off: one ``make signoff`` from a clean
-checkout of commit 821fd19 (run ``make-signoff-7``) gave ``SIGNOFF PASS`` for
-the tile and for the top.
+release 2.0, the 1,228.8 MHz grade. Its layouts were built at commit b8c9ee1
+(tile DEF SHA-256 0d94ab57…, top 97e6d9dd…), and the sign-off of each level
+gave ``SIGNOFF PASS`` on them at that commit (run ``grade-813-closure``). The
+release run is ``make-signoff-8``, one ``make signoff`` from a clean checkout
+of the commit that follows.
+
+Release 2.0 is closed and timed at 813 ps only. The Stanchion-SPF
+specification, section Speed grade: 1,228.8 MHz, does not claim it for
+904 ps, which release 1.2 serves.
 
 Each figure below names the run record that gave it. Where no run is named,
-the figure is that of ``make-signoff-7``, whose layouts are the ones handed
-over.
+the figure is that of the sign-off runs of ``grade-813-closure``, whose
+layouts are the ones handed over. Release 1.2's figures are marked as such
+and come from ``make-signoff-7``.
+
+
+Changes from release 1.2
+========================
+
+Release 2.0 runs ``clk`` at 813 ps in ``func`` mode instead of 904 ps. Both
+levels were synthesized, placed and routed again at the new period, and the
+tile's port maxima were derived again for it. The outline of both levels,
+every pin and its place, the supply pins and the pin order files are
+unchanged, and so are the RTL, the shift clock of 5.0 ns, the uncertainties,
+the derates and the corners. The tile's LEF in the grade's views is byte for
+byte the file of release 1.2 (``cmp`` found no difference), and so are both
+pin order files. The top's LEF is written by ``make handoff``, and the
+release record compares it with release 1.2's. The top's final DEF has
+release 1.2's die area and the same ``PINS`` section, supply pins included,
+line for line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Hand-off file
+     - Change
+   * - ``spf_stripe.lef``
+     - none, byte for byte release 1.2's
+   * - ``spf_fabric.lef``
+     - none in outline, pins or supply pins, compared in the release record
+   * - ``spf_stripe.pins``, ``spf_fabric.pins``
+     - none
+   * - ``spf_stripe.gds``, ``.v``, ``.spef``
+     - new layout at the same outline, synthesized and repaired at 813 ps,
+       with 18 spare groups and 530 hold cells
+   * - ``spf_stripe_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - new timing of the new layout and the new port budgets. The
+       ``minimum_period`` of ``clk`` is 765.2 ps in the SS view.
+   * - ``spf_stripe_func.sdc``
+     - ``create_clock -period 813``, and new maxima on the north inputs
+       (300 ps), on the west inputs and ``scan_in`` (440 ps) and on the east
+       outputs and ``scan_out`` (450 ps). The minima, and so the hold split
+       between two tiles, are unchanged.
+   * - ``spf_stripe_shift.sdc``
+     - the same new maxima, at the same 5.0 ns clock
+   * - ``spf_fabric.gds``, ``.v``, ``.spef``
+     - new layout at the same outline, synthesized and repaired at 813 ps,
+       with 24 spare groups and 596 hold cells
+   * - ``spf_fabric_func.sdc``
+     - ``create_clock -period 813``, and ``rst_n`` bounded to 813 ps. The
+       stream ports' budgets are unchanged.
+   * - ``spf_fabric_shift.sdc``
+     - ``rst_n`` bounded to 813 ps, at the same 5.0 ns clock
+   * - ``spf_stripe_spares.csv``, ``spf_fabric_spares.csv``
+     - new maps, 288 and 384 rows
+
+The figures that change for the integration:
+
+=====================================  ==================  ===================
+Figure                                 Release 1.2         Release 2.0
+=====================================  ==================  ===================
+``func`` period                        904 ps              813 ps
+Tile ``clk`` minimum period, SS view   881.7 ps            765.2 ps
+Tile port maxima, north, west, east    600 ps each         300, 440, 450 ps
+Tile power                             7.72 mW             8.40 mW
+Top power, tiles included              110.60 mW           119.06 mW
+Mean current per VDD bump              17.6 mA             18.9 mA
+Tile drop limit, drop                  0.5%, 0.471%        0.65%, 0.475%
+Top drop limit, drop                   2.5%, 1.812%        2.35%, 1.965%
+Spare groups, tile and top             16 and 22           18 and 24
+Hold cells, tile and top               554 and 549         530 and 596
+=====================================  ==================  ===================
+
+Power is on the sign-off workload at SS, and each drop is the worse rail
+(see `Power`_). A tool that reads the tile's views checks the period of the
+top's clock against the ``minimum_period`` of the tile's ``clk`` pin (see
+`Clock`_). Release 1.2's view gave 881.7 ps, above 813 ps, because it was
+written from the tile timed at 904 ps, so it must not be used at the new
+period. Release 2.0's view is written from the tile closed at 813 ps. The
+spare groups were placed again by each change case's reach at 813 ps (see
+`Metal-only changes`_). Hold cells are counted in the routed DEF by ``make
+hold-report`` (run ``grade-813-closure``). The top's scan segments follow the
+new placement, so take the scan chain order from the netlist that you
+receive.
 
 
 Changes from release 1.1
@@ -195,9 +283,10 @@ The pitch is the tile width and a 10 um channel, rounded up to the
 
 Each of the 225 west pins of the tile has its east twin on the same M4 track
 (Pin order, section Format), so an east pin faces its neighbour's west pin
-across the channel and the two connect by a straight M4 wire. Run
-``make-signoff-7`` found 225 of 225 twins on the same track, reading the
-routed tile against its pin order file. The channels hold no logic, only
+across the channel and the two connect by a straight M4 wire. The hierarchy
+checks (``make check-hier``) on the layouts of ``grade-813-closure`` found 225
+of 225 twins on the same track, reading the routed tile against its pin order
+file. The channels hold no logic, only
 the tie cells of unused tile inputs and a few clock buffers. In run ``fabric-clock-tree`` every east pin of tiles 0 to 6
 drove its neighbour's west twin alone, ``e_cfg_target[7]`` being unloaded.
 The north pins (``clk``, ``rst_n``, ``scan_en``, ``ctl_enable`` and
@@ -211,32 +300,38 @@ The tile's clock pin is ``clk`` on M5 at the middle of its north edge
 (x = 19.164 um). Its Liberty views carry the insertion delay from the pin to
 the tile's flops as ``min_clock_tree_path`` and ``max_clock_tree_path``
 arcs, so a tool that reads the views times the tile's flops at the pin
-arrival plus this delay. The table gives the rise values at an input
-transition of 20 ps. At the transition that the top gives, the top's clock
-report takes the mean of the two as 209.2 ps at SS, 155.9 ps
-at TT and 125.2 ps at FF.
+arrival plus this delay. The table gives the rise values of release 2.0's
+views at an input transition of 20 ps. At the transition that the top gives,
+the top's clock report takes the mean of the two as 213.9 ps at SS, 159.0 ps
+at TT and 126.7 ps at FF.
 
 ======  ===========  ===========  ==========================  ==========
 Corner  Liberty min  Liberty max  Clock report, min to max    Skew
 ======  ===========  ===========  ==========================  ==========
-SS      195.5 ps     223.3 ps     202.5 to 219.5 ps           17.0 ps
-TT      145.8 ps     166.3 ps     148.7 to 162.4 ps           13.7 ps
-FF      117.1 ps     133.7 ps     118.4 to 130.1 ps           11.8 ps
+SS      200.0 ps     227.8 ps     207.0 to 223.1 ps           16.1 ps
+TT      147.7 ps     170.3 ps     150.2 to 165.5 ps           15.3 ps
+FF      116.6 ps     136.8 ps     117.7 to 132.7 ps           15.0 ps
 ======  ===========  ===========  ==========================  ==========
 
-The clock report is that of ``make stripe-clock-report`` in
-``make-signoff-7``. It times all 3,674 clocked flops of the routed tile from
-its ``clk`` pin, and names and leaves out the 16 spare flops, whose clock
-pins are tied low. The specification's
-limits are 250 ps of insertion and 60 ps of skew inside a tile, and the SS
-insertion lies above its target of about 170 ps.
+The clock report is that of ``make stripe-clock-report`` on the tile of
+``grade-813-closure``. It times all 3,674 clocked flops of the routed tile
+from its ``clk`` pin, and names and leaves out the 18 spare flops, whose
+clock pins are tied low. The specification's limits are 250 ps of insertion
+and 60 ps of skew inside a tile, and the SS insertion lies above its target
+of about 170 ps. Release 1.2's tile gave 202.5 to 219.5 ps and 17.0 ps of
+skew at SS.
+
+The views also give ``clk`` a ``minimum_period`` of 765.2 ps at SS,
+555.8 ps at TT and 448.5 ps at FF, all within 813 ps.
 
 All eight tile clock pins must arrive within 20 ps of each other at every
-corner. They arrive within 1.6 ps at SS (199.1 to 200.7 ps from the ``clk``
-port), 1.4 ps at TT and 1.3 ps at FF, with a block skew of 86.4 ps at SS
-against 100 ps (the top's clock report). Flat timing of both netlists gives a
-spread of 1.6 ps at worst and a block skew of 81.2 ps. The block skew is
-mostly the memories' clock pins, which come early on purpose.
+corner. They arrive within 7.7 ps at SS (173.8 to 181.5 ps from the ``clk``
+port), 6.8 ps at TT and 6.3 ps at FF, with a block skew of 68.6 ps at SS
+against 100 ps (the top's clock report). Flat timing of both netlists in the
+hierarchy checks gives the same spread of 7.7 ps at worst, a block skew of
+68.6 ps and 412.2 ps from the ``clk`` port to the latest flop against
+595 ps. The block skew is mostly the memories' clock pins, which come early
+on purpose. In release 1.2 the tile pins arrived within 1.6 ps.
 
 The top's tree, planned in the Stanchion-SPF specification, section Top
 clock tree, and described with run ``fabric-clock-tree``, has three parts:
@@ -247,16 +342,19 @@ clock tree, and described with run ``fabric-clock-tree``, has three parts:
   the size ``ICGx4_ASAP7_75t_R``, clocked three levels of the register tree
   above its nearest leaf, so that the memory's clock pins come 30 to 57 ps
   before the registers at SS and 15 to 33 ps before them at FF against the
-  memories' 50 ps of hold (run ``fabric-memclk-f``),
+  memories' 50 ps of hold (run ``fabric-memclk-f``). In release 2.0's top
+  they come 7.1 to 47.9 ps before the registers' target at SS, and from
+  25.6 ps before it to 0.4 ps after it at FF (the top's clock report),
 * a binary tree of seven BUFx12 in the north strip over the eight tile clock
   pins, each buffer over a channel, with branches of equal length on each
   level.
 
-The tile tree is delayed at its root by BUFx4 buffers (three in the layout
-handed over) until the top's registers meet the tile pin arrival plus the
-tile's mean insertion delay, so that they are clocked with the tile flops.
-The drain's output registers, behind their own clock gate, get one more
-BUFx4 ahead of the gate. Each memory's clock runs only in the cycles that
+The tile tree is delayed at its root by BUFx4 buffers until the top's
+registers meet the tile pin arrival plus the tile's mean insertion delay, so
+that they are clocked with the tile flops. The drain's output registers,
+behind their own clock gate, can get more BUFx4 ahead of the gate in the same
+way. Release 2.0's top has one buffer at the root of the tile tree and none
+ahead of the drain's gate. Each memory's clock runs only in the cycles that
 access it (the Stanchion-SPF specification, section Memory clocks).
 
 
@@ -273,13 +371,14 @@ and M9, each net every 6 um. The M9 straps are the top's supply pins.
 
 The IR drop limit of 3% per rail is shared between the levels (the
 Stanchion-SPF specification, section IR drop). Drop is taken at SS
-(0.63 V).
+(0.63 V). Release 2.0 moves 0.15% of the share to the tile, whose current
+rises with its clock. Release 1.2 gave the tile 0.5% and the top 2.5%.
 
 =====================================  =====  =========
 Level                                  Share  At 0.63 V
 =====================================  =====  =========
-Tile, from its M6 pins to its cells    0.5%   3.2 mV
-Top, from the bumps to the tile pins   2.5%   15.8 mV
+Tile, from its M6 pins to its cells    0.65%  4.1 mV
+Top, from the bumps to the tile pins   2.35%  14.8 mV
 =====================================  =====  =========
 
 The top's drop is analysed with the bump array below, and this array is what
@@ -306,13 +405,36 @@ to back between the VDD bump at x = 10 um and the VSS bump at x = 60 um
 column (x = 455.76 to 464.12 um). If your bump map
 differs from this array, the top's drop must be analysed again.
 
-=========================  =====  ======  ======================
-Static IR drop at SS       Limit  Drop    Run
-=========================  =====  ======  ======================
-Top, VDD                   2.5%   1.68%   ``make-signoff-7``
-Top, VSS                   2.5%   1.81%   ``make-signoff-7``
-Tile, worst rail           0.5%   0.471%  ``make-signoff-7``
-=========================  =====  ======  ======================
+=========================  =====  ======  ==================  ======================
+Static IR drop at SS       Limit  Drop    Worst at            Run
+=========================  =====  ======  ==================  ======================
+Top, VDD                   2.35%  1.795%  ``u_outbuf_hi``     ``grade-813-closure``
+Top, VSS                   2.35%  1.965%  ``u_outbuf_lo``     ``grade-813-closure``
+Tile, VDD                  0.65%  0.475%  ``clkbuf_leaf_38``  ``grade-813-closure``
+Tile, VSS                  0.65%  0.435%  ``clkbuf_leaf_38``  ``grade-813-closure``
+=========================  =====  ======  ==================  ======================
+
+Release 1.2 dropped 1.678% (VDD) and 1.812% (VSS) at the top and 0.471% in
+the tile (``make-signoff-7``), against 2.5% and 0.5%.
+
+The bumps carry the top's whole current, the tiles' included. The sign-off's
+IR analysis feeds each net from all of its source points at once and gives
+the current of each wire segment, not of each source, so the table gives the
+mean current of a VDD bump: the power on the sign-off workload at SS, over
+the sign-off's supply of 0.63 V, over the 10 VDD bumps. The VSS bumps return
+the same current. How the current divides among the bumps was not read.
+
+===============================  ===========  ===========
+Top, at SS                       Release 1.2  Release 2.0
+===============================  ===========  ===========
+Power, tiles included            110.60 mW    119.06 mW
+Supply current at 0.63 V         175.6 mA     189.0 mA
+Mean current per VDD bump        17.6 mA      18.9 mA
+===============================  ===========  ===========
+
+The power of release 1.2 is that of ``make-signoff-7``. The top's power
+counts each tile at the 8.40 mW of the tile's own run (7.72 mW in release
+1.2), and each memory at its model's power plus 3 mW.
 
 
 Scan
@@ -331,8 +453,11 @@ of the middle to ``scan_out[i]`` on the east edge. Since release 1.2 the top's
 segments are stitched once the clock tree stands as well, each clock net's
 flops on one side. The spare flops of both levels are in no chain.
 
-The chains of the routed netlists handed over, as the scan check of
-``make-signoff-7`` traced them:
+The chains of release 1.2's routed netlists, as the scan check of
+``make-signoff-7`` traced them, are given below. The chains of release 2.0's
+layouts are traced by the scan check of the release run and are not given
+here. Release 2.0's tile has the same 3,674 clocked flops, and the top's
+segments follow its new placement.
 
 =======  ==================  ========================  ====================
 Chain    Tile                Top (west, tiles, east)   Top chain
@@ -341,8 +466,8 @@ Chain    Tile                Top (west, tiles, east)   Top chain
 7        454, not inverting  252, 8 x 454, 190         4,074, not inverting
 =======  ==================  ========================  ====================
 
-The same run shifted a pattern through every chain of both levels at
-200 MHz and passed. In release 1.0 the top's chains held 4,128 flops (0 to 6,
+In release 1.2 the same run shifted a pattern through every chain of both
+levels at 200 MHz and passed. In release 1.0 the top's chains held 4,128 flops (0 to 6,
 not inverting) and 4,067 (7, inverting).
 The kit's scan flop has only an inverted output, so a chain inverts when it
 holds an odd number of flops, and the top's segments change with each
@@ -369,8 +494,8 @@ Blocked   cell placement, and routing on M1 to M4
 Allowed   signal wires of the top crossing on M5 to M7
 ========  ===================================================
 
-``make-signoff-7`` found no cell and no signal wire on M1 to M4 in the
-region, among 18,150 routed nets. The top's abstract obstructs M1 to M9 over the whole die but
+The hierarchy checks on the layouts of ``grade-813-closure`` found no cell
+and no signal net in the region. The top's abstract obstructs M1 to M9 over the whole die but
 leaves the keep-out open on M1 to M4 and on the implant layers, so the
 monitor can be placed there from the abstract. M5 to M9 stay obstructed over
 it, since the top's wires and straps cross it there.
@@ -385,7 +510,7 @@ are on M6, with ``s_axis`` and ``scan_in`` on the west edge and ``m_axis``
 and ``scan_out`` on the east edge.
 
 Budgets are external delays against the mean clock arrival at the level's
-registers. Both levels use a 904 ps period in ``func`` and 5.0 ns in
+registers. Both levels use an 813 ps period in ``func`` and 5.0 ns in
 ``shift``, 27 ps setup and 8 ps hold uncertainty, and 5% OCV.
 
 Tile, in both modes (ps):
@@ -393,25 +518,39 @@ Tile, in both modes (ps):
 =================================  ==========  ==========  =====================
 Ports                              Input       Output      Driver or load
 =================================  ==========  ==========  =====================
-North inputs                       -35 to 600              ``BUFx2_ASAP7_75t_L``
-West inputs (``w_*``)              -21 to 600              ``BUFx2_ASAP7_75t_L``
-``scan_in``                        -21 to 600              ``BUFx2_ASAP7_75t_L``
-East outputs (``e_*``)                         -25 to 600  3 fF
-``scan_out``                                   -25 to 600  3 fF
+North inputs                       -35 to 300              ``BUFx2_ASAP7_75t_L``
+West inputs (``w_*``)              -21 to 440              ``BUFx2_ASAP7_75t_L``
+``scan_in``                        -21 to 440              ``BUFx2_ASAP7_75t_L``
+East outputs (``e_*``)                         -25 to 450  3 fF
+``scan_out``                                   -25 to 450  3 fF
 ``clk``                                                    ``BUFx2_ASAP7_75t_L``
 =================================  ==========  ==========  =====================
 
 The north inputs are ``rst_n``, ``scan_en``, ``ctl_enable`` and
-``ctl_context``, which come from the top's own registers. Hold across a tile
-boundary is shared by the two tiles: the launching tile keeps each east pin
-and ``scan_out`` at least 33 ps after its mean clock arrival (the -25 ps
-minimum and 8 ps of hold uncertainty), and the receiving tile holds against
-west data that changes 21 ps before its own. The two minimums add up to the
+``ctl_context``, which come from the top's own registers. Release 1.2 gave
+every tile port a maximum of 600 ps. At 813 ps those maxima left too little
+of the period inside the tile, so the maxima were derived again from the
+top's flat timing (the Stanchion-SPF specification, section Port budgets).
+The west and east maxima add up to more than the period, and a boundary
+still meets setup, because each tile keeps its own side within what the
+other's budget leaves (336 ps on the output side and 346 ps on the input
+side). Flat timing across the nine boundaries is the proof. In the hierarchy
+checks on the layouts of ``grade-813-closure`` the worst flat setup slack
+across them is 394.3 ps at SS, and 96.9 ps would remain with both sides at
+their whole share.
+
+Hold across a tile boundary is shared by the two tiles: the launching tile
+keeps each east pin and ``scan_out`` at least 33 ps after its mean clock
+arrival (the -25 ps minimum and 8 ps of hold uncertainty), and the receiving
+tile holds against west data that changes 21 ps before its own. The two minimums add up to the
 46 ps that the planned tile-pin spread of 20 ps, 18 ps of OCV on the top's
 clock branches and the 8 ps hold uncertainty need, so nothing is added in the
 channels (the Stanchion-SPF specification, section Port budgets). If you
 place the tiles yourself, keep their clock pins within 20 ps of each other at
-every corner, or the sum no longer covers the boundary.
+every corner, or the sum no longer covers the boundary. The minima are those
+of release 1.2. In the hierarchy checks on the layouts of
+``grade-813-closure`` the worst hold across the nine boundaries is 14.0 ps
+in ``func`` and 13.3 ps in ``shift`` at FF.
 
 Top, in both modes (ps):
 
@@ -432,7 +571,8 @@ Ports                        Input     Output    Driver or load
 The ``s_axis`` inputs are ``tdata``, ``tuser``, ``tlast`` and ``tvalid``,
 and the ``m_axis`` outputs the same four. The 100 ps on ``scan_en`` budgets
 only its own tree across the die. ``rst_n`` has no hold check and at most
-904 ps from the port to the synchronizer.
+813 ps from the port to the synchronizer in both modes (904 ps in release
+1.2).
 
 
 Reset
@@ -466,10 +606,12 @@ Metal-only changes
 ==================
 
 Both levels carry groups of spare cells, so that a logic change can be made
-in metal alone. The tile holds 16 groups and the top 22, each with 14
-spare gates, a spare flop and a tie cell that holds their inputs low. The
-Stanchion-SPF specification, section Spare cells, gives the mix and how it was
-chosen. No change has used the spares in release 1.2.
+in metal alone. The tile holds 18 groups (270 spares and 18 tie cells) and
+the top 24 (360 and 24), each with 14 spare gates, a spare flop and a tie
+cell that holds their inputs low (run ``spare-reach-813``). Release 1.2 held
+16 and 22 groups. The Stanchion-SPF specification, section Spare cells, gives
+the mix and how it was chosen. Every group of release 2.0 is whole, so no
+change has used its spares.
 
 The spare map of each level is in the hand-off folder as
 ``spf_stripe_spares.csv`` and ``spf_fabric_spares.csv``, written from the
@@ -501,6 +643,37 @@ clock tree, so time the change again for hold and skew. The sign-off's frozen
 check shows a change to be metal-only. Its ``[frozen]`` table names the
 released layout as the start and keeps ``base_layers``, which holds only when
 every cell, fill included, stands where it stood.
+
+A spare adds its own delay and the wire to it and back, so a group serves a
+change only within a reach of the endpoints where the change ends. The groups
+of release 2.0 are placed by the reach of each likely change at 813 ps, and
+the floorplan check holds the placed layout to it (run ``spare-reach-813``,
+the Stanchion-SPF specification, section Spare cells). The placed distance
+is the worst that the floorplan check measured, and the margin is the slack
+that an LVT and an SLVT NAND2 spare leave at the reach, at SS.
+
+==================================  ======  ========  ===============
+Level and change                    Reach   Placed    Margin at reach
+==================================  ======  ========  ===============
+Tile, any cell                      20 um   18.7 um   see below
+Tile, saturation flag               10 um   3.5 um    11.4, 18.5 ps
+Top, any cell off the tile row      40 um   38.6 um   see below
+Top, packet check                   40 um   15.3 um   83.2, 98.7 ps
+Top, skip enables, two groups       40 um   16.0 um   8.1, 23.6 ps
+Top, credit count                   10 um   2.6 um    44.9, 52.0 ps
+==================================  ======  ========  ===============
+
+The detour of a NAND2 spare over 2 x 20 um of wire is 62.1 ps (LVT) at SS,
+7.6% of the period, and over 2 x 40 um 111.3 ps. The general reach serves
+only endpoints with more slack than that. In the tile, 18 of 7,600
+endpoints keep less than 62.1 ps, all of them adder results and flags into
+R3, so make a change there from the saturation group of its lane. At the
+top, 104 of 9,586 endpoints keep less than 111.3 ps and need a group within
+20 um, and the ``u_ackq.entry`` registers stand up to about 31 um from their
+nearest group, so whether a change there fits in metal is open. Only the
+NAND2 detour was timed, so a change on a NOR2, AOI21 or OAI21 spare must be
+timed again. The flags of lanes 0 and 1 share one saturation group, which
+holds one change.
 
 
 Estimates from the memory models
