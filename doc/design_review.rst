@@ -315,8 +315,8 @@ The plan of the 1,228.8 MHz grade (813 ps) was read against release 1.2's
 layouts timed at 813 ps (run ``grade-813-baseline``), and findings SG-01 to
 SG-04 come from that reading. Every fix is part of the Stanchion-SPF
 specification, section Speed grade: 1,228.8 MHz, or of the sections it names.
-The covering checks run on the grade's own layouts, which are not built yet,
-so a row stays open until its run is recorded here.
+The covering checks ran on the grade's own layouts (tile DEF SHA-256
+0d94ab57…, top 97e6d9dd…), which ``make-signoff-8`` rebuilt and signed off.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +342,10 @@ so a row stays open until its run is recorded here.
      - the spare endpoint slack (``make spare-endpoint-slack``) and the
        detour timing (``make spare-detour-timing``) at 813 ps on the grade's
        layouts, and the floorplan check against the new reach
-     - open
+     - closed: every case fits in metal at 813 ps (saturation flag 50.0 ps
+       at 10 um, skip enables 119.4 ps at 40 um, drain credit 83.5 ps at
+       10 um, ``spare-reach-813``), and the floorplan check holds each case's
+       reach (``make-signoff-8``)
    * - SG-02
      - At 904 ps the tile's worst path is hold padding under the 600 ps north
        budget, ``rst_n`` to ``enable_r1`` at +6.1 ps through three hold cells
@@ -358,7 +361,10 @@ so a row stays open until its run is recorded here.
      - the baseline run ``grade-813-baseline``, the tile's sign-off at
        813 ps with the new budgets, and flat setup and hold across the nine
        boundaries at 813 ps
-     - open: baseline recorded, the other two not run
+     - closed: tile setup +50.3 ps at SS with the new budgets, north inputs
+       +205.9 ps; across the nine boundaries flat setup keeps 96.9 ps at the
+       budgets and hold +14.0 ps at FF (``grade-813-closure``,
+       ``make-signoff-8``)
    * - SG-03
      - The logic-per-stage rule allows a stage 5% of the period negative at
        placement, 41 ps at 813 ps. On release 1.2's layout at 813 ps the
@@ -371,7 +377,8 @@ so a row stays open until its run is recorded here.
        assignment, with the SLVT cells within their share.
      - the placed tile's timing after threshold assignment, recorded before
        routing
-     - open
+     - closed: +54.7 ps on the adders into R3 at placement, no stage
+       restaged (``grade-813-closure``)
    * - SG-04
      - The grade's plan said that both drop budgets keep about a sixth as
        margin. That holds in the tile (0.65% against about 0.55%), but at the
@@ -380,4 +387,5 @@ so a row stays open until its run is recorded here.
      - The specification states a sixth for the tile and a ninth for the
        top.
      - the IR-drop check of each level at SS on the grade's layouts
-     - open
+     - closed: tile 0.475% against 0.65%, top 1.965% against 2.35%
+       (``make-signoff-8``)

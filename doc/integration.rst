@@ -8,19 +8,18 @@ Stanchion-SPF is handed over as a hardened top level (``spf_fabric``,
 1,228.8 MHz (813 ps). You receive both levels with their layouts, abstracts,
 netlists, parasitics and constraints, the tile's timing models at SS, TT and
 FF, the pin order and the spare map of both levels. This guide describes
-release 2.0, the 1,228.8 MHz grade. Its layouts were built at commit b8c9ee1
-(tile DEF SHA-256 0d94ab57…, top 97e6d9dd…), and the sign-off of each level
-gave ``SIGNOFF PASS`` on them at that commit (run ``grade-813-closure``). The
-release run is ``make-signoff-8``, one ``make signoff`` from a clean checkout
-of the commit that follows.
+release 2.0, the 1,228.8 MHz grade. Both levels are signed off: one ``make
+signoff`` from a clean checkout of commit 31598d9 (run ``make-signoff-8``)
+rebuilt the layouts (tile DEF SHA-256 0d94ab57…, top 97e6d9dd…) and gave
+``SIGNOFF PASS`` for the tile and for the top.
 
 Release 2.0 is closed and timed at 813 ps only. The Stanchion-SPF
 specification, section Speed grade: 1,228.8 MHz, does not claim it for
 904 ps, which release 1.2 serves.
 
 Each figure below names the run record that gave it. Where no run is named,
-the figure is that of the sign-off runs of ``grade-813-closure``, whose
-layouts are the ones handed over. Release 1.2's figures are marked as such
+the figure is that of ``make-signoff-8``, whose layouts are the ones handed
+over. Release 1.2's figures are marked as such
 and come from ``make-signoff-7``.
 
 
@@ -284,7 +283,7 @@ The pitch is the tile width and a 10 um channel, rounded up to the
 Each of the 225 west pins of the tile has its east twin on the same M4 track
 (Pin order, section Format), so an east pin faces its neighbour's west pin
 across the channel and the two connect by a straight M4 wire. The hierarchy
-checks (``make check-hier``) on the layouts of ``grade-813-closure`` found 225
+checks (``make check-hier``) of ``make-signoff-8`` found 225
 of 225 twins on the same track, reading the routed tile against its pin order
 file. The channels hold no logic, only
 the tie cells of unused tile inputs and a few clock buffers. In run ``fabric-clock-tree`` every east pin of tiles 0 to 6
@@ -313,8 +312,8 @@ TT      147.7 ps     170.3 ps     150.2 to 165.5 ps           15.3 ps
 FF      116.6 ps     136.8 ps     117.7 to 132.7 ps           15.0 ps
 ======  ===========  ===========  ==========================  ==========
 
-The clock report is that of ``make stripe-clock-report`` on the tile of
-``grade-813-closure``. It times all 3,674 clocked flops of the routed tile
+The clock report is that of ``make stripe-clock-report`` in
+``make-signoff-8``. It times all 3,674 clocked flops of the routed tile
 from its ``clk`` pin, and names and leaves out the 18 spare flops, whose
 clock pins are tied low. The specification's limits are 250 ps of insertion
 and 60 ps of skew inside a tile, and the SS insertion lies above its target
@@ -408,10 +407,10 @@ differs from this array, the top's drop must be analysed again.
 =========================  =====  ======  ==================  ======================
 Static IR drop at SS       Limit  Drop    Worst at            Run
 =========================  =====  ======  ==================  ======================
-Top, VDD                   2.35%  1.795%  ``u_outbuf_hi``     ``grade-813-closure``
-Top, VSS                   2.35%  1.965%  ``u_outbuf_lo``     ``grade-813-closure``
-Tile, VDD                  0.65%  0.475%  ``clkbuf_leaf_38``  ``grade-813-closure``
-Tile, VSS                  0.65%  0.435%  ``clkbuf_leaf_38``  ``grade-813-closure``
+Top, VDD                   2.35%  1.795%  ``u_outbuf_hi``     ``make-signoff-8``
+Top, VSS                   2.35%  1.965%  ``u_outbuf_lo``     ``make-signoff-8``
+Tile, VDD                  0.65%  0.475%  ``clkbuf_leaf_38``  ``make-signoff-8``
+Tile, VSS                  0.65%  0.435%  ``clkbuf_leaf_38``  ``make-signoff-8``
 =========================  =====  ======  ==================  ======================
 
 Release 1.2 dropped 1.678% (VDD) and 1.812% (VSS) at the top and 0.471% in
@@ -494,7 +493,7 @@ Blocked   cell placement, and routing on M1 to M4
 Allowed   signal wires of the top crossing on M5 to M7
 ========  ===================================================
 
-The hierarchy checks on the layouts of ``grade-813-closure`` found no cell
+The hierarchy checks of ``make-signoff-8`` found no cell
 and no signal net in the region. The top's abstract obstructs M1 to M9 over the whole die but
 leaves the keep-out open on M1 to M4 and on the implant layers, so the
 monitor can be placed there from the abstract. M5 to M9 stay obstructed over
@@ -535,7 +534,7 @@ The west and east maxima add up to more than the period, and a boundary
 still meets setup, because each tile keeps its own side within what the
 other's budget leaves (336 ps on the output side and 346 ps on the input
 side). Flat timing across the nine boundaries is the proof. In the hierarchy
-checks on the layouts of ``grade-813-closure`` the worst flat setup slack
+checks of ``make-signoff-8`` the worst flat setup slack
 across them is 394.3 ps at SS, and 96.9 ps would remain with both sides at
 their whole share.
 
@@ -548,8 +547,7 @@ clock branches and the 8 ps hold uncertainty need, so nothing is added in the
 channels (the Stanchion-SPF specification, section Port budgets). If you
 place the tiles yourself, keep their clock pins within 20 ps of each other at
 every corner, or the sum no longer covers the boundary. The minima are those
-of release 1.2. In the hierarchy checks on the layouts of
-``grade-813-closure`` the worst hold across the nine boundaries is 14.0 ps
+of release 1.2. In the hierarchy checks of ``make-signoff-8`` the worst hold across the nine boundaries is 14.0 ps
 in ``func`` and 13.3 ps in ``shift`` at FF.
 
 Top, in both modes (ps):

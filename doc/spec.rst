@@ -1789,6 +1789,12 @@ new period's synthesis and repair must take the rest with a shorter or faster
 carry path. The power target, rather than the SLVT share (4.6% of the tile's
 cells in release 1.2), is expected to limit how many cells can be swapped.
 
+The first two means closed both levels in one attempt (run
+``grade-813-closure``). Synthesis at 813 ps rebuilt the adders' carry chains,
+and the placed tile read +54.7 ps on the adders into R3 after the threshold
+assignment, with 3.0% of its cells SLVT (2.4% once routed), so no stage was
+restaged and placement was left as it was.
+
 
 References
 ==========

@@ -86,6 +86,12 @@ spare lost some of it to the shorter period (the top's feeder, the tile's
 contexts and result select), since repair works only on paths under its
 margin.
 
+The tile's worst register path is still an adder into ``alu_result_r3``
+(``u_pe4.a_r2[1]`` to ``alu_result_r3[14]``), now 681.4 ps with 677.9 ps of
+logic in 19 cells (13 SLVT, 6 LVT), against 796.4 ps and 24 cells (20 SLVT)
+on release 1.2's layout. Synthesis at 813 ps built a shorter carry path
+rather than swapping more cells.
+
 At placement, after synthesis and the placement repair have set the
 threshold flavours, the tile's worst setup slack is +54.7 ps, on the adders
 into ``alu_result_r3``, and the top's +82.0 ps. The logic-per-stage rule for

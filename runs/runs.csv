@@ -66,3 +66,5 @@ grade-813-baseline,0e3dffb,spf_fabric,timing,32.8,0,11.0,,,,15743,"release 1.2's
 spare-reach-813,b8c9ee1,both,spares,,,,,,,,"layouts 0d94ab57 (tile) and 97e6d9dd (top) at 813 ps, SS: every change case fits in metal; saturation flag 50.0 ps at 10 um (11.4 ps left, LVT), skip enables 119.4 ps at 40 um (8.1 ps left); 104 top endpoints under 111.3 ps; 18 and 24 groups, 1.9% and 2.3% of other cells; floorplan check passed on both"
 grade-813-closure,b8c9ee1,spf_stripe,signoff,50.3,0,5.0,,0,2596,14438,"attempt 1 at 813 ps: budgets 300/440/450 ps and synthesis and repair at 813 ps; signoff --record PASS; SLVT 2.4%; hold cells 530; 8.40 mW; drop 0.475%"
 grade-813-closure,b8c9ee1,spf_fabric,signoff,79.0,0,3.0,,0,2505,15622,"attempt 1 at 813 ps on the tile's new views; signoff --record PASS; SLVT 2.5%; hold cells 596; 119.06 mW; drop 1.965% (VSS); check-hier PASS"
+make-signoff-8,31598d9,spf_stripe,signoff,50.3,0,5.0,0,0,2596.3,14438,"make signoff on a clean clone at 813 ps: 13 passed, 0 open, 0 failed in 37 min 21 s; SIGNOFF PASS (28 passed); 8.40 mW, drop 0.475% VDD and 0.435% VSS"
+make-signoff-8,31598d9,spf_fabric,signoff,79.0,0,3.0,0,0,2505.2,15622,"SIGNOFF PASS (30 passed); 119.06 mW, drop 1.795% VDD and 1.965% VSS"
