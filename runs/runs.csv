@@ -68,3 +68,4 @@ grade-813-closure,b8c9ee1,spf_stripe,signoff,50.3,0,5.0,,0,2596,14438,"attempt 1
 grade-813-closure,b8c9ee1,spf_fabric,signoff,79.0,0,3.0,,0,2505,15622,"attempt 1 at 813 ps on the tile's new views; signoff --record PASS; SLVT 2.5%; hold cells 596; 119.06 mW; drop 1.965% (VSS); check-hier PASS"
 make-signoff-8,31598d9,spf_stripe,signoff,50.3,0,5.0,0,0,2596.3,14438,"make signoff on a clean clone at 813 ps: 13 passed, 0 open, 0 failed in 37 min 21 s; SIGNOFF PASS (28 passed); 8.40 mW, drop 0.475% VDD and 0.435% VSS"
 make-signoff-8,31598d9,spf_fabric,signoff,79.0,0,3.0,0,0,2505.2,15622,"SIGNOFF PASS (30 passed); 119.06 mW, drop 1.795% VDD and 1.965% VSS"
+release-2.0,c6cf2f6,both,release,,,,,0,,,"signoff --release: SIGNOFF PASS at both levels (tile 28, top 30, lock included); make handoff on a clean clone: 21 files and the manifest, LEFs and pin files byte for byte release 1.2's"
