@@ -69,3 +69,5 @@ grade-813-closure,b8c9ee1,spf_fabric,signoff,79.0,0,3.0,,0,2505,15622,"attempt 1
 make-signoff-8,31598d9,spf_stripe,signoff,50.3,0,5.0,0,0,2596.3,14438,"make signoff on a clean clone at 813 ps: 13 passed, 0 open, 0 failed in 37 min 21 s; SIGNOFF PASS (28 passed); 8.40 mW, drop 0.475% VDD and 0.435% VSS"
 make-signoff-8,31598d9,spf_fabric,signoff,79.0,0,3.0,0,0,2505.2,15622,"SIGNOFF PASS (30 passed); 119.06 mW, drop 1.795% VDD and 1.965% VSS"
 release-2.0,c6cf2f6,both,release,,,,,0,,,"signoff --release: SIGNOFF PASS at both levels (tile 28, top 30, lock included); make handoff on a clean clone: 21 files and the manifest, LEFs and pin files byte for byte release 1.2's"
+make-signoff-9,b427cf3,spf_stripe,signoff,50.3,0,5.0,0,0,2596.3,14438,"make signoff on the replaced machine, build/ empty: 13 passed, 0 open, 0 failed in 64 min; DEF 0d94ab57 as released; SIGNOFF PASS (28 passed)"
+make-signoff-9,b427cf3,spf_fabric,signoff,79.0,0,3.0,0,0,2505.2,15622,"DEF 97e6d9dd as released; SIGNOFF PASS (30 passed); 119.06 mW, drop 1.795% VDD and 1.965% VSS"
