@@ -4,6 +4,7 @@ import argparse
 import hashlib
 import json
 import math
+import multiprocessing
 import re
 import sys
 from pathlib import Path
@@ -120,7 +121,16 @@ def read_seed(folder, report):
     return "default"
 
 
-def read_run(folder, root, def_override):
+# Place the clips of one run in parallel; each clip is read on its own.
+def place_clips(clips, columns, rows, jobs):
+    tasks = [(clip, columns, rows) for clip in clips]
+    if jobs <= 1:
+        return [place_clip(*task) for task in tasks]
+    with multiprocessing.Pool(jobs) as pool:
+        return pool.starmap(place_clip, tasks, chunksize=4)
+
+
+def read_run(folder, root, def_override, jobs=1):
     report_path = folder / "report.json"
     if not report_path.is_file():
         raise Unplaced(f"{folder}: no report.json")
@@ -162,20 +172,19 @@ def read_run(folder, root, def_override):
     if len(clips) != counts[0]:
         raise Unplaced(f"{folder}: {len(clips)} window clips, but the check ran on {counts[0]}")
 
-    # place every clip and require a finished deck log for it
-    placed = {}
-    lowest = 1.0
-    for number, clip in enumerate(clips, 1):
+    # require a finished deck log for every clip, then place them
+    for clip in clips:
         log = clip.with_suffix(".log")
         if not log.is_file() or "DECK FINISHED" not in log.read_text():
             raise Unplaced(f"{clip}: the deck log is missing or unfinished")
-        column, row, share = place_clip(clip, columns, rows)
+    placed = {}
+    lowest = 1.0
+    for clip, (column, row, share) in zip(clips, place_clips(clips, columns, rows, jobs)):
         lowest = min(lowest, share)
         if (column, row) in placed:
             raise Unplaced(f"{clip}: same window as {placed[(column, row)].name}")
         placed[(column, row)] = clip
-        if number % 40 == 0:
-            progress(f"  placed {number} of {len(clips)} clips")
+    progress(f"  placed {len(clips)} clips")
 
     violations = report.get("figures", {}).get("drc_violations")
     return {
@@ -207,13 +216,14 @@ def main():
     parser.add_argument("runs", nargs="+", type=Path, help="run folders (signoff --out)")
     parser.add_argument("--root", type=Path, default=Path.cwd(), help="repository the runs were made in")
     parser.add_argument("--def", dest="def_path", help="DEF to take DIEAREA from instead of the report's")
+    parser.add_argument("--jobs", type=int, default=1, help="processes that place the clips")
     args = parser.parse_args()
 
     runs = []
     try:
         for folder in args.runs:
             progress(f"reading {folder}")
-            runs.append(read_run(folder, args.root, args.def_path))
+            runs.append(read_run(folder, args.root, args.def_path, args.jobs))
     except (Unplaced, OSError, ValueError, RuntimeError) as error:
         print(f"error: {error}", file=sys.stderr)
         return 1
