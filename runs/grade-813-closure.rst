@@ -112,8 +112,15 @@ Across a tile boundary at SS the launching tile's output path takes 188.6
 to 189.2 ps, the channel 6.1 to 6.4 ps and the receiving tile's input path
 233.6 to 234.1 ps, against the shares of 336 and 346 ps. With both tiles
 at their budgets, the boundary keeps 96.9 ps at worst. Release 1.2's layouts
-read 38 ps of channel at SS (``grade-813-baseline``); where the difference
-comes from was not looked into.
+read 38 ps of channel at SS (``grade-813-baseline``).
+``scripts/tile_boundary_nets.py`` on both top DEFs (release 1.2's built
+again from commit ffb6b4e on the replaced machine, SHA-256 a9134000… as
+released) found that release 1.2's top had a BUFx2 from design repair (``load_slew``)
+on ``e_cfg_data[25]`` and ``e_cfg_data[26]`` at each of the seven
+boundaries between tiles, 14 nets, and 1,498 nets of wire alone. The
+grade's top has 1,512 nets of wire alone and no cell between two tiles.
+A buffer of that kind would account for a channel of 38 ps; the path of
+that reading was not traced again.
 
 Threshold flavour and leakage
 -----------------------------
@@ -142,13 +149,27 @@ Class                  Tile 1.2   Tile 2.0   Top 1.2    Top 2.0
 =====================  =========  =========  =========  =========
 Scan inputs            39         47         41         40
 Data inputs            483        477        426        393
-Memory inputs          0          0          41         54
+Memory inputs          0          0          37         54
 Output ports           20         3          0          0
-Other                  12         3          41         109
+Other                  12         3          45         109
 Total                  554        530        549        596
 =====================  =========  =========  =========  =========
 
-The grade's targets are 692 in the tile and 686 at the top.
+The grade's targets are 692 in the tile and 686 at the top. Release 1.2's
+top column reads 37 memory-input and 45 other hold cells from
+``make hold-report`` on its DEF built again from commit ffb6b4e (SHA-256
+a9134000…, as released); the records of release 1.2's spares and of
+release 2.0 had 41 and 41, with the same total, until this reading
+corrected them. The class ``other`` holds cells whose chain ends at a
+logic gate. ``scripts/hold_other_ends.py`` shows where those lead. At the
+grade's top the 109 cells have 121 ends: 101 inverters that drive a
+memory's write data (86 of them ``u_outbuf_lo``'s), 18 OAI22x1 gates into
+``u_drain.entry_cond`` and 2 gates before buffers. In release 1.2 the 45
+cells had 46 ends, 44 of them such inverters. Hold repair at the memories'
+write data therefore grew from 37 cells at the memory pins and 44
+inverters to 54 cells and 101 inverters. Why the output buffer's write
+data needs more hold padding at 813 ps was not looked into; the memories'
+write hold at FF is +12.3 ps at worst (``make-signoff-8``).
 
 Power on the sign-off workload at SS, by group from the sign-off's instance
 table (``scripts/power_groups.py``), in mW with leakage beside it:

@@ -121,8 +121,8 @@ Top SLVT cells                          638 (4.1%)              389 (2.5%)
 Top spares and their tie cells          330 and 22              360 and 24
 Top hold cells at data inputs           426                     393
 … at scan inputs                        41                      40
-… at memory inputs                      41                      54
-… at output ports, other                41                      109
+… at memory inputs                      37                      54
+… at output ports, other                45                      109
 Top power, tiles and 3 mW a memory      110.60 mW               119.06 mW
 … memories' models                      21.367                  23.664
 … spares                                0.003                   0.004

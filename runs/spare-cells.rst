@@ -131,7 +131,7 @@ Tile setup at SS, hold at FF, SS   +28.2, +3.5, +16.8   +6.1, +5.3, +12.0
 Tile utilization                   62.2%                62.8%
 Top cells: logic, clock, hold      14,796, 169, 926     14,993, 201, 549
 Top spares and their tie cells     none                 330 and 22
-Top hold cells: D, SI, memory      376, 291, 67, 192    426, 41, 41, 41
+Top hold cells: D, SI, memory      376, 291, 67, 192    426, 41, 37, 45
 inputs, other
 Top power: memories, total         21.38, 110.62 mW     21.37, 110.60 mW
 Top IR drop, VDD and VSS           1.6695%, 1.823%      1.6778%, 1.8116%
