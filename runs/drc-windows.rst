@@ -17,6 +17,71 @@ failed as it should on an empty folder (exit 1), and in trials on the
 release 1.0 runs on a folder without the drc check and on a clip moved off
 the grid.
 
+Release 2.0
+-----------
+
+The runs read the layouts of ``make-signoff-9`` (tile DEF sha256 0d94ab57…,
+top DEF 97e6d9dd…), which are release 2.0's byte for byte, built again on
+the replaced machine. Draws that had run on the same layouts before the
+machine was replaced (the top at 688 windows after 16 draws) were lost with
+its build folder and are not counted. Every run passed with no violation.
+The default draws are those of ``make-signoff-9``. Each other seed ran with
+``signoff run signoff/LEVEL.toml --only drc -j N --seed N --out DIR`` and
+its own folder: the tile's at ``-j 2``, the top's four at a time at ``-j 4``
+or ``-j 3``, beside the sign-off and other runs, so their times say little;
+each top draw took 1,611.6 to 3,930.8 s in the check. ``runs/drc-windows-2.0/``
+holds the script's output for both levels, with every draw's windows and the
+number of draws that covered each window.
+
+=====  ==========================================  =========================
+Level  Draws                                       Union
+=====  ==========================================  =========================
+tile   default, seeds 1 to 4                       48 of 48 windows, 100%
+top    default and 20 seeds (listed below)         743 of 800 windows, 93.0%
+=====  ==========================================  =========================
+
+The tile's default draw took 36 windows, seed 1 added 8, seed 2 three, seed
+3 none and seed 4 the last one, as on release 1.2's layouts.
+
+The top's seeds were chosen from their clips. The check writes every clip of
+its draw before the deck runs on any, so each candidate seed was started
+alone at ``-j 1`` and stopped once its 160 clips stood, about three minutes
+in, and ``scripts/drc_draw_preview.py`` placed the clips on the window grid.
+Seeds 1 to 73, 75, 77, 79, 102 to 107 and 109 were read so, and the full
+draws took them in order of the windows each added to those drawn before.
+A stopped run counts for nothing: the union holds only the full runs that
+``scripts/drc_windows.py`` read, each with a finished deck log on every
+clip. The union grew by draw as follows (new windows, then the union):
+
+=======  =====  =====  =======  =====  =====  =======  =====  =====
+Draw     New    Union  Draw     New    Union  Draw     New    Union
+=======  =====  =====  =======  =====  =====  =======  =====  =====
+default  160    160    40       32     518    57       13     674
+1        83     243    39       33     551    24       16     690
+2        54     297    34       28     579    52       16     706
+3        55     352    107      25     604    59       12     718
+105      50     402    30       19     623    45       9      727
+42       50     452    31       20     643    109      8      735
+21       34     486    46       18     661    51       8      743
+=======  =====  =====  =======  =====  =====  =======  =====  =====
+
+No three seeds in a row added nothing, so the help was not needed to explain
+a stall. The command's help says only that a die of over 36 windows is
+checked on 36 of them or a fifth, whichever is more. The draw is not uniform
+over the top: over the 84 draws read from their clips, a window over the
+tile row came up in 9.6% of draws and one in the strip south of it in 7.1%,
+against 42% to 48% in the west and east columns and 34% in the north strip
+(a window counted by its centre; the tile row spans x 70.8 to 447.8 um and
+y 28.1 to 142.6 um). Together those 84 draws take 799 of the 800 windows;
+the one that none of them took lies over the tile row.
+
+The 57 windows left were not checked, because the session's time ran out
+while the draws went on: 42 over the tile row, 10 in the south strip, two
+in each column and one in the north strip (listed in
+``runs/drc-windows-2.0/spf_fabric.txt``). The last draws still added 8 to
+12 windows each, and the seeds read from their clips hold all but one of
+the 57.
+
 Release 1.2
 -----------
 

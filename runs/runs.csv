@@ -71,3 +71,5 @@ make-signoff-8,31598d9,spf_fabric,signoff,79.0,0,3.0,0,0,2505.2,15622,"SIGNOFF P
 release-2.0,c6cf2f6,both,release,,,,,0,,,"signoff --release: SIGNOFF PASS at both levels (tile 28, top 30, lock included); make handoff on a clean clone: 21 files and the manifest, LEFs and pin files byte for byte release 1.2's"
 make-signoff-9,b427cf3,spf_stripe,signoff,50.3,0,5.0,0,0,2596.3,14438,"make signoff on the replaced machine, build/ empty: 13 passed, 0 open, 0 failed in 64 min; DEF 0d94ab57 as released; SIGNOFF PASS (28 passed)"
 make-signoff-9,b427cf3,spf_fabric,signoff,79.0,0,3.0,0,0,2505.2,15622,"DEF 97e6d9dd as released; SIGNOFF PASS (30 passed); 119.06 mW, drop 1.795% VDD and 1.965% VSS"
+drc-windows-2.0,b427cf3,spf_stripe,drc,,,,,0,,,"default and seeds 1-4 on make-signoff-9's layout (DEF 0d94ab57): 48 of 48 windows, every draw passing"
+drc-windows-2.0,b427cf3,spf_fabric,drc,,,,,0,,,"default and 20 seeds chosen from their clips (DEF 97e6d9dd): 743 of 800 windows (93.0% of the die), every draw passing; 57 left, 42 over the tile row"
