@@ -86,21 +86,38 @@ hold-report: $(BUILD_DIR)/spf_stripe/6_final.def $(BUILD_DIR)/spf_fabric/6_final
 
 .PHONY: hold-report
 
-# Delay that a spare NAND2 adds at SS with its wire to and from the logic,
-# for the reach in the specification's section Spare cells
+# Delay that spare cells add with their wire to and from the logic, for the
+# reach in the specification's section Spare cells: each spare kind alone, two
+# spares of one group in a row, and spare inputs added to a shared net. Each
+# wire is timed late at SS and early at FF, the two runs side by side.
 SPARE_DETOUR_DIR := $(BUILD_DIR)/spares
 SPARE_DETOUR_WIRES := 0 5 10 20 40 50
 SPARE_STA ?= sta -no_init -no_splash -threads 1 -exit
 
-spare-detour-timing: scripts/spares/spare_path.v scripts/spares/spare_path.tcl scripts/spares/wire_spef.py
-	@rm -rf $(SPARE_DETOUR_DIR) && mkdir -p $(SPARE_DETOUR_DIR)
-	@for wire in $(SPARE_DETOUR_WIRES); do \
-	  python3 scripts/spares/wire_spef.py $$wire $(SPARE_DETOUR_DIR)/wire_$$wire.spef || exit 1; \
-	  SPARE_WIRE_UM=$$wire SPARE_WIRE_SPEF=$(SPARE_DETOUR_DIR)/wire_$$wire.spef \
-	    $(SPARE_STA) scripts/spares/spare_path.tcl > $(SPARE_DETOUR_DIR)/wire_$$wire.log 2>&1 || exit 1; \
-	  grep -h '^wire' $(SPARE_DETOUR_DIR)/wire_$$wire.log | tee -a $(SPARE_DETOUR_DIR)/detour.rpt; \
-	done
-	@test $$(grep -c '^wire' $(SPARE_DETOUR_DIR)/detour.rpt) -eq 12
+# Time one wire at one corner: $(call spare_detour_run,CORNER,LIBS,PATH_DELAY)
+define spare_detour_run
+SPARE_LIBS="$(2)" SPARE_PATH_DELAY=$(3) SPARE_WIRE_UM=$$wire SPARE_NETLIST=$(SPARE_DETOUR_DIR)/spare_shapes.v \
+	  SPARE_SHAPES=$(SPARE_DETOUR_DIR)/shapes.txt SPARE_WIRE_SPEF=$(SPARE_DETOUR_DIR)/wire_$$wire.spef \
+	  $(SPARE_STA) scripts/spares/spare_path.tcl > $(SPARE_DETOUR_DIR)/$(1)_wire_$$wire.log 2>&1
+endef
+
+spare-detour-timing: scripts/spares/detour_shapes.py scripts/spares/spare_path.tcl scripts/spares/detour_table.py
+	@mkdir -p $(SPARE_DETOUR_DIR)
+	@rm -f $(SPARE_DETOUR_DIR)/spare_shapes.v $(SPARE_DETOUR_DIR)/shapes.txt $(SPARE_DETOUR_DIR)/wire_*.spef \
+	  $(SPARE_DETOUR_DIR)/*_wire_*.log $(SPARE_DETOUR_DIR)/wire_*.log $(SPARE_DETOUR_DIR)/detour.rpt \
+	  $(SPARE_DETOUR_DIR)/detour_table.txt
+	python3 scripts/spares/detour_shapes.py --wires $(SPARE_DETOUR_WIRES) --out $(SPARE_DETOUR_DIR)
+	@status=0; \
+	for wire in $(SPARE_DETOUR_WIRES); do \
+	  echo "spare-detour-timing: 2 x $$wire um, late at SS and early at FF"; \
+	  $(call spare_detour_run,ss,$$SLOW_LIBS,max) & late=$$!; \
+	  $(call spare_detour_run,ff,$$FAST_LIBS,min) & early=$$!; \
+	  wait $$late || { echo "spare-detour-timing: SS run of $$wire um failed"; status=1; }; \
+	  wait $$early || { echo "spare-detour-timing: FF run of $$wire um failed"; status=1; }; \
+	done; \
+	python3 scripts/spares/detour_table.py --dir $(SPARE_DETOUR_DIR) --wires $(SPARE_DETOUR_WIRES) \
+	  --out $(SPARE_DETOUR_DIR)/detour_table.txt || status=1; \
+	exit $$status
 
 .PHONY: spare-detour-timing
 

@@ -1,43 +1,51 @@
-# Spare detour at SS
+# Spare detour at one corner
 
-foreach lib $::env(SLOW_LIBS) {
+foreach lib $::env(SPARE_LIBS) {
   read_liberty $lib
 }
-read_verilog scripts/spares/spare_path.v
-link_design spare_path
+read_verilog $::env(SPARE_NETLIST)
+link_design spare_shapes
 
 create_clock -name clk -period 813
 set_input_delay 0 -clock clk [all_inputs]
 set_output_delay 0 -clock clk [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
-set_case_analysis 1 [get_ports {b_n b_l b_sl}]
+set_case_analysis 1 [get_ports hi_*]
+set_case_analysis 0 [get_ports lo_*]
+
+# Derate as the interface constraints do
+set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Read the wires of this run; a run without them times the gates alone
-set wire $::env(SPARE_WIRE_UM)
-if {$wire ne "0"} {
-  read_spef $::env(SPARE_WIRE_SPEF)
+read_spef $::env(SPARE_WIRE_SPEF)
+
+# Arrival at the far load's output: the latest of both edges for max, the
+# earliest for min
+set delay $::env(SPARE_PATH_DELAY)
+if {$delay ni {max min}} {
+  puts "spare_path FAIL: path delay $delay is neither max nor min"
+  exit 1
+}
+proc arrival {path delay} {
+  set paths [find_timing_paths -from [get_ports a_$path] -to [get_ports y_$path] \
+    -path_delay $delay -group_path_count 4 -endpoint_path_count 4]
+  if {[llength $paths] != 2} {
+    puts "spare_path FAIL: $path has [llength $paths] $delay paths, not one per edge"
+    exit 1
+  }
+  set times [lmap timing_path $paths {sta::time_sta_ui [$timing_path data_arrival_time]}]
+  return [tcl::mathfunc::$delay {*}$times]
 }
 
-# Arrival at the far load's output, worst of both edges
-proc arrival {flavour} {
-  set worst 0
-  foreach path [find_timing_paths -from [get_ports a_$flavour] -to [get_ports y_$flavour] -path_delay max -group_path_count 2 -endpoint_path_count 2] {
-    set worst [expr {max($worst, [sta::time_sta_ui [$path data_arrival_time]])}]
-  }
-  return $worst
+set shapes [open $::env(SPARE_SHAPES)]
+set paths [lmap line [split [string trim [read $shapes]] "\n"] {lindex [split $line "\t"] 0}]
+close $shapes
+set reference [arrival [lindex $paths 0] $delay]
+foreach path [lrange $paths 1 end] {
+  set time [arrival $path $delay]
+  puts [format "detour %s %s wire %s arrival %.6f reference %.6f added %.6f" \
+    $path $delay $::env(SPARE_WIRE_UM) $time $reference [expr {$time - $reference}]]
 }
-
-set direct [arrival n]
-foreach flavour {l sl} {
-  set with_spare [arrival $flavour]
-  puts [format "wire %s um per net, gate %-2s: arrival %.1f ps, without spare %.1f ps, added %.1f ps" \
-    $wire $flavour $with_spare $direct [expr {$with_spare - $direct}]]
-}
-foreach flavour {l sl} {
-  foreach edge {rise fall} {
-    report_checks -path_delay max -from [get_ports a_$flavour] -${edge}_through [get_pins u_${flavour}_gate/Y] \
-      -to [get_ports y_$flavour] -fields {slew cap input_pins} -digits 2
-  }
-}
+puts "spare_path: [llength $paths] paths timed"
