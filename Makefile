@@ -28,3 +28,4 @@ include scripts/checks.mk
 include scripts/hier.mk
 include formal.mk
 include signoff.mk
+include eco/trials.mk

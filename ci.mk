@@ -10,7 +10,7 @@ CI_TILE_VIEWS := $(BUILD_DIR)/spf_fabric/views
 # constraint and supply checks, equivalence of the placed tile, the top through
 # placement, early sign-off of both levels, the floorplan and spare targets of both
 # levels and a scan shift of the placed tile, and the four-state reset check of
-# both levels
+# both levels, and lint of every spare trial's patched RTL
 ci:
 	scripts/run_steps.sh $(CI_DIR) \
 	  "stripe-function=signoff run signoff/spf_stripe.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/stripe_function" \
@@ -19,6 +19,7 @@ ci:
 	  "stripe-equiv=$(MAKE) stripe-equiv" \
 	  "stripe-scan-shift=$(MAKE) check-scan-stripe" \
 	  "four-state-reset=$(MAKE) check-xprop" \
+	  "spare-patches=$(MAKE) spare-patch-check" \
 	  "fabric-place=$(MAKE) fabric-place $(CI_TILE_VIEWS)/spf_stripe_tt.lib fabric-check-floorplan FABRIC_TILE_VIEWS=$(CI_TILE_VIEWS)" \
 	  "fabric-early=signoff run signoff/spf_fabric.toml --early $(BUILD_DIR)/spf_fabric/3_place.def -D tile_views=$(CI_TILE_VIEWS) --out $(CI_DIR)/fabric_early"
 

@@ -157,7 +157,10 @@ def read_run(folder, root, def_override, jobs=1):
     else:
         raise Unplaced(f"{report_path}: expected one DEF among the inputs, found {len(def_inputs)}")
     def_hash = sha256(def_path)
-    if def_inputs and report["inputs"][def_inputs[0]] != def_hash:
+    recorded = [name for name in def_inputs if Path(name) == Path(def_override)] if def_override else []
+    if not recorded:
+        recorded = def_inputs[:1]
+    if recorded and report["inputs"][recorded[0]] != def_hash:
         raise Unplaced(f"{def_path}: sha256 differs from the one the run recorded")
 
     x0, y0, x1, y1 = read_die(def_path)

@@ -1,0 +1,31 @@
+# Register added in one lane, made in metal
+
+include = "signoff/eco/spf_stripe_trial.toml"
+name = "spf_stripe"
+
+[vars]
+case = "added_register"
+stage = "7_trial"
+
+# the released routed layout of the level
+[frozen]
+start = "build/spf_stripe/6_final.def"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_g16_dffhqn_l0"]
+reason = "the spare flop joins a leaf of gclk_r4, and is a new sink of the tree"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

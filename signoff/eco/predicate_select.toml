@@ -1,0 +1,29 @@
+# Predicate select at R5 of one element, made in metal
+
+include = "signoff/eco/spf_stripe_trial.toml"
+name = "spf_stripe"
+
+[vars]
+case = "predicate_select"
+stage = "7_trial"
+
+# the released routed layout of the level
+[frozen]
+start = "build/spf_stripe/6_final.def"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
