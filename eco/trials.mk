@@ -49,7 +49,8 @@ trial_released = @mkdir -p $(TRIAL_DIR)/$(1); for file in $(TRIAL_RELEASED); do 
 .PRECIOUS: $(TRIAL_DIR)/%/tile/6_final.odb \
   $(TRIAL_DIR)/%/tile/views/spf_stripe_ss.lib $(TRIAL_DIR)/%/tile/views/spf_stripe_tt.lib $(TRIAL_DIR)/%/tile/views/spf_stripe_ff.lib \
   $(TRIAL_DIR)/%/rtl.stamp $(TRIAL_DIR)/%/synth/1_synth.v $(TRIAL_DIR)/%/7_wired.def \
-  $(TRIAL_DIR)/%/7_trial.odb $(TRIAL_DIR)/%/7_trial.def $(TRIAL_DIR)/%/7_trial.v $(TRIAL_DIR)/%/7_trial.gds
+  $(TRIAL_DIR)/%/7_trial.odb $(TRIAL_DIR)/%/7_trial.def $(TRIAL_DIR)/%/7_trial.v $(TRIAL_DIR)/%/7_trial.gds \
+  $(TRIAL_DIR)/%/masks.txt $(TRIAL_DIR)/%/paths.txt $(TRIAL_DIR)/%/drc_seed.stamp $(TRIAL_DIR)/%/7_unwired.def
 
 # Patched copy of the RTL and its design file
 $(TRIAL_DIR)/%/rtl.stamp: eco/%/rtl.patch $(wildcard $(RTL_DIR)/*.sv $(RTL_DIR)/macros/*)
@@ -91,25 +92,36 @@ spare-wired-%: $(TRIAL_DIR)/%/7_wired.def $(TRIAL_DIR)/%/synth/1_synth.v
 	signoff run signoff/eco/$*.toml -D stage=7_wired -j $(TRIAL_SIGNOFF_THREADS) --only equiv,rtl,structure \
 	  --out $(TRIAL_DIR)/$*/signoff_wired
 
-# Sign-off of one trial
-spare-trial-%: $(TRIAL_DIR)/%/7_trial.gds $(TRIAL_DIR)/%/synth/1_synth.v
+# Sign-off of one trial. Each judging step leaves a .pass file only when it
+# passes, so that make runs again what failed or changed.
+$(TRIAL_DIR)/%/signoff.pass: $(TRIAL_DIR)/%/7_trial.gds $(TRIAL_DIR)/%/synth/1_synth.v \
+  signoff/eco/%.toml signoff/eco/$$(call trial_level,$$*)_trial.toml
+	@rm -f $@
 	signoff run signoff/eco/$*.toml -j $(TRIAL_SIGNOFF_THREADS) \
 	  --only $(if $(call trial_is_tile,$*),$(TRIAL_CHECKS),$(TRIAL_CHECKS_TOP)) \
 	  --out $(TRIAL_DIR)/$*/signoff 2>&1 | tee $(TRIAL_DIR)/$*/signoff.log
+	echo "signoff run signoff/eco/$*.toml --only $(if $(call trial_is_tile,$*),$(TRIAL_CHECKS),$(TRIAL_CHECKS_TOP))" \
+	  > $(TRIAL_DIR)/$*/signoff/command.txt
 	-signoff run signoff/eco/$*.toml -j $(TRIAL_SIGNOFF_THREADS) --only frozen,placement,goals \
 	  --out $(TRIAL_DIR)/$*/signoff_goals 2>&1 | tee $(TRIAL_DIR)/$*/signoff_goals.log
+	touch $@
+
+spare-trial-%: $(TRIAL_DIR)/%/signoff.pass
+	@grep -h '^SIGNOFF' $(TRIAL_DIR)/$*/signoff.log
 
 # Every trial: its sign-off, the slack of its changed paths, its masks and the
 # DRC of the windows they touch, the fault that leaves its wiring out, and for
 # the saturation case the top's hierarchy checks on the changed tile's views.
-# Each step runs even when an earlier one fails, and the summary counts them.
-spare-trials:
-	scripts/run_steps.sh $(TRIAL_DIR)/summary \
-	  $(foreach case,$(SPARE_CASES),"$(case)-signoff=$(MAKE) spare-trial-$(case)" \
-	    "$(case)-paths=$(MAKE) $(TRIAL_DIR)/$(case)/paths.txt" \
-	    "$(case)-drc=$(MAKE) spare-drc-$(case)" \
-	    "$(case)-fault=$(MAKE) spare-fault-$(case)") \
-	  "saturation-hierarchy=$(MAKE) spare-trial-hier-saturation"
+# Run it with -k, and with -j for trials side by side; the summary lists each
+# step that has passed.
+TRIAL_STEPS := $(foreach case,$(SPARE_CASES),$(addprefix $(TRIAL_DIR)/$(case)/,signoff.pass paths.txt drc.pass fault.pass)) \
+	$(TRIAL_DIR)/saturation/hier.pass
+
+spare-trials: $(TRIAL_STEPS)
+	@for step in $(TRIAL_STEPS); do \
+	  if [ -e $$step ]; then echo "spare-trials: PASS $$step"; else echo "spare-trials: FAIL $$step"; fi; \
+	done
+	@echo "spare-trials: $(words $(TRIAL_STEPS)) steps passed"
 
 .PHONY: spare-trials
 
@@ -119,10 +131,15 @@ $(TRIAL_DIR)/%/7_unwired.def:
 	$(call trial_released,$*)
 	cp $(BUILD_DIR)/$(call trial_level,$*)/6_final.def $@
 
-spare-fault-%: $(TRIAL_DIR)/%/7_unwired.def $(TRIAL_DIR)/%/synth/1_synth.v
+$(TRIAL_DIR)/%/fault.pass: $(TRIAL_DIR)/%/7_unwired.def $(TRIAL_DIR)/%/synth/1_synth.v signoff/eco/%.toml
+	@rm -f $@
 	! signoff run signoff/eco/$*.toml -D stage=7_unwired -j $(TRIAL_SIGNOFF_THREADS) --only equiv \
 	  --out $(TRIAL_DIR)/$*/signoff_unwired 2>&1 | tee $(TRIAL_DIR)/$*/signoff_unwired.log
 	grep -q '^FAIL  equiv' $(TRIAL_DIR)/$*/signoff_unwired.log
+	touch $@
+
+spare-fault-%: $(TRIAL_DIR)/%/fault.pass
+	@grep -h '^FAIL  equiv' $(TRIAL_DIR)/$*/signoff_unwired.log
 
 # Lint of each patched copy of the RTL
 # The clock gate's cell and the memories take their cycle models. The kit's
@@ -163,8 +180,13 @@ $(TRIAL_DIR)/%/tile/views/spf_stripe_tt.lib: $(TRIAL_DIR)/%/tile/6_final.odb flo
 $(TRIAL_DIR)/%/tile/views/spf_stripe_ff.lib: $(TRIAL_DIR)/%/tile/6_final.odb flow/spf_stripe/views.tcl
 	$(call trial_view,$*,FF,$(FAST_LIBS))
 
-spare-trial-hier-%: $(foreach corner,ss tt ff,$(TRIAL_DIR)/%/tile/views/spf_stripe_$(corner).lib)
+$(TRIAL_DIR)/%/hier.pass: $(foreach corner,ss tt ff,$(TRIAL_DIR)/%/tile/views/spf_stripe_$(corner).lib)
+	@rm -f $@
 	$(MAKE) --no-print-directory check-hier HIER_DIR=$(TRIAL_DIR)/$*/hier HIER_TILE_DIR=$(TRIAL_DIR)/$*/tile
+	touch $@
+
+spare-trial-hier-%: $(TRIAL_DIR)/%/hier.pass
+	@grep -h -e ': PASS' -e ': FAIL' $(TRIAL_DIR)/$*/hier/*.log
 
 # Masks that the trial changes, against the released GDS
 $(TRIAL_DIR)/%/masks.txt: $(TRIAL_DIR)/%/7_trial.gds scripts/gds_layer_diff.py
@@ -180,13 +202,20 @@ $(TRIAL_DIR)/%/drc_seed.stamp: $(TRIAL_DIR)/%/7_trial.gds $$(wildcard eco/$$*/dr
 	for seed in $(call trial_seeds,$*); do \
 	  signoff run signoff/eco/$*.toml -j $(TRIAL_SIGNOFF_THREADS) --only drc --seed $$seed \
 	    --out $(TRIAL_DIR)/$*/drc_seed$$seed > $(TRIAL_DIR)/$*/drc_seed$$seed.log 2>&1; \
+	  echo "signoff run signoff/eco/$*.toml --only drc --seed $$seed" > $(TRIAL_DIR)/$*/drc_seed$$seed/command.txt; \
 	  tail -1 $(TRIAL_DIR)/$*/drc_seed$$seed.log; \
 	done
 	touch $@
 
-spare-drc-%: $(TRIAL_DIR)/%/masks.txt $(TRIAL_DIR)/%/drc_seed.stamp
-	$(PYTHON_EXE) scripts/drc_changed_windows.py --masks $< --def $(TRIAL_DIR)/$*/7_trial.def --jobs 4 $(if $(call trial_is_tile,$*),$(TRIAL_DIR)/$*/signoff) \
+$(TRIAL_DIR)/%/drc.pass: $(TRIAL_DIR)/%/masks.txt $(TRIAL_DIR)/%/drc_seed.stamp $(TRIAL_DIR)/%/signoff.pass
+	@rm -f $@
+	$(PYTHON_EXE) scripts/drc_changed_windows.py --masks $< --def $(TRIAL_DIR)/$*/7_trial.def --jobs 4 \
+	  $(if $(call trial_is_tile,$*),$(TRIAL_DIR)/$*/signoff) \
 	  $(foreach seed,$(call trial_seeds,$*),$(TRIAL_DIR)/$*/drc_seed$(seed)) 2>&1 | tee $(TRIAL_DIR)/$*/drc_windows.log
+	touch $@
+
+spare-drc-%: $(TRIAL_DIR)/%/drc.pass
+	@tail -n 1 $(TRIAL_DIR)/$*/drc_windows.log
 
 # Slack of the changed paths on the trial and on the released layout, with the
 # router's extraction, in each mode at SS and FF
