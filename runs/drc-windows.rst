@@ -37,7 +37,7 @@ number of draws that covered each window.
 Level  Draws                                       Union
 =====  ==========================================  =========================
 tile   default, seeds 1 to 4                       48 of 48 windows, 100%
-top    default and 20 seeds (listed below)         743 of 800 windows, 93.0%
+top    default and 27 seeds (listed below)         778 of 800 windows, 97.3%
 =====  ==========================================  =========================
 
 The tile's default draw took 36 windows, seed 1 added 8, seed 2 three, seed
@@ -53,17 +53,22 @@ A stopped run counts for nothing: the union holds only the full runs that
 ``scripts/drc_windows.py`` read, each with a finished deck log on every
 clip. The union grew by draw as follows (new windows, then the union):
 
-=======  =====  =====  =======  =====  =====  =======  =====  =====
-Draw     New    Union  Draw     New    Union  Draw     New    Union
-=======  =====  =====  =======  =====  =====  =======  =====  =====
-default  160    160    40       32     518    57       13     674
-1        83     243    39       33     551    24       16     690
-2        54     297    34       28     579    52       16     706
-3        55     352    107      25     604    59       12     718
-105      50     402    30       19     623    45       9      727
-42       50     452    31       20     643    109      8      735
-21       34     486    46       18     661    51       8      743
-=======  =====  =====  =======  =====  =====  =======  =====  =====
+=======  =====  =====  =======  =====  =====  =======  =====  =====  =======  =====  =====
+Draw     New    Union  Draw     New    Union  Draw     New    Union  Draw     New    Union
+=======  =====  =====  =======  =====  =====  =======  =====  =====  =======  =====  =====
+default  160    160    40       32     518    57       13     674    36       7      750
+1        83     243    39       33     551    24       16     690    66       6      756
+2        54     297    34       28     579    52       16     706    11       5      761
+3        55     352    107      25     604    59       12     718    79       5      766
+105      50     402    30       19     623    45       9      727    63       4      770
+42       50     452    31       20     643    109      8      735    56       4      774
+21       34     486    46       18     661    51       8      743    7        4      778
+=======  =====  =====  =======  =====  =====  =======  =====  =====  =======  =====  =====
+
+The first 21 draws ran in the session of the release's record, the last
+seven (36 to 7) in the session of the spare-cell trials, in the same greedy
+order from the same clips, one or two at a time at ``-j 3`` beside the
+trials, which took 2,712 to 3,234 s each in the check.
 
 No three seeds in a row added nothing, so the help was not needed to explain
 a stall. The command's help says only that a die of over 36 windows is
@@ -75,12 +80,13 @@ against 42% to 48% in the west and east columns and 34% in the north strip
 y 28.1 to 142.6 um). Together those 84 draws take 799 of the 800 windows;
 the one that none of them took lies over the tile row.
 
-The 57 windows left were not checked, because the session's time ran out
-while the draws went on: 42 over the tile row, 10 in the south strip, two
-in each column and one in the north strip (listed in
-``runs/drc-windows-2.0/spf_fabric.txt``). The last draws still added 8 to
-12 windows each, and the seeds read from their clips hold all but one of
-the 57.
+The 22 windows left were not checked, because the session's time went to
+the spare-cell trials while the draws went on: 19 over the tile row, two in
+the south strip and one in the north strip (listed in
+``runs/drc-windows-2.0/spf_fabric.txt``). The last seven draws still added 4
+to 7 windows each. The draws queued next (35, 10, 69, 19, 47, 32, 106, 15,
+49, 54, 41 and 43, in that order) hold all but one of the 22 in their clips,
+and the one that no screened seed draws lies over the tile row.
 
 Release 1.2
 -----------
