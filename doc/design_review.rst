@@ -12,7 +12,8 @@ written, and every fix is part of the Stanchion-SPF specification. The clock
 gates on the memories' clock pins, an RTL change of release 1.1, were reviewed
 against the requirements and the specification alone, with the change in
 hand, and findings MC-1 to MC-7 come from that review. Findings SG-01 to
-SG-04 concern the 1,228.8 MHz speed grade and stand in a section of their own.
+SG-04 concern the 1,228.8 MHz speed grade, and ST-01 to ST-05 the spare cells
+and a planned functional change, each in a section of their own.
 
 The Status column gives the result of the covering test or run. Testbench
 results are those of commit 8afc75a, where both testbenches pass all their
@@ -389,3 +390,107 @@ The covering checks ran on the grade's own layouts (tile DEF SHA-256
      - the IR-drop check of each level at SS on the grade's layouts
      - closed: tile 0.475% against 0.65%, top 1.965% against 2.35%
        (``make-signoff-8``)
+
+
+Review of the planned functional change and the spare cells
+===========================================================
+
+A change of the skip rule was planned as the first real use of the spares:
+the condition bits leaving stripe 7 would have counted as consumed, made in
+metal on release 2.0's top. It was read against the budgets, the released
+RTL, the model and the spare plan, and findings ST-01 to ST-05 come from that
+reading. The change was withdrawn (ST-05), and the function stays release
+2.0's. ST-01 and ST-02 hold for the spare plan itself and are covered by the
+spare-cell trials, which carried out each of the specification's eight
+change cases as a metal-only ECO on release 2.0's routed databases (run
+``spare-trials``, the specification, section Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - ST-01
+     - Each bit of the skip controller needs ``mask_start`` OR its next
+       value. Built from a NOR2 and an inverter, or a NAND2 with both inputs
+       inverted, eight bits take 8 NOR2 and 8 inverters, or 8 NAND2 and 9
+       inverters, against the 8 NAND2 (2 SLVT), 4 NOR2 and 6 inverters of the
+       two neighbouring groups. Every case's count rests on gate polarities
+       that no run had read in the released netlists.
+     - high
+     - Each case is mapped on the released netlist's cones and flop
+       polarities before its trial. An XOR2 serves as an OR where its inputs
+       are never 1 together. A case that does not fit corrects the spare mix
+       or the groups' places, and both levels are built again.
+     - the mapping of each case and its trial: equivalence of the wired
+       netlist with the patched RTL
+     - closed: every case fits its groups. The skip enables take 8 NAND2 and
+       no spare inverter, since the inverted next value and an inverted
+       ``mask_start`` exist; the other seven cases take 1 to 6 spares
+       (``spare-trials``)
+   * - ST-02
+     - The skip enables keep 119.4 ps at 813 ps, and one LVT NAND2 at
+       2 x 40 um costs 111.3 ps, which leaves 8.1 ps. A second stage costs
+       about 10 ps more, and the NOR2, XOR2, AOI21 and OAI21 spares and the
+       load added to a shared net such as ``mask_start`` were never timed, so
+       a two-stage case fits only in groups within about 16 um.
+     - medium
+     - Every spare kind, two stages in a row and a shared net's added load
+       are timed. Each case's real mapping is timed on its routed trial, at
+       SS for setup and at FF and SS for hold.
+     - ``make spare-detour-timing``, and the slack of each trial's changed
+       paths against the release
+     - closed: every case's changed paths keep positive slack on its
+       routed trial; the skip enables, the narrowest, keep 87.3 ps at SS
+       with eight NAND2 spares at up to 14 um, and hold at FF moves by
+       3.1 ps at most (``spare-trials``). Two stages and a NOR2 at 40 um
+       would take 119.5 to 138.3 ps (``make spare-detour-timing``), so the
+       skip enables' 40 um reach holds only for NAND2 spares through their
+       faster input
+   * - ST-03
+     - The top's case generator asserts the masks of the current rule. Under
+       the new rule program A with request 0xC0 gives 0x7F where it expects
+       0x3F, and the specification's example gives 0xFF where it expects
+       0xB7, so generation would stop. With the demand set starting full, every
+       directed skip program gives the same mask with or without the
+       ``consumes`` term, so a mutant that drops it would survive.
+     - medium
+     - Withdrawn with the change. A later change of the rule re-derives the
+       directed programs and adds a case in which a later stripe ends a
+       lane, a middle stripe consumes it and an earlier requested stripe
+       sets it.
+     - none, since the change was not made
+     - withdrawn
+   * - ST-04
+     - The DRC check draws 160 of the top's 800 windows a seed, 27 to 65
+       minutes a draw, and release 2.0's 21 draws left 57 windows unchecked,
+       so a window that holds a changed wire might never be drawn.
+     - low
+     - The windows that hold changed shapes come from a layer-by-layer
+       comparison of the trial's GDS with the released one, rerouted nets
+       included, and the seeds that draw them are chosen from their clips.
+     - each trial's DRC record (``scripts/gds_layer_diff.py``,
+       ``scripts/drc_changed_windows.py``)
+     - closed: every trial's changed shapes lie in metal and via masks
+       only, in 3 to 9 windows a case, and each of them was drawn by a
+       passing DRC run with no violation: the tile's default draw and seeds
+       2, 3 and 4, and the top's seeds 69 and 40, chosen from the release's
+       clips (``spare-trials``)
+   * - ST-05
+     - In the specification's example (request 0x4C) all three requested
+       skips would be refused, and a refused skip changes ``m_axis_tdata``
+       as well, because the stripe's data elements then run. A skip request
+       already changes the data lanes by design, so counting the condition
+       bits as consumed would protect one output field and not the other,
+       and a program could not keep its skip.
+     - high
+     - The change is withdrawn, and the function stays release 2.0's. The
+       spares are exercised by a metal-only trial of every case instead.
+     - no run needed
+     - withdrawn
+

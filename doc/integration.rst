@@ -608,8 +608,9 @@ in metal alone. The tile holds 18 groups (270 spares and 18 tie cells) and
 the top 24 (360 and 24), each with 14 spare gates, a spare flop and a tie
 cell that holds their inputs low (run ``spare-reach-813``). Release 1.2 held
 16 and 22 groups. The Stanchion-SPF specification, section Spare cells, gives
-the mix and how it was chosen. Every group of release 2.0 is whole, so no
-change has used its spares.
+the mix and how it was chosen. Every group of release 2.0 is whole in the
+released layouts. Each likely change has been tried in metal on copies of
+them (see `Tried change cases`_).
 
 The spare map of each level is in the hand-off folder as
 ``spf_stripe_spares.csv`` and ``spf_fabric_spares.csv``, written from the
@@ -624,23 +625,124 @@ Column                     Contents
 ``cell``                   library cell
 ``x_um``, ``y_um``         lower-left corner of the cell in the DEF, in um
 ``orientation``            orientation in the routed DEF
+``trial``                  change case whose trial takes the spare, if any
 =========================  =====================================================
 
-A metal-only change may alter the routing layers, M2 to M9, and the vias
-between them and to M1, V1 to V8. The router starts at M2, so M1 and V0 hold
-only the cells' own shapes and stay as released, as do wells, diffusion, poly,
-gate cut, the threshold implants and the contacts to diffusion and gate. The eight
-tiles are instances of one cell, so a change to the tile changes all eight at
-once, and the tile's map gives the spares of every instance in the tile's own
-coordinates.
+A metal-only change may alter the routing layers, M2 to M9, the vias between
+them and to M1, V1 to V8, and M1 where a via lands on a cell's pin. Wells,
+diffusion, poly, gate cut, the threshold implants, the contacts to diffusion
+and gate, and V0 stay as released. The eight tiles are instances of one cell,
+so a change to the tile changes all eight at once, and the tile's map gives
+the spares of every instance in the tile's own coordinates.
 
-You make the change as a scripted ECO on the routed database of the level. It
-takes the spares' inputs off the group's tie net, connects them and reroutes
-only the nets that it touches. A spare flop also needs its clock pin on the
-clock tree, so time the change again for hold and skew. The sign-off's frozen
-check shows a change to be metal-only. Its ``[frozen]`` table names the
-released layout as the start and keeps ``base_layers``, which holds only when
-every cell, fill included, stands where it stood.
+Tried change cases
+------------------
+
+Each of the specification's eight change cases has been carried out as a
+metal-only ECO on release 2.0's routed databases and judged by the sign-off
+(run ``spare-trials``). A real change starts from the nearest tried case.
+The Stanchion-SPF specification, section Spare cells, gives each case's
+mapping in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Level, groups
+     - Spares
+     - Pins moved
+     - Masks
+     - Setup slack at SS, release and trial
+   * - ``saturation``: SHR saturates on a lost sign bit, element 7
+     - tile, ``spare_g15``
+     - 3 NAND2, NOR2, INV, DFF
+     - 1
+     - M1 to M6, V1 to V5
+     - 56.1, 56.6 ps
+   * - ``predicate_select``: a compare element passes its lane, element 5
+     - tile, ``spare_g11``
+     - NAND2, NOR2
+     - 1
+     - M1 to M6, V1 to V5
+     - 214.3, 210.2 ps
+   * - ``predicate_two_bits``: the lane condition must match the sense too,
+       element 1
+     - tile, ``spare_g02``
+     - 2 XOR2, OAI21
+     - 1
+     - M1 to M6, V1 to V5
+     - 372.4, 315.9 ps
+   * - ``added_register``: the condition output takes the previous row's
+       compare, element 1
+     - tile, ``spare_g16``
+     - INV, DFF
+     - 1
+     - M1 to M5, V1 to V4
+     - 519.3, 519.4 ps
+   * - ``context_decode``: the enable drops from context 5 up
+     - tile, ``spare_g03``
+     - NAND2, INV
+     - 1
+     - M1 to M6, V1 to V5
+     - 125.8, 107.2 ps
+   * - ``packet_check``: RANGE also rejects slot 5
+     - top, ``spare_g00``
+     - OAI21
+     - 4
+     - M1 to M7, V1 to V6
+     - 85.0, 84.0 ps
+   * - ``skip_enables``: every ``demand`` bit is set on ``mask_start``
+     - top, ``spare_g01``, ``spare_g02``
+     - 8 NAND2, 2 of them SLVT
+     - 16
+     - M1 to M7, V1 to V6
+     - 119.4, 87.3 ps
+   * - ``drain_credit``: a row is read only under two rows in the stage
+     - top, ``spare_g03``
+     - NOR2, 2 INV, AOI21
+     - 2
+     - M1 to M7, V1 to V6
+     - 83.5, 83.7 ps
+
+Slack is the worst over the endpoints reached through the nets that the case
+touches, on the router's extraction. Hold at FF moved by 3.1 ps at most, and
+both levels' worst slacks stayed release 2.0's. Each routing stage took 17 to
+27 s.
+
+A case lives in ``eco/<case>/``: ``rtl.patch`` holds the RTL change, which
+make applies to a copy of ``rtl/`` in ``build/eco/<case>/rtl/``, and
+``wiring.tcl`` wires the spares with three commands: ``eco_net NAME``
+creates the net that a spare's output drives, ``eco_connect INSTANCE PIN
+NET`` moves one pin onto a net, and ``eco_tie INSTANCE PIN`` puts a spare's
+input back on its group's tie net. Only a spare's pins and a design cell's
+inputs may move, and the script stops on a net left with other than one
+driver or without a load. The released layouts must be built first
+(``make``). Then, for a case:
+
+=========================================  ======================================================
+Command                                    Result
+=========================================  ======================================================
+``make build/eco/<case>/7_wired.def``      wired netlist, no new routes, for the logic checks
+``make spare-wired-<case>``                equivalence of the wired netlist with the patched RTL
+``make build/eco/<case>/7_trial.gds``      rerouted database, DEF, netlist and GDS
+``make spare-trial-<case>``                trial sign-off (``signoff/eco/<case>.toml``)
+``make build/eco/<case>/paths.txt``        slack of the changed paths, release against trial
+``make spare-drc-<case>``                  masks that change and the DRC of their windows
+``make spare-fault-<case>``                equivalence must fail with the wiring left out
+``make spare-trials``                      all of the above for every case
+=========================================  ======================================================
+
+The trial's sign-off configuration includes the level's locked limits and
+keeps, in its ``[frozen]`` table started from the released DEF, the ports,
+base layers, pins, pin order, outline and clock tree, with goals of no cell
+added, removed, moved or resized. Where a spare flop joins a clock leaf, the
+flop is named under ``except``. Power and IR drop are left out of a trial's
+sign-off, since their workload is the released bench, which fails on a
+changed function. The router reroutes each touched net whole, clock leaves
+included, and may move a neighbour's wires, so time the change again for
+hold and skew. A tile change also needs the tile's views written again and
+the top's hierarchy checks run with them (``make
+spare-trial-hier-saturation`` shows how).
 
 A spare adds its own delay and the wire to it and back, so a group serves a
 change only within a reach of the endpoints where the change ends. The groups
@@ -648,7 +750,8 @@ of release 2.0 are placed by the reach of each likely change at 813 ps, and
 the floorplan check holds the placed layout to it (run ``spare-reach-813``,
 the Stanchion-SPF specification, section Spare cells). The placed distance
 is the worst that the floorplan check measured, and the margin is the slack
-that an LVT and an SLVT NAND2 spare leave at the reach, at SS.
+that an LVT and an SLVT NAND2 spare leave at the reach, at SS, through the
+NAND2's faster input.
 
 ==================================  ======  ========  ===============
 Level and change                    Reach   Placed    Margin at reach
@@ -661,17 +764,20 @@ Top, skip enables, two groups       40 um   16.0 um   8.1, 23.6 ps
 Top, credit count                   10 um   2.6 um    44.9, 52.0 ps
 ==================================  ======  ========  ===============
 
-The detour of a NAND2 spare over 2 x 20 um of wire is 62.1 ps (LVT) at SS,
-7.6% of the period, and over 2 x 40 um 111.3 ps. The general reach serves
-only endpoints with more slack than that. In the tile, 18 of 7,600
-endpoints keep less than 62.1 ps, all of them adder results and flags into
-R3, so make a change there from the saturation group of its lane. At the
-top, 104 of 9,586 endpoints keep less than 111.3 ps and need a group within
-20 um, and the ``u_ackq.entry`` registers stand up to about 31 um from their
-nearest group, so whether a change there fits in metal is open. Only the
-NAND2 detour was timed, so a change on a NOR2, AOI21 or OAI21 spare must be
-timed again. The flags of lanes 0 and 1 share one saturation group, which
-holds one change.
+The detour of a NAND2 spare over 2 x 20 um of wire is 62.1 to 66.9 ps (LVT)
+at SS, 7.6% to 8.2% of the period, and over 2 x 40 um 111.3 to 120.2 ps. A
+NOR2 costs 77.0 and 135.4 ps, and two spares in a row 73.0 to 94.6 ps and
+119.5 to 138.3 ps (``make spare-detour-timing``, the specification, section
+Reach and count). At 40 um the skip enables therefore keep their margin only
+with NAND2 spares driven through input A. As placed, at up to 14 um, the
+trial kept 87.3 ps. The general reach serves only endpoints with more slack
+than the detour. In the tile, 18 of 7,600 endpoints keep less than 62.1 ps,
+all of them adder results and flags into R3, so make a change there from the
+saturation group of its lane. At the top, 104 of 9,586 endpoints keep less
+than 111.3 ps and need a group within 20 um, and the ``u_ackq.entry``
+registers stand up to about 31 um from their nearest group, so whether a
+change there fits in metal is open. The flags of lanes 0 and 1 share one
+saturation group, which holds one change.
 
 
 Estimates from the memory models

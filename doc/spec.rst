@@ -1158,9 +1158,10 @@ Cell                                        Count  Sized by
 ==========================================  =====  ===========================
 
 Each count is the largest need of its kind among the changes below, which are
-the ones each level is likeliest to need. No case needs two inverters, but the
-flops of the design have only an inverted output, so a change often needs a
-signal's other polarity and the group keeps a second one. The XOR is the x2
+the ones each level is likeliest to need. The flops of the design have only
+an inverted output, so a change often needs a signal's other polarity, and
+the group keeps two inverters. The credit count takes both (see `Change
+cases made in metal`_). The XOR is the x2
 size because it is narrower than the x1 in this kit (0.594 against 0.648 um).
 A threshold flavour is set by implant layers and cannot be changed in metal,
 so one SLVT NAND2 and one SLVT inverter are placed in advance for a change on
@@ -1219,27 +1220,46 @@ Reach and count
 ---------------
 
 A change made in metal adds the spare's own delay and the wire to the spare
-and back. The table gives what a NAND2x1 spare adds at SS, driven by an LVT
-NAND2x1 and loaded by three NAND2x1 inputs, with the kit's signal wire
-estimate (32.3 ohm and 0.173 fF per um) and the 5% late derate, against the
-same path without the spare (``make spare-detour-timing``, run
-``spare-reach-813``). The delays do not depend on the period, but their share
-of it has grown with the 1,228.8 MHz grade.
+and back. The table gives what each spare kind adds late at SS and early at
+FF, driven by an LVT NAND2x1 and loaded by three NAND2x1 inputs, with the
+kit's signal wire estimate (32.3 ohm and 0.173 fF per um) and the
+constraints' derates (1.05 late, 0.95 early), against the same path without
+the spare (``make spare-detour-timing``). Every input of a spare is timed,
+with its side inputs held where they open the arc, and a row gives the worst
+input late and the best early. Two spares in a row stand 2 um apart in one
+group. The shared net is a driver that keeps its own loads and gains eight
+spare inputs, four at the reach and four 3 um further in the next group.
+The delays do not depend on the period, but their share of it has grown with
+the 1,228.8 MHz grade.
 
-==========  =========  ==========  ===============
-Wire        LVT spare  SLVT spare  Share of 813 ps
-==========  =========  ==========  ===============
-none        15.9 ps    11.6 ps     2.0%, 1.4%
-2 x 5 um    27.0 ps    21.2 ps     3.3%, 2.6%
-2 x 10 um   38.6 ps    31.5 ps     4.7%, 3.9%
-2 x 20 um   62.1 ps    52.2 ps     7.6%, 6.4%
-2 x 40 um   111.3 ps   95.8 ps     13.7%, 11.8%
-2 x 50 um   137.0 ps   118.7 ps    16.9%, 14.6%
-==========  =========  ==========  ===============
+=====================  =========  ==========  ==========  ==========  ===========
+Spare, LVT             2 x 5 um   2 x 10 um   2 x 20 um   2 x 40 um   Early, 40 um
+=====================  =========  ==========  ==========  ==========  ===========
+NAND2x1, input A       27.0 ps    38.6 ps     62.1 ps     111.3 ps    44.4 ps
+NAND2x1, input B       28.1 ps    41.2 ps     66.9 ps     120.2 ps
+NOR2x1                 34.8 ps    48.6 ps     77.0 ps     135.4 ps    40.7 ps
+XOR2x2                 41.4 ps    51.4 ps     70.4 ps     108.7 ps    44.4 ps
+AOI21x1                31.4 ps    44.4 ps     70.5 ps     124.7 ps    38.4 ps
+OAI21x1                33.0 ps    45.9 ps     72.1 ps     126.2 ps    34.0 ps
+INVx1                  27.0 ps    40.9 ps     68.8 ps     126.4 ps    43.0 ps
+BUFx2                  24.6 ps    35.0 ps     54.9 ps     93.9 ps     42.5 ps
+INV, then NOR2         40.0 ps    50.6 ps     73.0 ps     119.5 ps    49.0 ps
+NAND2, then NAND2      43.1 ps    54.9 ps     77.8 ps     123.6 ps    48.0 ps
+XOR2, then OAI21       65.1 ps    74.9 ps     94.6 ps     138.3 ps    45.4 ps
+Shared net, 8 inputs   45.7 ps    49.2 ps     55.7 ps     68.0 ps     19.9 ps
+=====================  =========  ==========  ==========  ==========  ===========
 
-Most of the cost is the x1 gates charging the wire (3.5 fF per 20 um), and
-the wire's own RC adds only about 1 ps at 20 um. Only the NAND2 was timed, so
-a change built on a NOR2, AOI21 or OAI21 spare must be timed again.
+The SLVT NAND2 adds 22.9, 34.7, 57.6 and 105.6 ps through its slower input,
+and the SLVT inverter 22.3 to 112.5 ps. Most of the cost is the x1 gates
+charging the wire (3.5 fF per 20 um), and the wire's own RC adds only about
+1 ps at 20 um. The NAND2's input B is the slower one from 5 um on, so the
+figures of release 2.0, which timed input A only, are the NAND2's best case.
+The strong outputs of the BUFx2 and XOR2x2 cost least at long wires, and a
+second stage costs less than a second detour because it gets a sharp edge
+over 2 um. Every early figure is positive, so a spare never shortens a path
+at FF in this model. The spare flop was not timed here, since a change that
+takes it adds a register stage and is timed as one (see `Change cases made
+in metal`_).
 
 The slack that a change can spend is the worst setup slack at SS, at 813 ps
 and with the router's parasitics, of the endpoints where the change ends
@@ -1315,7 +1335,13 @@ by the tile's general cover of 20 um. At the top the packet check and the skip
 enables are held to 40 um and the credit count to 10 um. The credit count
 could now take 20 um, where an LVT spare would leave 21.4 ps, and the 10 um
 are kept. The skip enables leave the thinnest margin of any case, 8.1 ps with
-an LVT spare at 40 um.
+an LVT spare at 40 um. The margins are those of a NAND2 through its faster
+input. Through its other input the skip enables would miss by 0.8 ps at
+40 um, and with a NOR2 by 16.0 ps, so their reach holds only for NAND2
+spares driven through input A. Their groups stand at up to 16 um, and the
+trial of the case kept 87.3 ps (see `Change cases made in metal`_). A
+saturation change with an LVT inverter in front of its NAND2 would miss by
+3.0 ps at 10 um and fits with the SLVT pair.
 
 A general cover serves only the endpoints whose slack the detour at its reach
 fits. In the tile, 18 of the 7,600 endpoints keep less than 62.1 ps, the LVT
@@ -1404,6 +1430,271 @@ Top, credit count                  10 um       2.6 um        3.6 um
 The placement's figure is larger because it measures to the corners of the
 box around a group's members, while the check measures to the members
 themselves.
+
+Change cases made in metal
+--------------------------
+
+Each of the eight cases was carried out as a metal-only ECO on release 2.0's
+routed database of its level (run ``spare-trials``). The mapping was read
+from the released netlist's cones, where every flop is a scan flop with an
+inverted output only, so most nets of a register exist in one polarity. Each
+case's RTL change is a patch in ``eco/``, and its wiring script,
+``eco/<case>/wiring.tcl``, moves only pins: a spare's inputs leave the
+group's tie net, and a design cell's input moves to the spare's output. No
+cell is added, removed, moved or resized. The sign-off proved each wired
+netlist equal to the patched RTL, and a change of the tile reaches all eight
+instances.
+
+The cells that a case takes differ from the table above where the netlist
+offered a net in the polarity that the change needs, or lacked one. The
+tables give each case's spares and the design pins it moves, with the
+farthest joined pin from the group in Manhattan distance between cell
+centres. Slack is the worst setup slack at SS and hold slack at FF in the
+functional mode, on the router's extraction, of the endpoints reached
+through the touched nets, release 2.0 against the trial (run
+``spare-trials``, ``make build/eco/<case>/paths.txt``).
+
+Saturation condition, element 7 (``u_pe7``), group ``spare_g15``, 3.8 um
+from ``alu_overflow_r3``. SHR saturates when ``shl_overflow`` is set. The new
+register ``shr_overflow_r3`` is the spare flop on the ``gclk_r3`` leaf
+``clknet_leaf_5__03676_``, which also clocks ``alu_overflow_r3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Inputs
+     - Output
+   * - ``nand2_l0``
+     - ``opcode_r2[2]``, ``opcode_r2[1] & [0]``
+     - low bits of SHR, inverted
+   * - ``nand2_l1``
+     - ``!opcode_r2[3]`` (flop QN), ``shl_overflow``
+     - shift term, inverted
+   * - ``nor2_l0``
+     - both NAND2 outputs
+     - SHR term, to the flop's D
+   * - ``dffhqn_l0``
+     - D, clock leaf of ``gclk_r3``
+     - ``!shr_overflow_r3``
+   * - ``nand2_l2``
+     - ``!alu_overflow_r3`` (flop QN), spare QN
+     - saturation flag
+   * - ``inv_l0``
+     - flag
+     - inverted flag
+   * - ``rebuffer774/A`` (moved)
+     - from ``!alu_overflow_r3`` to the inverted flag
+     - feeds the saturation select
+
+Slack of the changed paths, release 2.0 against the trial: setup 56.1 and 56.6
+ps at SS, hold 7.2 and 7.5 ps at FF. Through the spares: setup 280.8 ps, hold
+40.9 ps.
+
+Predicate select, element 5 (``u_pe5``), group ``spare_g11``, 4.5 um. A
+compare element passes its data lane through. The odd elements select their
+16 ``data_r5`` inputs from one net, driven by an INVx2, so only that
+inverter's input moves and no spare drives the 16 multiplexers. The even
+elements select through both polarities on 32 pins, so the change is made in
+an odd one. The BUFx2 of the table above is not needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Inputs
+     - Output
+   * - ``nor2_l0``
+     - ``!use_r4`` (flop QN), ``!enable_r4``
+     - ``take_result``
+   * - ``nand2_l0``
+     - ``take_result``, ``!compare_r4`` (flop QN)
+     - data select, inverted
+   * - ``_13253_/A`` (moved)
+     - from ``!take_result`` to the new select
+     - INVx2 to the 16 multiplexers
+
+Slack of the changed paths, release 2.0 against the trial: setup 214.3 and
+210.2 ps at SS, hold 6.9 and 6.8 ps at FF. Through the spares: setup 291.3 ps,
+hold 44.1 ps.
+
+Predicate on two bits, element 1 (``u_pe1``), group ``spare_g02``, 10.3 um.
+``predicate_fail`` exists as no net, since an OA211 forms its inverse inside
+the cell, and ``pred_en_r1`` and ``pred_sense_r1`` exist only inverted. The
+OAI21 therefore takes the opcode's legal term as its B input, which stands in
+for a logic 1 because the OA211 holds ``use_r2`` low whenever the opcode is
+illegal, and the group has no tie-high cell. Neither XOR2 serves as an OR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Inputs
+     - Output
+   * - ``xor2_l0``
+     - predicate match, legal term
+     - ``pred_bit != pred_sense_r1``
+   * - ``xor2_l1``
+     - ``!pass_cond_r1``, ``!pred_sense_r1``
+     - ``pass_cond_r1 != pred_sense_r1``
+   * - ``oai21_l0``
+     - both XOR2 outputs, legal term
+     - both bits match
+   * - ``_21493_/A1`` (moved)
+     - from the predicate match to the OAI21
+     - OA211 of ``use_r2``
+
+Slack of the changed paths, release 2.0 against the trial: setup 372.4 and
+315.9 ps at SS, hold 17.5 and 20.6 ps at FF. Through the spares: setup 315.9
+ps, hold 49.1 ps.
+
+Register added in one lane, element 1 (``u_pe1``), group ``spare_g16``,
+9.0 um. A compare's condition output carries the compare of the row before
+it: ``alu_compare_r4`` is registered once more on ``gclk_r4``
+(``previous_compare_r4``), and ``cond_r5`` takes that register, so that a
+later stripe can predicate a row on its predecessor's compare. The row before
+is the previous row that the stripe processed, since ``gclk_r4`` runs only
+for enabled rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Inputs
+     - Output
+   * - ``inv_l0``
+     - ``!alu_compare_r4`` (flop QN)
+     - ``alu_compare_r4``
+   * - ``dffhqn_l0``
+     - D, clock leaf ``clknet_leaf_4__03675_``
+     - ``!previous_compare_r4``
+   * - ``_21008_/B2`` (moved)
+     - from ``!alu_compare_r4`` to the spare QN
+     - OA33 of the condition select
+
+Slack of the changed paths, release 2.0 against the trial: setup 519.3 and
+519.4 ps at SS, hold 16.5 and 18.5 ps at FF. Through the spares: setup 604.6
+ps, hold 18.5 ps.
+
+Configuration bit decoded otherwise, group ``spare_g03``, 11.3 um. The
+enable drops from context 5 up. The released OA21 already forms
+``!ctl_context_q[2] | ...`` and the AND with ``ctl_enable_q``, so only its
+input for bit 1 changes, to ``!ctl_context_q[1] & !ctl_context_q[0]``. The
+OAI21 of the table above is not needed. A mapping without spares also
+exists (an AND2 of the two inverted bits that the context read uses), and it
+was not chosen because it would load that shared net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Inputs
+     - Output
+   * - ``nand2_l0``
+     - ``!ctl_context_q[1]``, ``!ctl_context_q[0]``
+     - ``ctl_context_q[1] | [0]``
+   * - ``inv_l0``
+     - the NAND2 output
+     - both bits clear
+   * - ``_13039_/A2`` (moved)
+     - from ``!ctl_context_q[1]`` to the inverter
+     - OA21 of ``enable``
+
+Slack of the changed paths, release 2.0 against the trial: setup 125.8 and
+107.2 ps at SS, hold 17.7 and 18.0 ps at FF. Through the spares: setup 402.6
+ps, hold 81.0 ps.
+
+Packet check, group ``spare_g00`` of the top, 10.1 um. RANGE also rejects
+slot 5. The OAI21 takes the buffered true ``head_slot`` bits. Synthesis had
+dropped the range term from the SELECT check and the acknowledge mask,
+because slots 6 and 7 read as empty there, so slot 5's empty term is held at
+1 by moving its loaded input onto ``head_slot[2]``. The OR2 that formed
+``slot_in_range`` keeps its other input, which the new term covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Inputs
+     - Output
+   * - ``oai21_l0``
+     - ``head_slot[1]``, ``[0]``, ``[2]`` (buffered)
+     - ``head_slot <= 4``
+   * - ``_14782_/B``, ``_18749_/A2``, ``_18749_/A3`` (moved)
+     - from ``!head_slot[2]`` to the OAI21
+     - status and acknowledge status
+   * - ``_14764_/B2`` (moved)
+     - from ``slot_loaded[5]`` (QN) to ``head_slot[2]``
+     - slot 5 reads as never loaded
+
+Slack of the changed paths, release 2.0 against the trial: setup 85.0 and 84.0
+ps at SS, hold 21.5 and 20.0 ps at FF. Through the spares: setup 160.6 ps,
+hold 129.2 ps.
+
+Skip controller enables, groups ``spare_g01`` and ``spare_g02`` of the top,
+3 to 14 um from the eight ``demand`` registers. Each bit takes its next value
+OR ``mask_start``. The inverted next value exists as the output of an OA33,
+and each bit's own inverter between the OA33 and the flop is turned round
+onto ``mask_start`` to give the inverted ``mask_start`` at the NAND2, so the
+case takes eight NAND2 and no spare inverter. The two SLVT NAND2 serve bits 1
+and 6, which have the longest wires. An XOR2 would also serve as the OR,
+because the released next value is 0 whenever ``mask_start`` is 1 (the RTL
+clears ``demand`` on ``mask_start``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell, each bit k
+     - Inputs
+     - Output
+   * - ``nand2`` (8, 2 of them SLVT)
+     - inverted next value (OA33), inverted ``mask_start``
+     - ``demand[k]`` D
+   * - design INVx1 (moved)
+     - from the OA33 to ``mask_start``
+     - inverted ``mask_start``
+   * - ``demand[k]/D`` (moved)
+     - from the inverter to the NAND2
+     - the flop
+
+Slack of the changed paths, release 2.0 against the trial: setup 119.4 and
+87.3 ps at SS, hold 25.8 and 25.8 ps at FF. Through the spares: setup 87.3 ps,
+hold 35.1 ps.
+
+Credit count in the drain, group ``spare_g03`` of the top, 3.0 um. A row is
+read only while the stage and the read in flight hold under two rows. The
+three flops have inverted outputs only, so the AOI21 takes true inputs from a
+NOR2 and an inverter. Synthesis built ``count[1]``'s next value from the old
+``!space``, so that pin stays on the old net. An OAI21 on the flops' outputs
+with one inverter would take two spares in place of four, and was not chosen
+so that the case keeps to the AOI21 of the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Inputs
+     - Output
+   * - ``nor2_l0``
+     - ``!count[0]``, ``!arrival_valid``
+     - ``count[0] & arrival_valid``
+   * - ``inv_l0``
+     - ``!count[1]``
+     - ``count[1]``
+   * - ``aoi21_l0``
+     - NOR2 output twice, ``count[1]``
+     - ``space`` under two rows
+   * - ``inv_l1``
+     - ``space``
+     - ``!space``
+   * - ``rebuffer3002/A``, ``remap3604/A`` (moved)
+     - from the old ``space`` and ``!space``
+     - acknowledge pop and row read
+
+Slack of the changed paths, release 2.0 against the trial: setup 83.5 and 83.7
+ps at SS, hold 17.5 and 17.5 ps at FF. Through the spares: setup 104.9 ps,
+hold 85.9 ps.
+
 
 
 Clock plan

@@ -73,3 +73,6 @@ make-signoff-9,b427cf3,spf_stripe,signoff,50.3,0,5.0,0,0,2596.3,14438,"make sign
 make-signoff-9,b427cf3,spf_fabric,signoff,79.0,0,3.0,0,0,2505.2,15622,"DEF 97e6d9dd as released; SIGNOFF PASS (30 passed); 119.06 mW, drop 1.795% VDD and 1.965% VSS"
 drc-windows-2.0,b427cf3,spf_stripe,drc,,,,,0,,,"default and seeds 1-4 on make-signoff-9's layout (DEF 0d94ab57): 48 of 48 windows, every draw passing"
 drc-windows-2.0,b427cf3,spf_fabric,drc,,,,,0,,,"default and 20 seeds chosen from their clips (DEF 97e6d9dd): 743 of 800 windows (93.0% of the die), every draw passing; 57 left, 42 over the tile row"
+spare-trials,88b59a1,spf_stripe,eco,50.3,0,5.0,,0,2596.3,14438,"five change cases in metal on release 2.0's tile (DEF 0d94ab57): every trial's sign-off 19 passed, 0 cells added/removed/moved/resized, changed paths setup >= 56.6 ps at SS, hold >= 6.8 ps at FF; equivalence fails with the wiring left out; saturation views: hierarchy checks at release figures"
+spare-trials,88b59a1,spf_fabric,eco,79.0,0,3.0,,0,2505.2,15622,"three change cases in metal on release 2.0's top (DEF 97e6d9dd): every trial's sign-off 19 passed, DRC of the changed windows by seeds 69 and 40 clean; skip enables 119.4 -> 87.3 ps, packet check 85.0 -> 84.0 ps, credit count 83.5 -> 83.7 ps"
+drc-windows-2.0,88b59a1,spf_fabric,drc,,,,,0,,,"seven more draws chosen from their clips (36 66 11 79 63 56 7) on make-signoff-9's layout: 778 of 800 windows (97.3% of the die), every draw passing; 22 left, 19 over the tile row"
