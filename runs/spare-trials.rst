@@ -383,6 +383,26 @@ changed windows drawn              a window that no run drew (c03r00)           
 spare map (``spare_map.py``)       a wiring that names ``spare_g99_nand2_l0``       ``FAIL trial bogus wires spare_g99_nand2_l0``
 =================================  ===============================================  ===================================================
 
+Summary
+-------
+
+=====================  =====  =======================  ===========  ==========  =======  ==========  =========
+Case                   Level  Spares                   Setup at SS  Hold at FF  Windows  Sign-off    No wiring
+=====================  =====  =======================  ===========  ==========  =======  ==========  =========
+Saturation condition   tile   3 NAND2, NOR2, INV, DFF  56.6 ps      7.5 ps      4, pass  19 passed   fails
+Predicate select       tile   NAND2, NOR2              210.2 ps     6.8 ps      9, pass  19 passed   fails
+Predicate on two bits  tile   2 XOR2, OAI21            315.9 ps     20.6 ps     4, pass  19 passed   fails
+Register added         tile   INV, DFF                 519.4 ps     18.5 ps     3, pass  19 passed   fails
+Configuration decode   tile   NAND2, INV               107.2 ps     18.0 ps     3, pass  19 passed   fails
+Packet check           top    OAI21                    84.0 ps      20.0 ps     6, pass  19 passed   fails
+Skip enables           top    8 NAND2                  87.3 ps      25.8 ps     4, pass  19 passed   fails
+Credit count           top    NOR2, 2 INV, AOI21       83.7 ps      17.5 ps     4, pass  19 passed   fails
+=====================  =====  =======================  ===========  ==========  =======  ==========  =========
+
+Slack is the worst of the changed paths on the trial, windows are those
+that hold a changed shape with the result of their DRC, and the last column
+is equivalence on the released layout against the patched RTL.
+
 Not run
 -------
 
