@@ -142,3 +142,18 @@ spare-endpoint-slack: $(BUILD_DIR)/spf_stripe/6_final.v $(BUILD_DIR)/spf_fabric/
 	@! grep -q 'FAIL\|Error' $(SPARE_DETOUR_DIR)/stripe_slack.rpt $(SPARE_DETOUR_DIR)/fabric_slack.rpt
 
 .PHONY: spare-endpoint-slack
+
+# Paths from m_axis_tready on the routed top, setup and hold at SS and hold at
+# FF. It reads whatever layout build/ holds and never rebuilds it.
+TREADY_DIR ?= $(CHECKS_DIR)/tready
+TREADY_SDC ?= constraints/spf_fabric_func.sdc
+tready_run = $(fabric_env) TREADY_DEF=$(FABRIC_DIR)/6_final.def TREADY_SPEF=$(FABRIC_DIR)/6_final.spef \
+	TREADY_SDC=$(TREADY_SDC) TREADY_CORNER=$(1) TREADY_LIBS="$(2)" \
+	TREADY_REPORT=$(TREADY_DIR)/tready_$(1).rpt $(OPENROAD) scripts/tready_timing.tcl 2>&1 | tee $(TREADY_DIR)/tready_$(1).log
+
+fabric-tready-timing:
+	@rm -rf $(TREADY_DIR) && mkdir -p $(TREADY_DIR)
+	$(call tready_run,SS,$(SLOW_LIBS) $(FABRIC_SRAM_LIBS) $(FABRIC_TILE_SLOW_LIB))
+	$(call tready_run,FF,$(FAST_LIBS) $(FABRIC_SRAM_LIBS) $(FABRIC_TILE_FAST_LIB))
+
+.PHONY: fabric-tready-timing
