@@ -157,3 +157,10 @@ fabric-tready-timing:
 	$(call tready_run,FF,$(FAST_LIBS) $(FABRIC_SRAM_LIBS) $(FABRIC_TILE_FAST_LIB))
 
 .PHONY: fabric-tready-timing
+
+# Cells in the channels between tiles of the routed top, which the
+# specification keeps plain. It reads whatever layout build/ holds.
+fabric-channel-cells:
+	python3 scripts/channel_cells.py --def $(FABRIC_DIR)/6_final.def
+
+.PHONY: fabric-channel-cells
