@@ -30,7 +30,8 @@ Top floorplan check    5 s     pass, 24 spare groups, reach 38.6 um outside
                                2.6 um
 Feed points            1 s     pass
 Tile scan shift        3 s     pass, 8 chains, 18 idle flops
-Top scan shift         8 s     pass, 8 chains of 4,128 flops, 24 idle flops
+Top scan shift         8 s     pass, 8 chains (seven of 4,128 flops, one
+                               of 4,067), 24 idle flops
 Four-state reset       0 s     pass
 Mutant proofs          269 s   pass, 91 and 102 proved, both controls failing
 Hierarchy checks       267 s   pass, all five
