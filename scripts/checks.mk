@@ -164,3 +164,18 @@ fabric-channel-cells:
 	python3 scripts/channel_cells.py --def $(FABRIC_DIR)/6_final.def
 
 .PHONY: fabric-channel-cells
+
+# Testbench runs of both levels in the four-state simulator, with the kit's
+# cell and memory models
+BENCH_SIM_DIR := $(CHECKS_DIR)/bench_sim
+bench_sim_run = python3 scripts/bench_sim.py --design designs/$(1).json --sim "$(call simulate,@FILES@,@TOP@,@INC@)" \
+	--models $(2) --out $(BENCH_SIM_DIR)/$(1)
+
+bench-sim:
+	@rm -rf $(BENCH_SIM_DIR)
+	@status=0; \
+	$(call bench_sim_run,spf_stripe,$(CLOCK_GATE_MODEL)) || status=1; \
+	$(call bench_sim_run,spf_fabric,$(SRAM_MODELS) $(CLOCK_GATE_MODEL)) || status=1; \
+	exit $$status
+
+.PHONY: bench-sim
