@@ -76,6 +76,7 @@ drc-windows-2.0,b427cf3,spf_fabric,drc,,,,,0,,,"default and 20 seeds chosen from
 spare-trials,88b59a1,spf_stripe,eco,50.3,0,5.0,,0,2596.3,14438,"five change cases in metal on release 2.0's tile (DEF 0d94ab57): every trial's sign-off 19 passed, 0 cells added/removed/moved/resized, changed paths setup >= 56.6 ps at SS, hold >= 6.8 ps at FF; equivalence fails with the wiring left out; saturation views: hierarchy checks at release figures"
 spare-trials,88b59a1,spf_fabric,eco,79.0,0,3.0,,0,2505.2,15622,"three change cases in metal on release 2.0's top (DEF 97e6d9dd): every trial's sign-off 19 passed, DRC of the changed windows by seeds 69 and 40 clean; skip enables 119.4 -> 87.3 ps, packet check 85.0 -> 84.0 ps, credit count 83.5 -> 83.7 ps"
 drc-windows-2.0,88b59a1,spf_fabric,drc,,,,,0,,,"seven more draws chosen from their clips (36 66 11 79 63 56 7) on make-signoff-9's layout: 778 of 800 windows (97.3% of the die), every draw passing; 22 left, 19 over the tile row"
-readings-2.0,856e1d3,spf_fabric,analysis,81.4,,28.7,,,,,"layouts of make-signoff-9 (DEF 0d94ab57 and 97e6d9dd): scan chains of the routed netlists traced and shifted (tile 7 x 460 and 454, top 7 x 4128 and 4067 inverting); paths from m_axis_tready at SS setup 81.4 ps (gate enable), hold 52.8 ps at SS and 28.7 ps at FF (advance)"
+readings-2.0,856e1d3,spf_fabric,analysis,81.4,,28.7,,,,,"layouts of make-signoff-9 (DEF 0d94ab57 and 97e6d9dd): scan chains of the routed netlists traced and shifted (tile 7 x 460 and 454, top 7 x 4128 and 4067 inverting); paths from m_axis_tready at SS setup 81.4 ps (gate enable), hold 52.8 ps at SS and 28.7 ps at FF (advance); channels hold 380 cells, 363 of them logic (fabric-channel-cells fails, 21ce0b8)"
 spare-detour-813,856e1d3,both,spares,,,,,,,,"make spare-detour-timing with the shapes of de4d08c: every spare kind, two stages and a shared net, late SS and early FF, 0 to 50 um; NAND2 input A 62.1 ps and input B 66.9 ps at 2 x 20 um, NOR2 135.4 ps and two stages 119.5 to 138.3 ps at 2 x 40 um"
 fabric-rtl-figures,58e4b4d,spf_fabric,rtl,,,,,,,,"scratch testbench on the top RTL: row latency 50 cycles, credit loop 52, LOAD wait 48, reset edges 3rd and 7th"
+bench-sim-2.0,81c524d,both,simulation,,,,,,,,"make bench-sim with the kit's models: tile 12 of 12 pass, top 0 of 12 (the kit's fakeram_256x64 model ORs each write into the stored word); a replace-on-write scratch model passes 12 of 12"
