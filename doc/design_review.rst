@@ -15,12 +15,12 @@ hand, and findings MC-1 to MC-7 come from that review. Findings SG-01 to
 SG-04 concern the 1,228.8 MHz speed grade, and ST-01 to ST-05 the spare cells
 and a planned functional change, each in a section of their own.
 
-The Status column gives the result of the covering test or run. Testbench
-results are those of commit 8afc75a, where both testbenches pass all their
-runs, and layout results name their run. The figures are in the Stanchion-SPF
-verification plan, section Results. Checks of the top level's layout and of
-flat timing name their runs; the latest is ``make-signoff-5``, one whole
-sign-off of both levels from a clean checkout of commit bdd1d80.
+The Status column gives the result of the covering test or run on release
+2.0. Unless it names another run, that is ``make-signoff-8``, one whole
+sign-off of both levels from a clean checkout of commit 31598d9, which
+``make-signoff-9`` (commit b427cf3) repeated on the same layouts with the same
+figures. Both testbenches pass all their runs there. The figures are in the
+Stanchion-SPF verification plan, section Results.
 
 .. list-table::
    :header-rows: 1
@@ -96,10 +96,11 @@ sign-off of both levels from a clean checkout of commit bdd1d80.
        and, through one OR gate, enables the clock gate of the output data
        registers.
      - ``spf_fabric_tb +test=tready`` and ``+test=workload``, and timing of
-       the paths from ``m_axis_tready`` on the routed top
-       (commit f75b8c8)
-     - pass, setup at SS +162.1 ps at the clock gate's enable and +55.7 ps
-       worst
+       the paths from ``m_axis_tready`` on the routed top (``make
+       fabric-tready-timing``)
+     - pass, setup at SS +81.4 ps at the clock gate's enable and +83.3 ps
+       on the stage's advance, hold at FF +28.7 ps at worst
+       (``readings-2.0``)
    * - DR-06
      - The new control reached stripe 0's registers two to three cycles after
        the controller's register, so a row issued one or two cycles after a
@@ -132,7 +133,9 @@ sign-off of both levels from a clean checkout of commit bdd1d80.
        synthesis, from an area estimate that counts scan flops.
      - the first-synthesis run record, deriving the outline from counted
        cells
-     - done (``first-synthesis-c6``)
+     - done (``first-synthesis-c6``). Since the speed grade the flow takes
+       release 1.0's outlines as they were derived then
+       (``grade-813-closure``)
    * - DR-09
      - With a 0 ps input minimum the tile checked only a late receiving flop.
        Flat at FF, an early launching flop (up to 21 ps), the tile-pin spread
@@ -142,33 +145,36 @@ sign-off of both levels from a clean checkout of commit bdd1d80.
        25 ps.
      - high
      - A -35 ps input minimum, so the receiving tile repairs hold on its west
-       inputs and the channels stay empty. Tile pins within 20 ps of each
+       inputs and the nets between tiles need no hold cell in the channels. Tile pins within 20 ps of each
        other at every corner. Since release 1.1 the 46 ps budget is split,
        -25 ps on the launching tile's outputs and -21 ps on the receiving
        tile's inputs (the specification, section Port budgets).
      - flat hold at FF and SS across the nine boundaries
-     - pass, +22.0 ps at FF and +61.7 ps at SS (``make-signoff-5``)
+     - pass, +14.0 ps at FF and +52.2 ps at SS. The 1,512 nets between
+       tiles are wire alone (``grade-813-closure``)
    * - DR-10
      - Input and output budgets of 300 ps left each side of a boundary 577 ps,
        so the two sides could take 1,154 ps of the 877 ps available.
      - high
-     - 600 ps on both sides, leaving each tile 277 ps, whose sum fits the
-       cycle.
+     - 600 ps on both sides at 904 ps, leaving each tile 277 ps, whose sum
+       fits the cycle. At 813 ps the budgets are 300 ps (north), 440 ps
+       (west) and 450 ps (east), derived again (SG-02).
      - the tile's timing sign-off with these budgets, flat setup across the
        boundaries
-     - pass: tile met, flat boundaries keep at least 316.7 ps of setup at
-       SS with both tiles at their budgets (``make-signoff-5``)
+     - pass: tile met, flat boundaries keep 394.3 ps of setup at SS at
+       worst, and 96.9 ps with both tiles at their budgets
    * - DR-11
      - A tile fed at its M6 pins drops about 0.2% on this kit, while a mesh fed
        at bump points drops 1.3 to 2.7% at the expected power density, against
        a split of 1.0% and 2.0%.
      - medium
-     - 0.5% inside the tile and 2.5% at the top, with the top's sources
-       stated as strap segments under the SoC's bumps.
+     - 0.5% inside the tile and 2.5% at the top for releases 1.0 to 1.2,
+       and 0.65% and 2.35% for the speed grade (SG-04), with the top's
+       sources stated as strap segments under the SoC's bumps.
      - the IR-drop check of each level at SS
-     - pass: tile 0.467% of 0.5%, top 1.67% (VDD) and 1.82% (VSS) of 2.5%
-       on the bump array of the integration notes (``make-signoff-5``; the
-       attempts are recorded in ``fabric-ir-drop``)
+     - pass: tile 0.475% (VDD) and 0.435% (VSS) of 0.65%, top 1.795% and
+       1.965% of 2.35% on the bump array of the integration notes (the
+       attempts of release 1.0 are recorded in ``fabric-ir-drop``)
    * - DR-12
      - 80 ps inside a tile plus 20 ps of tile-pin spread is exactly the 100 ps
        block limit, leaving nothing for the top's flops or the SRAM clock
@@ -178,8 +184,8 @@ sign-off of both levels from a clean checkout of commit bdd1d80.
        register tree, balanced with the top's flops. Since release 1.1 the
        memories' clock gates are clocked early on purpose (MC-2).
      - the project's skew script at each level and flat
-     - pass: 13.8 ps in the tile, tile pins within 5.3 ps, 66.3 ps across
-       the block (``make-signoff-5``)
+     - pass: 16.1 ps in the tile, tile pins within 7.7 ps, 68.6 ps across
+       the block
    * - DR-13
      - A SELECT could pass a row that the feeder held for lack of credit. The
        row then ran with the new slot, the SELECT's acknowledge left before it,
@@ -217,8 +223,8 @@ sign-off of both levels from a clean checkout of commit bdd1d80.
        constraints, so hold is repaired inside the receiving tile.
      - the tile's shift-mode timing, flat hold at FF in shift across the
        boundaries
-     - pass: tile met, flat hold in shift across the boundaries +20.1 ps at
-       FF (``make-signoff-5``)
+     - pass: tile met, flat hold in shift across the boundaries +13.3 ps at
+       FF
    * - DR-17
      - The plan said both that a rejected packet changes nothing and that a
        STORE of the wrong length leaves its program invalid.
@@ -255,9 +261,9 @@ sign-off of both levels from a clean checkout of commit bdd1d80.
        The specification states which point is balanced and gives the
        figures.
      - top clock report, memory path timing of the final layout
-     - pass: memory clock pins 30 to 57 ps before the registers' target at
-       SS, write paths +206.3 ps of setup at SS and +12.4 ps of hold at FF
-       (``fabric-memclk-f``)
+     - pass: memory clock pins 7.1 to 47.9 ps before the registers' target
+       at SS (``readings-2.0``), write paths +162.1 ps of setup at SS and
+       +12.3 ps of hold at FF
    * - MC-3
      - A gate latches its enable against its own clock pin, earlier than
        the macro's. The configuration store's enable comes through logic,
@@ -266,9 +272,10 @@ sign-off of both levels from a clean checkout of commit bdd1d80.
      - The enables are timed as clock gating checks at the gates' ``ENA``
        pins in both modes at every corner.
      - the top's timing sign-off
-     - pass: the eleven gate enables +96.6 ps of setup at SS and +94.0 ps of
-       hold at FF, the memories' ten at least +152.9 and +154.2 ps
-       (``fabric-memclk-f``)
+     - pass: the top's worst setup path at SS ends at the drain's gate
+       enable, +79.0 ps, and no path of the top has less than +3.0 ps of
+       hold at FF. The memories' ten enables were not read one by one on
+       release 2.0
    * - MC-4
      - A mutant that ties a gate's enable high, or its test enable to 0 or
        1, gives the design of release 1.0 or the same function, and no
@@ -278,7 +285,7 @@ sign-off of both levels from a clean checkout of commit bdd1d80.
        a weakness of the testbench, which stays as locked.
      - the top's mutant check
      - pass: the draw held two mutants of the new lines (9 and 19), both
-       caught, and no new survivor (``make-signoff-5``). A mutant that ties
+       caught, and no new survivor (``make-signoff-9``). A mutant that ties
        an enable high was not drawn and is listed as a weakness
    * - MC-5
      - The power figures rest on typical-only models, the workload keeps
@@ -287,8 +294,9 @@ sign-off of both levels from a clean checkout of commit bdd1d80.
      - The specification marks the figures as estimates, says where the
        saving comes from and that each memory still counts 3 mW more.
      - the top's power sign-off on the workload
-     - pass: the memories' models draw 21.38 mW on the workload, against
-       30.68 mW before, as estimates (``fabric-memclk-f``)
+     - pass: the memories' models draw 23.66 mW on the workload at 813 ps,
+       as estimates (``release-2.0``). Release 1.0's drew 30.68 mW at 904 ps
+       (``fabric-memclk-f``)
    * - MC-6
      - ``scan_en`` opens gates behind which no scan flop sits, so the
        memories are written with shifting data in scan shift.
@@ -298,7 +306,7 @@ sign-off of both levels from a clean checkout of commit bdd1d80.
        timing is unchanged. The memories' contents are not used after a
        scan test.
      - the top's shift-mode timing and scan shift simulation
-     - pass: shift hold +4.6 ps at FF, 8 chains shifted (``make-signoff-5``)
+     - pass: shift hold +3.0 ps at FF (``readings-2.0``), 8 chains shifted
    * - MC-7
      - Comments and the specification's text were inexact: the model's note
        on shared clocks, "exactly" in shift, two statements of one rule,
@@ -449,7 +457,7 @@ change cases as a metal-only ECO on release 2.0's routed databases (run
        routed trial; the skip enables, the narrowest, keep 87.3 ps at SS
        with eight NAND2 spares at up to 14 um, and hold at FF moves by
        3.1 ps at most (``spare-trials``). Two stages and a NOR2 at 40 um
-       would take 119.5 to 138.3 ps (``make spare-detour-timing``), so the
+       would take 119.5 to 138.3 ps (``spare-detour-813``), so the
        skip enables' 40 um reach holds only for NAND2 spares through their
        faster input
    * - ST-03
@@ -468,7 +476,8 @@ change cases as a metal-only ECO on release 2.0's routed databases (run
      - withdrawn
    * - ST-04
      - The DRC check draws 160 of the top's 800 windows a seed, 27 to 65
-       minutes a draw, and release 2.0's 21 draws left 57 windows unchecked,
+       minutes a draw, and release 2.0's first 21 draws left 57 windows
+       unchecked,
        so a window that holds a changed wire might never be drawn.
      - low
      - The windows that hold changed shapes come from a layer-by-layer

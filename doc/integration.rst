@@ -19,7 +19,8 @@ specification, section Speed grade: 1,228.8 MHz, does not claim it for
 
 Each figure below names the run record that gave it. Where no run is named,
 the figure is that of ``make-signoff-8``, whose layouts are the ones handed
-over. Release 1.2's figures are marked as such
+over, and figures that its record does not list are quoted from the reports
+of ``make-signoff-9``, on the same layouts, in run ``readings-2.0``. Release 1.2's figures are marked as such
 and come from ``make-signoff-7``.
 
 
@@ -247,9 +248,10 @@ cells, the memories' Liberty and the tile's Liberty views.
 The top's own flow reads nothing of the tile but its LEF and its SS and FF
 Liberty views from ``build/spf_stripe/views/``, for synthesis, placement,
 clock tree, routing and timing, and the tile's GDS only in the GDS merge.
-The TT view serves the sign-off and the project's checks. Run
-``fabric-from-views`` built the top in a build folder that held only those
-files of the tile and wrote the same final DEF as the normal build. CI does
+The TT view serves the sign-off and the project's checks. On release 1.0's
+flow, run ``fabric-from-views`` built the top in a build folder that held only
+those files of the tile and wrote the same final DEF as the normal build.
+That run was not repeated for release 2.0. CI does
 not route the tile, so it places the top on provisional views that the top's
 make rules write from the placed tile database. Those views are never handed
 over.
@@ -285,9 +287,13 @@ Each of the 225 west pins of the tile has its east twin on the same M4 track
 across the channel and the two connect by a straight M4 wire. The hierarchy
 checks (``make check-hier``) of ``make-signoff-8`` found 225
 of 225 twins on the same track, reading the routed tile against its pin order
-file. The channels hold no logic, only
-the tie cells of unused tile inputs and a few clock buffers. In run ``fabric-clock-tree`` every east pin of tiles 0 to 6
-drove its neighbour's west twin alone, ``e_cfg_target[7]`` being unloaded.
+file. In release 2.0's top, each of the 1,512 nets between two tiles is a
+wire alone, with no cell on it (``grade-813-closure``). The channels are not
+plain, however. The specification keeps them free of cells, but the top's
+placement has no blockage over them, and 380 cells stand in them: a tie cell
+in each, 10 clock buffers, and 363 of the top's own cells, 346 of them in the
+channel between tiles 0 and 1 (``make fabric-channel-cells``, run
+``readings-2.0``). The top's sign-off passes with them in place.
 The north pins (``clk``, ``rst_n``, ``scan_en``, ``ctl_enable`` and
 ``ctl_context``) lie on M5 in the middle of the north edge.
 
@@ -339,11 +345,10 @@ clock tree, and described with run ``fabric-clock-tree``, has three parts:
   bounded at 30 ps,
 * one clock gate for each of the ten memory clock pins, beside the pin, in
   the size ``ICGx4_ASAP7_75t_R``, clocked three levels of the register tree
-  above its nearest leaf, so that the memory's clock pins come 30 to 57 ps
-  before the registers at SS and 15 to 33 ps before them at FF against the
-  memories' 50 ps of hold (run ``fabric-memclk-f``). In release 2.0's top
-  they come 7.1 to 47.9 ps before the registers' target at SS, and from
-  25.6 ps before it to 0.4 ps after it at FF (the top's clock report),
+  above its nearest leaf, so that the memory's clock pins come early against
+  the memories' 50 ps of hold. In release 2.0's top they come 7.1 to 47.9 ps
+  before the registers' target at SS, and from 25.6 ps before it to 0.4 ps
+  after it at FF (the top's clock report),
 * a binary tree of seven BUFx12 in the north strip over the eight tile clock
   pins, each buffer over a channel, with branches of equal length on each
   level.
@@ -452,26 +457,23 @@ of the middle to ``scan_out[i]`` on the east edge. Since release 1.2 the top's
 segments are stitched once the clock tree stands as well, each clock net's
 flops on one side. The spare flops of both levels are in no chain.
 
-The chains of release 1.2's routed netlists, as the scan check of
-``make-signoff-7`` traced them, are given below. The chains of release 2.0's
-layouts are traced by the scan check of the release run and are not given
-here. Release 2.0's tile has the same 3,674 clocked flops, and the top's
-segments follow its new placement.
+The chains of release 2.0's routed netlists, the ones that you receive, are
+given below as the scan check traced them on the released layouts (run
+``readings-2.0``). It shifted a pattern through every chain of both levels
+at 200 MHz, held ``rst_n`` high throughout, and passed.
 
 =======  ==================  ========================  ====================
 Chain    Tile                Top (west, tiles, east)   Top chain
 =======  ==================  ========================  ====================
-0 to 6   460, not inverting  254, 8 x 460, 193         4,127, inverting
-7        454, not inverting  252, 8 x 454, 190         4,074, not inverting
+0 to 6   460, not inverting  256, 8 x 460, 192         4,128, not inverting
+7        454, not inverting  250, 8 x 454, 185         4,067, inverting
 =======  ==================  ========================  ====================
 
-In release 1.2 the same run shifted a pattern through every chain of both
-levels at 200 MHz and passed. In release 1.0 the top's chains held 4,128 flops (0 to 6,
-not inverting) and 4,067 (7, inverting).
 The kit's scan flop has only an inverted output, so a chain inverts when it
-holds an odd number of flops, and the top's segments change with each
-placement. Take the lengths and inversions from the netlist that you
-receive. The shift check held ``rst_n`` high throughout.
+holds an odd number of flops. The top's segments change with each placement,
+so take the lengths and inversions from the netlist that you receive. Release
+1.2's top chains held 4,127 flops (0 to 6, inverting) and 4,074 (7, not
+inverting), and release 1.0's the same lengths as release 2.0's.
 
 Scan shift runs at 200 MHz (5.0 ns). ``scan_en`` selects the mode and is a
 static control. It is 1 in shift and 0 in functional mode and at-speed

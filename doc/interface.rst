@@ -310,15 +310,18 @@ Throughput and latency
 
 With ``m_axis_tready`` held at 1 and only rows in the stream, the fabric
 delivers one row per cycle and ``s_axis_tready`` stays at 1. The latency from
-``s_axis`` to ``m_axis`` is not fixed by this interface. In scratch simulations
-of the RTL a row takes 50 cycles from its ``s_axis`` handshake to its
-``m_axis`` beat with ``m_axis_tready`` high.
+``s_axis`` to ``m_axis`` is not fixed by this interface. In simulations of
+the RTL of commit 58e4b4d (run ``fabric-rtl-figures``), which release 2.0
+keeps but for the memories' clock gates, a row takes 50 cycles from its
+``s_axis`` handshake to its ``m_axis`` beat with ``m_axis_tready`` high.
+These figures were not measured again on release 2.0's RTL.
 
-A packet costs at least its own beats. In the same simulations a SELECT costs
-one cycle. A STORE costs its 33 beats and about 11 cycles more while its
-effective mask is resolved stripe by stripe, and later beats wait during that
-time. A LOAD waits until 48 cycles have passed since the last row issued with
-its slot, and the rows behind it go on flowing meanwhile. Every packet after a
+A packet costs at least its own beats. A SELECT costs its one beat. A STORE
+costs its 33 beats and some cycles more while its effective mask is resolved
+stripe by stripe (about 11 in the same simulations, which their record does
+not list), and later beats wait during that time. A LOAD waits until 48
+cycles have passed since the last row issued with its slot, and the rows
+behind it go on flowing meanwhile. Every packet after a
 LOAD waits until the LOAD's last word has been written into stripe 7.
 
 
@@ -415,8 +418,9 @@ Fabric reset
 ``rst_n`` must stay low for at least two cycles with ``clk`` running.
 ``s_axis_tready`` and ``m_axis_tvalid`` fall to 0 within 4 cycles after
 ``rst_n`` falls, when the synchronized reset reaches the top's logic. Measured
-on the RTL, ``s_axis_tready`` is 0 from the 3rd rising edge of ``clk`` after
-``rst_n`` falls and ``m_axis_tvalid`` from the 4th. A beat taken on
+on the RTL of commit 58e4b4d (``fabric-rtl-figures``), ``s_axis_tready`` is 0
+from the 3rd rising edge of ``clk`` after ``rst_n`` falls and
+``m_axis_tvalid`` from the 4th. A beat taken on
 ``s_axis`` before then is dropped by the reset, and a beat that leaves on
 ``m_axis`` before then has left.
 
@@ -428,7 +432,8 @@ appears on ``m_axis`` after the reset.
 
 ``s_axis_tready`` rises on the 7th rising edge of ``clk`` after ``rst_n``
 rises (two synchronizer flops, the 4 extra cycles of the top and the ready
-register), as measured on the RTL, and a beat is taken in that cycle when
+register), as the fabric testbench checks after every reset in the sign-off
+(20 resets in ``make-signoff-9``), and a beat is taken in that cycle when
 ``s_axis_tvalid`` is 1. That beat starts a new stream, so a configuration
 beat is a header. Rows before the first successful SELECT leave unchanged with
 condition bits 0, a LOAD before any STORE returns INVALID, and a SELECT before

@@ -44,8 +44,10 @@ first synthesis the tile had 12,054 cells at 4 contexts (run
 scratch synthesis of the same RTL gave 10,315, 11,264 and 11,925 cells at 2, 4
 and 6. Every value lies far below the estimate, so the largest accepted value
 comes nearest. The planned size is therefore the measured one: a tile of
-12,470 cells after synthesis and about 17,000 placed (16,893 routed), and a top
-of about 18,400 placed, about 153,000 placed in all. These figures were
+12,470 cells after synthesis and about 17,000 placed, and a top
+of about 18,400 placed, about 153,000 placed in all, as measured on release
+1.0's layouts. Release 2.0 holds 12,484 and 14,438 cells a tile and 15,622 at
+the top, spares apart (``make-signoff-8``). These figures were
 measured with every unit at full function and nothing padded, so the
 difference from the first estimate is the estimate's error and not a cut. Every part of the design
 that ``CONTEXTS`` sizes must still work for any value from 2 to 6. The control
@@ -549,7 +551,8 @@ follows, and the RTL must keep its total under 64 cycles.
    * - Total
      - at most 61
 
-In scratch simulations of the RTL the loop takes 52 cycles.
+In simulations of the RTL of commit 58e4b4d (run ``fabric-rtl-figures``) the
+loop takes 52 cycles. It was not measured again on release 2.0's RTL.
 
 Neither buffer reads and writes the same entry in one cycle.
 
@@ -598,12 +601,12 @@ gate, enables the clock gate of the output data registers.
 
 The clock gate keeps ``m_axis_tready`` off the load enable of 136 data flops,
 and the stage's advance drives only seven. These paths start from the port's
-450 ps input budget (`Port budgets`_). The table gives their slack on the routed
-top of the memories on the bump rows (commit f75b8c8, the layout that
-``make-signoff-2`` rebuilt), timed with OpenSTA from
-the functional constraints, the propagated clock, the extracted parasitics and
-the tile's Liberty views. In the same run ``m_axis_tready`` reaches no endpoint
-other than the clock gate's enable and the seven flops of the stage's advance.
+450 ps input budget (`Port budgets`_). The table gives their slack on release
+2.0's routed top (run ``readings-2.0``), timed with OpenSTA by ``make
+fabric-tready-timing`` one corner at a time, from the functional constraints,
+the propagated clock, the router's parasitics and the tile's Liberty views.
+In the same run ``m_axis_tready`` reaches no endpoint other than the clock
+gate's enable and the seven flops of the stage's advance.
 
 .. list-table:: Slack of the paths from ``m_axis_tready``
    :header-rows: 1
@@ -614,25 +617,29 @@ other than the clock gate's enable and the seven flops of the stage's advance.
      - Hold at SS
      - Hold at FF
    * - Port buffer and OR gate to the clock gate's enable
-     - 162.1 ps
-     - 125.1 ps
-     - 65.3 ps
+     - 81.4 ps
+     - 113.3 ps
+     - 55.9 ps
    * - Worst path of the stage's advance
-     - 55.7 ps
-     - 100.8 ps
-     - 49.7 ps
+     - 83.3 ps
+     - 52.8 ps
+     - 28.7 ps
 
-The worst setup path of the advance passes the port buffer and nine cells to
-the stage's count, and its worst hold path ends at ``m_axis_tlast``. On the
-earlier floorplan, with the output buffer at the east edge (commit f30af2e),
-the same paths read 153.7 ps and 137.7 ps of setup at SS.
+The worst setup path of the advance passes the port buffer and seven more
+cells to the stage's count, and its worst hold path ends at
+``m_axis_tvalid``. The path to the clock gate's enable is the top's worst
+setup path, which the sign-off's slack check, on its own extraction, puts at
+79.0 ps (``make-signoff-9``).
 
 The testbench's tready run (``spf_fabric_tb +test=tready``) compares every beat
 with the model while it drives ``m_axis_tready`` at random (high in 50% and in
 90% of cycles), low in one cycle of every two and of every five, in stalls of
 1 to 200 cycles between runs of 1 to 30 high cycles, and in stalls of 1 to 3
-cycles between single high cycles. In a scratch simulation of that run the
-stage held three entries in 2,622 of the 5,361 cycles after reset.
+cycles between single high cycles. In a simulation of that run on commit
+409ec7a, before the memories' clock gates and the exact reset check, the stage
+held three entries in 2,622 of the 5,361 cycles after reset. That count was
+not taken again on release 2.0.
+
 
 Control lead
 ------------
@@ -968,8 +975,10 @@ Floorplan
 
 The tile's outline is derived from its first synthesis at ``CONTEXTS`` = 6
 (run ``first-synthesis-c6``), and the die from the tile's outline. The
-floorplan scripts carry out both derivations on the netlist, so they follow any
-later change of cell area.
+floorplan scripts carried out both derivations on the netlist up to release
+1.2. Since the speed grade they take release 1.0's outlines as they were
+derived then, and the floorplan check holds the placement to the starting
+utilization (``grade-813-closure``).
 
 Tile outline
 ------------
@@ -1007,9 +1016,9 @@ whole number of rows in each of the eight lane bands.
      - 38.29 x 114.48 um
 
 This replaces the plan's first cut of about 40 x 120 um, which assumed
-2,800 um2 of cells. After routing the tile contains 16,893 cells, 2,510 of them
-hold buffers (run ``stripe-route-1``), at 69.1% utilization
-(``stripe-signoff-1``).
+2,800 um2 of cells. Release 2.0's routed tile contains 14,438 cells besides
+its taps, spares and their tie cells, 530 of them hold buffers, at 64.0%
+utilization (``make-signoff-8``).
 
 Lanes are horizontal bands from north (lane 0) to south (lane 7), each 52 rows
 (14.04 um) tall, and each band's west and east pins lie at its own height. The
@@ -1073,7 +1082,8 @@ tracks. The figures below are those of the top-level floorplan
      - 488.16 x 155.25 um
 
 At this size the tiles, the six SRAMs and the top's cells with their scan flops
-fill 52.0% of the core. The first cut of about 490 x 165 um is replaced.
+fill 52.0% of the core at release 2.0's floorplan (``readings-2.0``). The first
+cut of about 490 x 165 um is replaced.
 
 The six memories stand on the two rows of the SoC's bumps (see `IR drop`_),
 because each one draws as much current as a few thousand cells. In the west
@@ -1098,7 +1108,12 @@ may cross it on M5 to M7.
 Signals route on M1 to M7, and M8 and M9 carry only the power mesh. M7 straps
 join the mesh to each tile's M6 supply pins. The standard-cell areas of the
 columns and strips have M1 and M2 rails tied to the mesh through strap stacks.
-The channels carry only the straight boundary wires, with no cells.
+The channels carry only the straight boundary wires, with no cells. Release
+2.0's top does not meet this: its placement has no blockage over the
+channels, and 380 cells stand in them, 346 of the top's own cells in the
+channel between tiles 0 and 1 (``make fabric-channel-cells``, run
+``readings-2.0``). The layouts of releases 1.2 and 2.0 were signed off with
+them, and the README lists the miss.
 
 IR drop
 -------
@@ -1112,9 +1127,11 @@ the top because its mesh spans the whole die from sparse feed points, while a
 tile's current travels only from its own pins. Power and drop are taken at SS.
 Each SRAM counts at its own model's power on the workload plus 3 mW, so that
 none counts at less than the 3 mW per SRAM of the requirement. With the
-memory clock gates (see `Memory clocks`_), a 64-word register file then counts
-about 8.1 to 8.3 mW and a 256-word store about 3.3 mW on the workload (run
-``fabric-memclk-f``). The
+memory clock gates (see `Memory clocks`_), a 64-word register file counted
+about 8.1 to 8.3 mW and a 256-word store about 3.3 mW on the workload in
+release 1.1 (run ``fabric-memclk-f``). In release 2.0 the six memories' models
+draw 23.66 mW together (``release-2.0``), and they were not read one by one.
+The
 top's sources are the M9 strap segments under the
 SoC's bumps. The fabric needs from the SoC one regular array in which VDD and
 VSS alternate every 50 um along each row, with rows 100 um apart and each row
@@ -1224,7 +1241,8 @@ and back. The table gives what each spare kind adds late at SS and early at
 FF, driven by an LVT NAND2x1 and loaded by three NAND2x1 inputs, with the
 kit's signal wire estimate (32.3 ohm and 0.173 fF per um) and the
 constraints' derates (1.05 late, 0.95 early), against the same path without
-the spare (``make spare-detour-timing``). Every input of a spare is timed,
+the spare (``make spare-detour-timing``, run ``spare-detour-813``). Every
+input of a spare is timed,
 with its side inputs held where they open the arc, and a row gives the worst
 input late and the best early. Two spares in a row stand 2 um apart in one
 group. The shared net is a driver that keeps its own loads and gains eight
@@ -1338,8 +1356,9 @@ are kept. The skip enables leave the thinnest margin of any case, 8.1 ps with
 an LVT spare at 40 um. The margins are those of a NAND2 through its faster
 input. Through its other input the skip enables would miss by 0.8 ps at
 40 um, and with a NOR2 by 16.0 ps, so their reach holds only for NAND2
-spares driven through input A. Their groups stand at up to 16 um, and the
-trial of the case kept 87.3 ps (see `Change cases made in metal`_). A
+spares driven through input A. Their groups stand within 16 um of the eight
+``demand`` registers (the floorplan check, ``spare-reach-813``), and the trial
+of the case kept 87.3 ps (see `Change cases made in metal`_). A
 saturation change with an LVT inverter in front of its NAND2 would miss by
 3.0 ps at 10 um and fits with the SLVT pair.
 
@@ -1632,7 +1651,7 @@ ps at SS, hold 21.5 and 20.0 ps at FF. Through the spares: setup 160.6 ps,
 hold 129.2 ps.
 
 Skip controller enables, groups ``spare_g01`` and ``spare_g02`` of the top,
-3 to 14 um from the eight ``demand`` registers. Each bit takes its next value
+whose spares taken stand 3 to 14 um from the eight ``demand`` registers. Each bit takes its next value
 OR ``mask_start``. The inverted next value exists as the output of an OA33,
 and each bit's own inverter between the OA33 and the flop is turned round
 onto ``mask_start`` to give the inverted ``mask_start`` at the NAND2, so the
@@ -1721,14 +1740,18 @@ of tile-pin spread and 20 ps for the top's flops, within the 100 ps limit.
 The memories are clocked early on purpose. Each memory clock gate is clocked
 three levels of the register tree above its nearest ungated leaf and stands
 beside the clock pin that it drives, so that the ten memory clock pins come
-30 to 57 ps before the registers' target at SS and 15 to 33 ps before it at FF
-(run ``fabric-memclk-f``). Each memory input asks for 50 ps of hold at every corner,
-and the registers that write a memory then meet it without hold buffers on
-every input. The write paths give up the same time from setup and the read
-paths gain it. On the final layout every write path meets setup at SS with at
-least 206 ps and every read path with at least 447 ps (``make
-fabric-memory-timing``). The memory clock pins count in the block skew, which
-is 73.6 ps at SS, within the 100 ps limit. For the root-to-flop limit of 595 ps, the tree
+before the registers' target. Each memory input asks for 50 ps of hold at
+every corner, and the early clock takes part of it, so that fewer hold
+buffers are needed at the memories' inputs (54 in release 2.0's top, counted
+by ``make hold-report``). The write paths give up the same time from setup
+and the read paths gain it. In release 2.0's top the memory
+clock pins come 7.1 to 47.9 ps before the registers' target at SS, and from
+25.6 ps before it to 0.4 ps after it at FF (the top's clock report). Every
+write path meets setup at SS with at least 162.1 ps, every read path with at
+least 423.3 ps, and every write path meets hold at FF with at least 12.3 ps
+(``make fabric-memory-timing``), all in ``make-signoff-8``. The memory clock
+pins count in the block skew, which is 68.6 ps, within the 100 ps limit. For
+the root-to-flop limit of 595 ps, the tree
 must reach the tile pins within 345 ps, since a tile adds up to 250 ps.
 
 Port budgets
@@ -1832,15 +1855,12 @@ among them, and a path between two registers of one tile that never leaves
 the tile is not. Over these paths the worst setup slack and the worst hold
 slack on the views must lie within 10 ps of the flat figures in ``func`` and
 ``shift``, at SS, TT and FF. The flat worst slack of the whole design is given
-beside the comparison, with its start and end point. This is met at 904 ps
-on release 1.1's layouts in run ``make-signoff-5``, where all 12 cases agree
-within 0.05 ps (setup at SS 110.0 ps in both, from ``m_axis_tready`` to the
-drain's output clock gate; hold at FF 4.9 ps in both). The paths through the tile ports agree within
-0.2 ps. The flat whole-design worst lies inside the tiles there, at 21.8 ps
-for setup at SS (``u_stripe2``) and 3.5 ps for hold at FF (``u_stripe0``).
-Earlier layouts (``hier-flat-timing-2``, ``make-signoff-3``) agreed within
-0.05 ps as well. Release 1.2's layouts agree within 0.05 ps at 904 ps
-(``make-signoff-7``) and at 813 ps (``grade-813-baseline``).
+beside the comparison, with its start and end point. On release 2.0's
+layouts this is met in ``make-signoff-8`` and ``make-signoff-9``, where all
+12 cases agree within 0.05 ps. The Stanchion-SPF verification plan, section
+Hierarchy, gives each case and the flat worst of the whole design. Every
+earlier release also agreed within 0.05 ps in its own whole sign-off
+(``make-signoff-3``, ``make-signoff-5`` and ``make-signoff-7``).
 
 
 Budgets
@@ -1855,7 +1875,7 @@ Budgets
    * - Cells
      - tile 12,470 after synthesis and about 17,000 placed, top about 18,400
        placed, about 153,000 placed in all (``CONTEXTS`` = 6, measured at the
-       first synthesis and in the layouts). The first estimate of about
+       first synthesis and in release 1.0's layouts). The first estimate of about
        202,000 is replaced (see `Tile outline`_).
    * - Period
      - 813 ps (904 ps for releases 1.0 to 1.2), setup uncertainty 27 ps, hold
@@ -2083,7 +2103,8 @@ cells in release 1.2), is expected to limit how many cells can be swapped.
 The first two means closed both levels in one attempt (run
 ``grade-813-closure``). Synthesis at 813 ps rebuilt the adders' carry chains,
 and the placed tile read +54.7 ps on the adders into R3 after the threshold
-assignment, with 3.0% of its cells SLVT (2.4% once routed), so no stage was
+assignment, with 3.0% of its cells SLVT (2.4% once routed, ``readings-2.0``),
+so no stage was
 restaged and placement was left as it was.
 
 

@@ -7,8 +7,9 @@ paths from ``m_axis_tready`` and the cells in the channels between tiles.
 Others stood only in the reports of ``make-signoff-9``, whose record gives
 the verdicts alone. All were read on the layouts of
 ``make-signoff-9`` (tile ``6_final.def`` SHA-256 0d94ab57…, top 97e6d9dd…,
-byte for byte release 2.0's), in the working checkout of commit 856e1d3 on
-2026-12-23. Neither reading changes a layout or a constraint.
+byte for byte release 2.0's), on 2026-12-23, in the working checkout of
+commit 856e1d3, and of commit 21ce0b8 for the channels. No reading changes a
+layout or a constraint.
 
 Scan chains
 -----------

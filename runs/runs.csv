@@ -80,3 +80,4 @@ readings-2.0,856e1d3,spf_fabric,analysis,81.4,,28.7,,,,,"layouts of make-signoff
 spare-detour-813,856e1d3,both,spares,,,,,,,,"make spare-detour-timing with the shapes of de4d08c: every spare kind, two stages and a shared net, late SS and early FF, 0 to 50 um; NAND2 input A 62.1 ps and input B 66.9 ps at 2 x 20 um, NOR2 135.4 ps and two stages 119.5 to 138.3 ps at 2 x 40 um"
 fabric-rtl-figures,58e4b4d,spf_fabric,rtl,,,,,,,,"scratch testbench on the top RTL: row latency 50 cycles, credit loop 52, LOAD wait 48, reset edges 3rd and 7th"
 bench-sim-2.0,81c524d,both,simulation,,,,,,,,"make bench-sim with the kit's models: tile 12 of 12 pass, top 0 of 12 (the kit's fakeram_256x64 model ORs each write into the stored word); a replace-on-write scratch model passes 12 of 12"
+ci-4,57e169d,both,ci,,,,,,,,".ci/run on a clean clone with an empty home: 9 passed, 0 open, 0 failed in 25 min 48 s, beside four DRC draws"
