@@ -2,10 +2,12 @@
 # Mutant equivalence proofs
 
 set -uo pipefail
-work=${1:?usage: run_proofs.sh WORK_DIR [M91_PATCH]}
+work=${1:?usage: run_proofs.sh WORK_DIR [M91_PATCH [M97_PATCH [M98_PATCH]]]}
 formal=$(cd "$(dirname "$0")" && pwd)
 root=$(dirname "$formal")
 m91_patch=$(realpath "${2:-$formal/m91/mutation.patch}")
+m97_patch=$(realpath "${3:-$formal/m97/mutation.patch}")
+m98_patch=$(realpath "${4:-$formal/m98/mutation.patch}")
 
 fail() {
   echo "check-mutant-proofs: $*"
@@ -38,37 +40,47 @@ enable_gates() {
   ! grep -n -E '@\((pos|neg)edge' "$dir"/*.sv | grep -v -E 'always_ff @\(posedge clk\)( if \(\w+\))? begin'
 }
 
-# Patch the tile and rename it spf_stripe_mutant: make_mutant DIR PATCH
+# Patch one RTL file and rename its module with a _mutant suffix: make_mutant DIR PATCH
 make_mutant() {
-  local dir=$1 patch=$2
+  local dir=$1 patch=$2 file module
   [ -f "$patch" ] || { echo "check-mutant-proofs: no patch $patch"; return 1; }
-  if grep '^+++ ' "$patch" | grep -q -v -E '^\+\+\+ b/rtl/spf_stripe\.sv(\s|$)'; then
-    echo "check-mutant-proofs: $patch must change rtl/spf_stripe.sv alone"
-    return 1
-  fi
+  file=$(grep '^+++ ' "$patch" | sed -E 's/^\+\+\+ b\/([^[:space:]]+).*/\1/' | sort -u)
+  case "$file" in
+    rtl/spf_stripe.sv | rtl/spf_fabric_ctl_chain.sv) ;;
+    *)
+      echo "check-mutant-proofs: $patch must change rtl/spf_stripe.sv or rtl/spf_fabric_ctl_chain.sv alone"
+      return 1
+      ;;
+  esac
+  module=$(basename "$file" .sv)
   mkdir -p "$dir/rtl"
-  cp "$root/rtl/spf_stripe.sv" "$dir/rtl/"
+  cp "$root/$file" "$dir/rtl/"
   patch -d "$dir" -p1 --fuzz=0 --batch --no-backup-if-mismatch < "$patch" || return 1
   enable_gates "$dir/rtl" || return 1
-  sed -E 's/^module spf_stripe$/module spf_stripe_mutant/' "$dir/rtl/spf_stripe.sv" > "$dir/spf_stripe_mutant.sv"
-  [ "$(grep -c '^module spf_stripe_mutant$' "$dir/spf_stripe_mutant.sv")" -eq 1 ]
+  sed -E "s/^module $module\$/module ${module}_mutant/" "$dir/$file" > "$dir/${module}_mutant.sv"
+  [ "$(grep -c "^module ${module}_mutant\$" "$dir/${module}_mutant.sv")" -eq 1 ]
 }
 
 # Prepare the work folder
 echo "check-mutant-proofs: preparing $work"
 rm -rf "$work"
-mkdir -p "$work/rtl" "$work/m91" "$work/m102"
+mkdir -p "$work/rtl" "$work/m91" "$work/m102" "$work/m97" "$work/m98"
 cp "$root"/rtl/*.sv "$work/rtl/"
 enable_gates "$work/rtl" || fail "clock gate conversion failed"
 cp "$formal/icg_enable.sv" "$work/rtl/"
 cp "$formal/stripe_pairs.svh" "$work/"
 cp "$formal"/m91/m91.sby "$formal"/m91/miter.sv "$work/m91/"
 cp "$formal"/m102/m102.sby "$formal"/m102/miter.sv "$work/m102/"
+cp "$formal"/m97/m97.sby "$formal"/m97/miter.sv "$work/m97/"
+cp "$formal"/m98/m98.sby "$formal"/m98/miter.sv "$work/m98/"
 
 echo "check-mutant-proofs: mutant 91 from $m91_patch"
 make_mutant "$work/m91/mutant" "$m91_patch" || fail "cannot make mutant 91"
 make_mutant "$work/m91/control" "$formal/m91/control.patch" || fail "cannot make the control copy of 91"
 make_mutant "$work/m102/mutant" "$formal/m102/mutation.patch" || fail "cannot make mutant 102"
+echo "check-mutant-proofs: mutant 97 from $m97_patch, mutant 98 from $m98_patch"
+make_mutant "$work/m97/mutant" "$m97_patch" || fail "cannot make mutant 97"
+make_mutant "$work/m98/mutant" "$m98_patch" || fail "cannot make mutant 98"
 
 # Each job has its own limit in its sby file. This guard only stops a run that
 # hangs outside the solver.
@@ -102,6 +114,10 @@ run_job m91 proof PASS
 run_job m91 control FAIL 7
 run_job m102 proof PASS
 run_job m102 control FAIL 6
+run_job m97 proof PASS
+run_job m97 control FAIL 27
+run_job m98 proof PASS
+run_job m98 control FAIL 72
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -eq 0 ]; then
