@@ -99,24 +99,14 @@ module miter (
 );
 
   logic rst_sync_n;
-  logic [3:0] release_q;
   logic top_rst_n;
+  logic [3:0] release_q;
 
-  // Synchronize a free rst_n
+  // Synchronize a free rst_n and hold the top in reset four cycles longer
   // The proof needs no part of the interface's reset rule, so a pulse of a
   // single cycle is allowed as well.
-  spf_reset_sync u_reset_sync (.clk, .rst_async_n(rst_n), .rst_sync_n);
-
-  // Hold the top in reset four cycles longer, as spf_fabric does
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      release_q <= '0;
-    end else begin
-      release_q <= {release_q[2:0], 1'b1};
-    end
-  end
-
-  assign top_rst_n = release_q[3];
+  top_reset u_top_reset (.clk, .rst_n, .rst_sync_n, .top_rst_n);
+  assign release_q = u_top_reset.release_q;
 
   // Control groups 0 to 5
   logic [7:0] mask0; logic [6:0] mask1; logic [5:0] mask2; logic [4:0] mask3; logic [3:0] mask4; logic [2:0] mask5;

@@ -37,24 +37,14 @@ module miter (
 );
 
   logic rst_sync_n;
-  logic [3:0] release_q;
   logic top_rst_n;
+  logic [3:0] release_q;
 
-  // Synchronize a free rst_n
+  // Synchronize a free rst_n and hold the top in reset four cycles longer
   // The proof needs no part of the interface's reset rule, so a pulse of a
   // single cycle is allowed as well.
-  spf_reset_sync u_reset_sync (.clk, .rst_async_n(rst_n), .rst_sync_n);
-
-  // Hold the top in reset four cycles longer, as spf_fabric does
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      release_q <= '0;
-    end else begin
-      release_q <= {release_q[2:0], 1'b1};
-    end
-  end
-
-  assign top_rst_n = release_q[3];
+  top_reset u_top_reset (.clk, .rst_n, .rst_sync_n, .top_rst_n);
+  assign release_q = u_top_reset.release_q;
 
   // Parser, skip controller and loader
   logic head_pop, row_issue, loader_busy, loader_start, ack_push;
