@@ -769,8 +769,8 @@ Top, credit count                   10 um   2.6 um    44.9, 52.0 ps
 The detour of a NAND2 spare over 2 x 20 um of wire is 62.1 to 66.9 ps (LVT)
 at SS, 7.6% to 8.2% of the period, and over 2 x 40 um 111.3 to 120.2 ps. A
 NOR2 costs 77.0 and 135.4 ps, and two spares in a row 73.0 to 94.6 ps and
-119.5 to 138.3 ps (``make spare-detour-timing``, the specification, section
-Reach and count). At 40 um the skip enables therefore keep their margin only
+119.5 to 138.3 ps (``make spare-detour-timing``, run ``spare-detour-813``,
+and the specification, section Reach and count). At 40 um the skip enables therefore keep their margin only
 with NAND2 spares driven through input A. As placed, at up to 14 um, the
 trial kept 87.3 ps. The general reach serves only endpoints with more slack
 than the detour. In the tile, 18 of 7,600 endpoints keep less than 62.1 ps,
@@ -778,8 +778,8 @@ all of them adder results and flags into R3, so make a change there from the
 saturation group of its lane. At the top, 104 of 9,586 endpoints keep less
 than 111.3 ps and need a group within 20 um, and the ``u_ackq.entry``
 registers stand up to about 31 um from their nearest group, so whether a
-change there fits in metal is open. The flags of lanes 0 and 1 share one
-saturation group, which holds one change.
+change there fits in metal is open (run ``spare-reach-813``). The flags of
+lanes 0 and 1 share one saturation group, which holds one change.
 
 
 Estimates from the memory models

@@ -10,10 +10,12 @@ streams. Beside the sign-off, a few scripts of the project's own cover what the
 sign-off command does not measure.
 
 Every Status column gives a result only with the run that produced it, and
-the figures are gathered under `Results`_. Testbench, coverage and mutant
-results are those of commit f30af2e with the exact reset check in the fabric
-bench, script results are those of commit 8afc75a, and layout results name
-their run.
+the figures are gathered under `Results`_. Unless a row names another run,
+results are those of release 2.0's whole sign-off, ``make-signoff-9`` (commit
+b427cf3), which built the released layouts byte for byte and gave the same
+figures as ``make-signoff-8`` (commit 31598d9) and the release run. Figures
+that its record does not list are quoted from its reports in run
+``readings-2.0``.
 
 
 Reference model and vectors
@@ -71,7 +73,8 @@ random runs add ``+seed=N``), prints its progress, ends with ``BENCH PASS`` or
 ``BENCH FAIL``, and has a watchdog. They use no DPI, write no files, override no
 parameter and do not reach inside the design. Each bench has twelve runs, all
 of them together under 10 s, and runs under Verilator (``--binary --timing``)
-and the simulator. The sign-off repeats the runs on the netlists and under
+and in the four-state simulator (``make bench-sim``, see `Function`_). The
+sign-off repeats the runs on the netlists and under
 mutation, and a mutant that survives gets a better test.
 
 Tile testbench
@@ -265,7 +268,7 @@ Figures
        because the bench compares the east pins with the tile model in every
        cycle.
      - at most 5
-     - runs pass, value not recorded
+     - 5 in every run
    * - ``FIGURE rows_per_kcycle N``
      - The workload run counts the R rows delivered in a window of the stream
        that holds no configuration packet, with ``m_axis_tready`` held at 1.
@@ -274,7 +277,7 @@ Figures
        bench prints N but does not fail on it, so only the sign-off's goal
        check holds it to the limit.
      - at least 1000
-     - not checked
+     - 1000, goal met
 
 
 Scripts beside the sign-off
@@ -300,7 +303,7 @@ given only where a result has been recorded.
        cell and its outputs drive nothing, as the spare flops' do; those are
        listed by name.
      - tile, top
-     - pass on both routed netlists (``scan-shift-final``)
+     - pass on both routed netlists (``readings-2.0``)
    * - Four-state reset
      - A short simulation with every register unknown at the start. After
        reset, no control output is unknown (``e_valid`` and ``e_cfg_valid`` of
@@ -315,45 +318,46 @@ given only where a result has been recorded.
        through a clock gate whose test enable is held at 1. The top's worst slack with the tile's Liberty at SS, TT
        and FF must lie within 10 ps of the flat figure at each corner.
      - top
-     - boundaries pass; views against flat miss at SS over the whole design
-       (``hier-flat-timing-1``)
+     - pass, see `Hierarchy`_
    * - Pin twins
      - Every east pin on the same layer as its west twin and within one
        track of it, and every pin on its side.
      - tile
-     - pass, 225 of 225 (``hier-flat-timing-1``)
+     - pass, 225 of 225
    * - Utilization
      - Placement utilization against the starting 58% (tile) and 52% (top).
      - tile, top
-     - 58.0% and 52.0% at the floorplan, 68.4% and 52.8% routed
+     - 58.1% and 52.0% at the floorplan, on the outlines kept since release
+       1.0, 64.0% and 52.7% routed
    * - SLVT share
      - SLVT cells at most 32% of all cells.
      - tile, top
-     - pass, 6.2% and 3.4% (``hier-flat-timing-1``)
+     - pass, 2.6% and 2.7%
    * - Keep-out
      - The 25 x 25 um keep-out at its position, with no cell inside and no
        wire or via on M1 to M4.
      - top
-     - pass (``hier-flat-timing-1``)
+     - pass, no cell and no net
    * - IR drop per level
-     - The tile's drop at most 0.5% and the top's at most 2.5%, taken from
-       each level's sign-off, and their sum at most 3% per rail.
+     - The tile's drop at most 0.65% and the top's at most 2.35%, the
+       specification's limits, taken from each level's sign-off, and their
+       sum at most 3% per rail.
      - tile, top
-     - tile pass, top open (2.77% and 3.20%, ``fabric-signoff-4``); no
-       script of its own sums the levels
+     - pass, see `Layout`_. No script sums the levels. Summed by hand, VDD
+       drops 2.27% and VSS 2.40%
    * - Skew against the plan
      - Tile pin to flop at most 250 ps (target 170 ps) and 60 ps of skew in
        the tile, tile pins within 20 ps at every corner, root to flop at most
        595 ps, 100 ps of skew across the block, and the top's flops and SRAM
        clock pins balanced with the tiles.
      - tile, top, flat
-     - pass (``stripe-final-1``, ``fabric-final-2``, ``hier-flat-timing-1``)
+     - pass, see `Layout`_
    * - Stage slack at placement
-     - No stage more than 5% of the period negative at placement, with scan,
-       clock gates, OCV and uncertainty in.
+     - No stage more than 5% of the period negative at placement (41 ps),
+       with scan, clock gates, OCV and uncertainty in, judged after the
+       threshold assignment.
      - tile, top
-     - pass: tile +17.9 ps (``stripe-place-1``), top -3.3 ps on provisional
-       views (``fabric-place-1``)
+     - pass: tile +54.7 ps, top +82.0 ps (``grade-813-closure``)
    * - Floorplan and scan in CI
      - On the placed design and the flow's settings: utilization, keep-out,
        pin sides, macro orientation, scan chains and routing layers. The
@@ -363,8 +367,10 @@ given only where a result has been recorded.
        (top) of a whole group, and at the top no group over the tile row, a
        memory's halo or the keep-out.
      - tile, top
-     - pass at both levels (``spare-cells``); failed on the release 1.1
-       placements, which hold no spares
+     - pass at both levels, with the reach of each change case at 813 ps
+       (``spare-reach-813``). It failed on the release 1.1 placements, which
+       hold no spares (``spare-cells``), and on a tile placed without the
+       case seeds (commit 8ba723f)
 
 
 Results
@@ -373,14 +379,11 @@ Results
 Function
 --------
 
-Both testbenches pass all twelve runs in Verilator and in the simulator on
-commit f30af2e with the exact reset check of the fabric bench. In both
-simulators ``s_axis_tready`` rose on the 7th rising edge after the release in
-all 20 resets of the fabric runs, 4 of them in ``reset`` and 6 in
-``reset_pulse``. The bench, coverage and mutant figures below come from the
-sign-off's function checks (``--only bench,coverage,mutants``) on the same
-tree. The gate-level, four-state and scan results are those of commit 8afc75a
-or of the run named, and the bars are those of the sign-off command.
+In ``make-signoff-9`` both testbenches passed all twelve runs in Verilator,
+which the sign-off's bench check runs, with ``+period_ns=0.813``.
+``s_axis_tready`` rose on the 7th rising edge after the release in all 20
+resets of the fabric runs, 4 of them in ``reset`` and 6 in ``reset_pulse``.
+The bars are those of the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -394,9 +397,13 @@ or of the run named, and the bars are those of the sign-off command.
      - 15 of 15
      - 15 of 15
      - every item
-   * - Line and branch coverage
-     - 100%
-     - 100%
+   * - Line coverage
+     - 100%, 196 of 196
+     - 100%, 665 of 665
+     - 90%
+   * - Branch coverage
+     - 100%, 61 of 61
+     - 100%, 276 of 276
      - 90%
    * - Mutants caught, drawn over all modules
      - 30 of 30
@@ -408,40 +415,53 @@ or of the run named, and the bars are those of the sign-off command.
      - 14 of 20
    * - Gate-level runs, synthesized and routed netlists
      - 24 of 24
-     - pass (``fabric-signoff-4``), before the exact reset check
+     - 24 of 24
      - every run
    * - Four-state reset check
      - pass
      - pass
      -
    * - Scan shift check
-     - pass on the routed tile
-     - pass on the routed top
+     - pass, 8 chains
+     - pass, 8 chains
      -
 
-The scan shift check found eight chains in the placed tile, seven of 460 flops
-and one of 454, none of them inverted.
+Each gate-level run passed from three random start states and from all ones.
+The scan shift check on release 2.0's routed netlists (``readings-2.0``)
+found eight chains in the tile, seven of 460 flops and one of 454, none of
+them inverting, and eight at the top, seven of 4,128 flops and one of 4,067,
+the last one inverting. The Stanchion-SPF integration guide, section Scan,
+lists their segments.
 
-Copies of the RTL with a fault, and one altered stimulus, were run to see the
-new reset checks fail. With the top's extra reset cycles at 3 instead of 4,
-``reset_pulse`` fails with ``s_axis_tready rises on rising edge 6 after rst_n
-rises, expected edge 7``, and with 5 it fails with ``s_axis_tready still 0
-after rising edge 7 after rst_n rises``, in both simulators. In Verilator, an
-input buffer that drops the first beat after a reset fails ``reset`` and
-``reset_pulse`` on the first output of each new segment, and a stimulus that
-leaves the port idle as ``s_axis_tready`` rises fails with ``no beat offered in
-the first cycle with s_axis_tready high``.
+In the four-state simulator (``make bench-sim``, run ``bench-sim-2.0``) the
+tile bench passes all twelve runs, and the fabric bench fails all twelve,
+because the kit's model of ``fakeram_256x64`` writes each word as the OR of
+the new data and the stored word, so a program read back from the
+configuration store keeps unknown bits. With a model that replaces the word,
+a scratch file outside the repository, the fabric bench passed all twelve
+runs there too. Before the memories' clock gates, this plan reported both
+benches passing in the simulator on commit f30af2e at 904 ps. Those runs
+were made by hand, and which memory model they read is not recorded.
+
+When the exact reset check was added (commit f30af2e, at 904 ps), copies of
+the RTL with a fault, and one altered stimulus, were run to see it fail. With
+the top's extra reset cycles at 3 instead of 4, ``reset_pulse`` fails with
+``s_axis_tready rises on rising edge 6 after rst_n rises, expected edge 7``,
+and with 5 it fails with ``s_axis_tready still 0 after rising edge 7 after
+rst_n rises``. An input buffer that drops the first beat after a reset fails
+``reset`` and ``reset_pulse`` on the first output of each new segment, and a
+stimulus that leaves the port idle as ``s_axis_tready`` rises fails with ``no
+beat offered in the first cycle with s_axis_tready high``.
 
 Surviving mutants
 -----------------
 
-The mutant check leaves one control mutant alive in the tile and three in the
-top, the same ones as in the earlier sign-off runs. For each of them, no
-stimulus that the specification allows changes a port of the design, so no
-better test can catch it. Two are proved equivalent below, and two rest on an
-argument and stay listed as weaknesses of the bench. The sign-off's own proof
-showed none of the four equivalent, so it still counts all of them as
-survivors.
+The mutant check of ``make-signoff-9`` leaves one control mutant alive in the
+tile and three in the top, the same ones as in every earlier sign-off. For
+each of them, no stimulus that the specification allows changes a port of the
+design, so no better test can catch it. All four are proved equivalent below,
+102 only for resets of at least two cycles. The sign-off's own proof showed
+none of the four equivalent, so it still counts all of them as survivors.
 
 .. list-table::
    :header-rows: 1
@@ -463,11 +483,12 @@ survivors.
    * - top 97
      - ``spf_fabric_ctl_chain.sv`` line 28, register 1 of ``mask_q`` in
        ``u_ctl_chain6`` not cleared by the top's reset
-     - The mask bit held through the reset reaches stripes 6 and 7 within
-       about ten cycles after the top leaves reset. The tiles were cleared and
-       the feeder was held in reset, so only invalid rows meet it, and every
-       enabled row loads the gated registers again.
-     - argued, weakness
+     - The mask bits held through the reset reach stripe 6 four cycles after
+       the top leaves reset, with context 0, and stripe 7 five cycles later.
+       The tiles were cleared and the feeder was held in reset, so only
+       invalid rows meet them, and every enabled row loads the gated
+       registers again.
+     - proved equivalent
    * - top 98
      - ``spf_stripe.sv`` line 183 in ``u_stripe6``, the slot write taken from
        ``w_cfg_target[0]`` alone
@@ -478,7 +499,7 @@ survivors.
        runs stripe 6 on a slot whose mask leaves the stripe out, every LOAD
        that includes stripe 6 writes all eight of its words again before a
        SELECT can use the slot, and a reset empties every slot.
-     - argued, weakness
+     - proved equivalent
    * - top 102
      - ``spf_stripe.sv`` line 165 in ``u_stripe4``, ``cfg_valid_r1`` without
        its reset
@@ -487,16 +508,18 @@ survivors.
        must stay low for at least two cycles.
      - proved equivalent under the interface's reset rule
 
-The two proofs use sby (k-induction with Yices). Each miter holds the original
-RTL and a copy with the mutation made by hand, asserts equal outputs in every
-cycle from a start of zeros, and adds assertions that pair every register of
-the two designs, with a condition where the mutant loads a register that the
-original leaves alone. Flops behind a clock gate are modelled as flops with a
-load enable (the gate's enable or ``scan_en``), which is the gate's function in
-a cycle model. The ALU results, the carry-save sum of each multiplier and its
-final adder are cut and taken as one function of their inputs for both
-designs, so that the solver never compares two multipliers. The cut only adds
-behaviour, so a proof with it also holds without it.
+The proofs use sby (k-induction with Yices). Each miter holds the original
+RTL and a copy with the mutation made by a patch, asserts equal outputs in
+every cycle from a start of zeros, and adds assertions that pair every
+register of the two designs, with a condition where the mutant loads a
+register that the original leaves alone. Flops behind a clock gate are
+modelled as flops with a load enable (the gate's enable or ``scan_en``),
+which is the gate's function in a cycle model. The ALU results, the
+carry-save sum of each multiplier and its final adder are cut and taken as
+one function of their inputs for both designs, so that the solver never
+compares two multipliers. Every part of the fabric that a miter leaves out
+is replaced by free inputs, and a cut or a free input only adds behaviour, so
+a proof with them also holds without them.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +533,7 @@ behaviour, so a proof with it also holds without it.
        ``rst_n`` included, all outputs compared. The register pairing holds
        in every state with equal registers, so the result holds from any
        common start.
-     - 1-step induction passes (32 s). With the compare against 5 instead of
+     - 1-step induction passes (87 s). With the compare against 5 instead of
        ``CONTEXTS``, BMC finds unequal outputs at step 7.
    * - top 102
      - The reset synchronizer, control groups 3 to 5 and stripes 3, 4 and 5
@@ -518,114 +541,184 @@ behaviour, so a proof with it also holds without it.
        the mutant. Every other input is free, and ``rst_n`` is generated low
        for at least two cycles. Stripe 4 drives nothing but stripe 5, so equal
        east pins of stripe 5 mean equal ports of the fabric.
-     - 4-step induction passes (223 s). With a one-cycle pulse on
+     - 4-step induction passes (498 s). With a one-cycle pulse on
        ``rst_n``, BMC finds unequal east pins of stripe 5 at step 6.
+   * - top 97
+     - The reset synchronizer, control groups 0 to 5, the feeder and stripes
+       0 to 5, and control groups 6 and 7, stripes 6 and 7 and the output
+       buffer's logic once as original and once with group 6 mutated. Group
+       6's input selection, the feeder's row issue and data, stripe 0's
+       configuration pins, ``scan_en`` and the buffer's read are free, and
+       ``rst_n`` is free. The buffer's write enable, address and data (the
+       data in write cycles), its read side and stripe 7's ``scan_out`` are
+       compared. Invariants tie the held bits to an empty fabric: register 1
+       of group 6 differs only while no valid row is in flight, and a later
+       stage differs only ahead of an invalid row.
+     - 1-step induction passes (177 s). With stripe 6's ``w_valid`` free,
+       BMC finds unequal buffer write data at step 27.
+   * - top 98
+     - The reset synchronizer, the parser, the skip controller, the loader,
+       control groups 0 to 6 and stripes 0 to 5, and stripe 6 once as
+       original and once as mutant. The input buffer's head beat, the
+       credits, the acknowledge queue's full flag, the configuration store's
+       read data, the rows issued, the stored programs' valid bits and masks,
+       stripe 6's row pins, ``scan_in``, ``scan_en`` and ``rst_n`` are free.
+       Every east pin of stripe 6 is compared, which are its only outputs.
+       Invariants follow each word from the loader to stripe 6's write
+       register: it is the running LOAD's word, or a word left by a reset,
+       which is never valid and exists only while nothing is selected. A
+       slot word that differs lies in a slot that stripe 6 cannot use, or in
+       the running LOAD's slot before its words for stripe 6 are written, and
+       no selection on its way to stripe 6 names such a slot.
+     - 1-step induction passes (108 s). With stripe 6's ``ctl_enable`` and
+       ``ctl_context`` free, BMC finds unequal east pins at step 72, after a
+       reset cuts a LOAD that leaves out stripe 6.
+
+The proofs of 97 and 98 need no reset rule, and hold for a single-cycle
+pulse on ``rst_n`` as well. Three steps lie outside the solver. Both copies
+start from zeros, so the results hold for every state reached from that
+start, with any input sequence, rather than from any common start as for 91.
+The top's release counter is written out in each miter, since that part of
+``spf_fabric`` cannot be instantiated alone, and must follow any change of
+the RTL. The 97 miter compares the output buffer's write data only in write
+cycles, which rests on the memory model (``rtl/macros/fakeregfile_64x64.v``)
+storing only when its write enable is high. Each control run checks its
+assertions only from the step given, because the solver spends minutes on
+each earlier step, so the step is the first at which the control can show
+and not one that the solver found to be the earliest.
 
 The equivalence checker, given the synthesized tile with mutant 91 against
 the original RTL, ended without an answer after its budget of 900 s, and a
 PDR run on the miter without the register pairing did not finish either.
 
 The proofs are in ``formal/``: each mutant's change as a patch of
-``rtl/spf_stripe.sv``, its miter and its sby job with a proof task and a
-control task. ``make check-mutant-proofs`` copies the RTL, turns each clock
-gate into a load enable by script and checks that no flop is left on another
-clock, applies each patch, and runs the four tasks. It passes only when both
-proofs pass and both control runs fail at the step given above; a time-out or
-an undecided proof fails it. ``make signoff`` runs it as the step
-``mutant-proofs``. The times in the table are those of a run of the target at
-commit 0032004 (4 min 44 s in all). Given the control patch in place of
-mutant 91 (``M91_PATCH=formal/m91/control.patch``), the proof of 91 ended
-undecided and the target failed.
+``rtl/spf_stripe.sv`` or ``rtl/spf_fabric_ctl_chain.sv``, its miter and its
+sby job with a proof task and a control task. ``make check-mutant-proofs``
+copies the RTL, turns each clock gate into a load enable by script and
+checks that no flop is left on another clock, applies each patch, and runs
+the eight tasks. It passes only when the four proofs pass and the four
+control runs fail at the step given above. A time-out or an undecided proof
+fails it. ``make signoff`` runs it as the step ``mutant-proofs``. The times
+in the table are those of a run of the target at commit 890ed5f (24 min 59 s
+in all, beside four DRC draws and the run below).
 
-A differential run backs the argument for 97 and 98 without proving it. The
-original and the mutated fabric ran side by side on the same inputs through
-the twelve runs and three more streams (resets at every phase of a LOAD, LOADs
-whose mask leaves out stripe 6, two-cycle resets right after rows on stripes 6
-and 7). The mutated register differed inside the fabric (97 in up to 90
-cycles of a stream, and six sampled slot words of stripe 6 under 98 in up to
-4,385 cycles), but no port differed in any cycle.
+Each proof was also seen to fail on a mutant that is not equivalent. Given
+the control patch in place of mutant 91
+(``M91_PATCH=formal/m91/control.patch``), the proof of 91 ended undecided at
+commit 0032004. At commit 890ed5f, given a group 6 that inverts register 1's
+mask on every shift (``M97_PATCH=formal/m97/inverted_mask.patch``), the
+induction of 97 failed on the invariant that register 1 differs only in an
+empty fabric. Given a stripe 6 that writes the words meant for stripe 7
+(``M98_PATCH=formal/m98/wrong_target.patch``), the induction of 98 failed on
+the invariant of the words in flight. Both ended undecided, and the target
+failed with ``6 passed, 2 failed``.
 
-Tile layout
------------
+Hierarchy
+---------
+
+The hierarchy checks of ``make-signoff-9`` time the top on the tile's Liberty
+views and flat, with the tiles' netlists and parasitics, over the same paths.
+Every case agrees within 0.05 ps. The worst setup path at SS runs from
+``m_axis_tready`` to the drain's output clock gate, and the worst hold path at
+FF from ``s_axis_tdata[21]`` into the input buffer.
+
+======  ======  ==============  ==============  =============  =============
+Mode    Corner  Setup, views    Setup, flat     Hold, views    Hold, flat
+======  ======  ==============  ==============  =============  =============
+func    SS      81.7 ps         81.7 ps         27.1 ps        27.1 ps
+func    TT      157.2 ps        157.2 ps        16.1 ps        16.2 ps
+func    FF      194.2 ps        194.2 ps        5.7 ps         5.7 ps
+shift   SS      259.9 ps        259.9 ps        27.1 ps        27.1 ps
+shift   TT      405.7 ps        405.7 ps        16.1 ps        16.2 ps
+shift   FF      483.9 ps        483.9 ps        5.7 ps         5.7 ps
+======  ======  ==============  ==============  =============  =============
+
+The flat worst of the whole design lies inside a tile for setup, 47.9 ps at SS
+in ``u_stripe0`` (an adder into ``alu_result_r3``), which the tile's own
+sign-off covers, and is the path above for hold. Across the nine boundaries
+the worst hold is 14.0 ps (``func``) and 13.3 ps (``shift``) at FF and
+52.2 ps and 50.8 ps at SS. The worst flat setup across them is 394.3 ps at
+SS, and 96.9 ps would remain with both tiles at their whole port budgets.
+
+Layout
+------
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 26 20 20
+   :widths: 34 22 22 22
 
    * - Figure
-     - Value
+     - Tile
+     - Top
      - Limit
-     - Run
    * - Setup slack, ``func``, SS
-     - +28.2 ps
+     - +50.3 ps
+     - +79.0 ps
      - 0
-     - ``make-signoff-5``
-   * - Hold slack, ``func``, FF
-     - +3.5 ps
+   * - Hold slack, ``func``, FF and SS
+     - +5.0 and +17.7 ps
+     - +3.0 and +23.0 ps
      - 0
-     - ``make-signoff-5``
-   * - Timing in ``shift``
-     - setup +4,124 ps at SS, hold met
+   * - Setup slack, ``shift``, SS
+     - +4,237.3 ps
+     - +258.7 ps
      - 0
-     - ``make-signoff-5``
-   * - Static IR drop
-     - 0.467%
-     - 0.5%
-     - ``make-signoff-5``
+   * - Static IR drop at SS, VDD and VSS
+     - 0.475% and 0.435%
+     - 1.795% and 1.965%
+     - 0.65% and 2.35%
    * - Clock insertion, SS
-     - 204.4 to 218.3 ps
+     - 207.0 to 223.1 ps
+     - 412.2 ps, port to latest flop
+     - 250 ps and 595 ps
+   * - Clock insertion, TT and FF
+     - 150.2 to 165.5 ps, 117.7 to 132.7 ps
+     -
      - 250 ps
-     - ``make-signoff-5``
-   * - Clock insertion, TT
-     - 149.2 to 161.3 ps
-     - 250 ps
-     - ``make-signoff-5``
-   * - Clock insertion, FF
-     - 118.3 to 130.0 ps
-     - 250 ps
-     - ``make-signoff-5``
-   * - Clock skew, SS, TT and FF
-     - 13.8, 12.1 and 11.7 ps
-     - 60 ps
-     - ``make-signoff-5``
+   * - Clock skew
+     - 16.1, 15.3 and 15.0 ps at SS, TT and FF
+     - 68.6 ps across the block
+     - 60 ps and 100 ps
+   * - Spread of the tile clock pins
+     -
+     - 7.7 ps
+     - 20 ps
 
-The clock figures come from the project's clock report on the routed tile. The
-insertion at SS lies above the target of about 170 ps, although within the
-limit. In ``stripe-signoff-1`` the gate-level runs did not pass, so that
-sign-off ended open. In ``make-signoff-5``, a whole sign-off from a clean
-checkout of release 1.1's layouts, the tile's gate-level runs passed (24 of
-24) and the tile gave ``SIGNOFF PASS``.
+The tile's clock figures come from the project's clock report on the routed
+tile, and the top's from flat timing of both netlists in the hierarchy
+checks. The tile's insertion at SS lies above the target of about 170 ps,
+although within the limit. The DRC draws of the released layouts are in
+``drc-windows``.
 
 Open items
 ----------
 
-* Mutants 97 and 98 of the top survive and are only argued, so they stay
-  weaknesses of the bench until a proof at the top level covers them (see
-  `Surviving mutants`_).
 * Mutant 102 of the top is proved equivalent only for inputs that keep the
   interface's reset rule. After a single-cycle pulse on ``rst_n``, the word
   that stripe 4 forwards reaches stripe 5 and the stripes after it, where only
   the top's invalidation of every slot at reset hides it, and no proof covers
   that case.
+* The sign-off's own mutant check still counts 91, 97, 98 and 102 as
+  survivors, since its proof showed none of them equivalent. The proofs of
+  ``formal/`` stand beside it.
 * Since release 1.1 the memories' read clocks run only in the cycles that
   read, so the project's model of ``fakeregfile_64x64`` no longer makes read
   data unknown after an edge without a read, and the testbenches can no
   longer see a register that captures read data a cycle late. The input
   buffer, the loader and the drain capture read data only in the cycle after
-  a read, which was read in the RTL but is checked by no test (the Stanchion-SPF
-  design review, finding MC-1).
-* The sign-off's own mutant check still counts 91, 97, 98 and 102 as
-  survivors, since its proof showed none of them equivalent; the proofs of
-  ``formal/`` stand beside it.
-* ``make-signoff-5`` ran the gate-level runs of both levels with the exact
-  reset check (24 of 24 at each level), and the top's whole sign-off there
-  holds ``rows_per_kcycle`` to its limit of 1000 and passes every check.
-* The top timed on the tile's views matches flat timing within 0.05 ps over
-  the same paths in all 12 cases (``make-signoff-5``). The flat whole-design
-  worst slack lies inside a tile (21.8 ps setup at SS, 3.5 ps hold at FF),
-  which the tile's own sign-off covers. Since release 1.2 the shift
-  sessions hold ``scan_en``, so no row of the table comes from a path that
-  neither sign-off mode has.
+  a read, which was read in the RTL but is checked by no test (the
+  Stanchion-SPF design review, finding MC-1).
+* A mutant that ties a memory clock gate's enable high would survive, since
+  it restores the clocking of release 1.0 with the same function. The
+  sign-off's draw held none, and no proof covers it.
+* The fabric bench fails every run in the four-state simulator with the
+  kit's model of ``fakeram_256x64``, whose write ORs into the stored word,
+  while the sign-off's copy of the model replaces it (``bench-sim-2.0``).
+  The project has no model of its own for that memory, so ``make bench-sim``
+  stays a listed miss, and the four-state reset check and the scan shift
+  also read the kit's model.
+* The channels between tiles are not plain, as the specification requires
+  (``make fabric-channel-cells``, run ``readings-2.0``).
 * The spares' outputs reach nothing, so the equivalence checks and the
   gate-level runs cannot see a fault inside a spare. The sign-off's structure
   check passes with them in and notes none, so it cannot tell an unused spare
@@ -636,9 +729,7 @@ Open items
   listed.
 * The spares' reach is measured on the placed layout. The clock buffers,
   hold cells and repair buffers added later are not held to it, and tie cells
-  are left out, since they hold constants. The top's ties of unused tile
-  inputs stand in the channels, 54 um or more from any place a group may
-  take.
-* A mutant that ties a memory clock gate's enable high would survive, since
-  it restores the clocking of release 1.0 with the same function. The
-  sign-off's draw held none, and no proof covers it.
+  are left out, since they hold constants. On release 1.2's top the ties of
+  unused tile inputs stood in the channels, 54 um or more from any place a
+  group may take (``spare-cells``). That distance was not measured again on
+  release 2.0's top.
