@@ -81,3 +81,4 @@ spare-detour-813,856e1d3,both,spares,,,,,,,,"make spare-detour-timing with the s
 fabric-rtl-figures,58e4b4d,spf_fabric,rtl,,,,,,,,"scratch testbench on the top RTL: row latency 50 cycles, credit loop 52, LOAD wait 48, reset edges 3rd and 7th"
 bench-sim-2.0,81c524d,both,simulation,,,,,,,,"make bench-sim with the kit's models: tile 12 of 12 pass, top 0 of 12 (the kit's fakeram_256x64 model ORs each write into the stored word); a replace-on-write scratch model passes 12 of 12"
 ci-4,57e169d,both,ci,,,,,,,,".ci/run on a clean clone with an empty home: 9 passed, 0 open, 0 failed in 25 min 48 s, beside four DRC draws"
+mutant-proofs-2,890ed5f,spf_fabric,formal,,,,,,,,"make check-mutant-proofs: 91, 102, 97 and 98 proved, four controls failing at steps 7, 6, 27 and 72, in 24 min 59 s; with M97_PATCH and M98_PATCH set to non-equivalent patches both proofs undecided and the target failing (6 passed, 2 failed)"
