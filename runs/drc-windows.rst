@@ -37,7 +37,7 @@ number of draws that covered each window.
 Level  Draws                                       Union
 =====  ==========================================  =========================
 tile   default, seeds 1 to 4                       48 of 48 windows, 100%
-top    default and 27 seeds (listed below)         778 of 800 windows, 97.3%
+top    default and 39 seeds (listed below)         800 of 800 windows, 100%
 =====  ==========================================  =========================
 
 The tile's default draw took 36 windows, seed 1 added 8, seed 2 three, seed
@@ -56,37 +56,45 @@ clip. The union grew by draw as follows (new windows, then the union):
 =======  =====  =====  =======  =====  =====  =======  =====  =====  =======  =====  =====
 Draw     New    Union  Draw     New    Union  Draw     New    Union  Draw     New    Union
 =======  =====  =====  =======  =====  =====  =======  =====  =====  =======  =====  =====
-default  160    160    40       32     518    57       13     674    36       7      750
-1        83     243    39       33     551    24       16     690    66       6      756
-2        54     297    34       28     579    52       16     706    11       5      761
-3        55     352    107      25     604    59       12     718    79       5      766
-105      50     402    30       19     623    45       9      727    63       4      770
-42       50     452    31       20     643    109      8      735    56       4      774
-21       34     486    46       18     661    51       8      743    7        4      778
+default  160    160    107      25     604    51       8      743    69       2      786
+1        83     243    30       19     623    36       7      750    19       2      788
+2        54     297    31       20     643    66       6      756    47       2      790
+3        55     352    46       18     661    11       5      761    32       2      792
+105      50     402    57       13     674    79       5      766    106      2      794
+42       50     452    24       16     690    63       4      770    15       1      795
+21       34     486    52       16     706    56       4      774    91       2      797
+40       32     518    59       12     718    7        4      778    82       1      798
+39       33     551    45       9      727    35       3      781    41       1      799
+34       28     579    109      8      735    10       3      784    88       1      800
 =======  =====  =====  =======  =====  =====  =======  =====  =====  =======  =====  =====
 
-The first 21 draws ran in the session of the release's record, the last
+The first 21 draws ran in the session of the release's record, the next
 seven (36 to 7) in the session of the spare-cell trials, in the same greedy
 order from the same clips, one or two at a time at ``-j 3`` beside the
-trials, which took 2,712 to 3,234 s each in the check.
+trials, which took 2,712 to 3,234 s each in the check. The last twelve (35
+to 88) ran at ``-j 3``, four at a time beside the mutant proofs and CI, and
+took 3,006.8 to 3,829.3 s each in the check.
 
 No three seeds in a row added nothing, so the help was not needed to explain
 a stall. The command's help says only that a die of over 36 windows is
 checked on 36 of them or a fifth, whichever is more. The draw is not uniform
-over the top: over the 84 draws read from their clips, a window over the
-tile row came up in 9.6% of draws and one in the strip south of it in 7.1%,
-against 42% to 48% in the west and east columns and 34% in the north strip
-(a window counted by its centre; the tile row spans x 70.8 to 447.8 um and
-y 28.1 to 142.6 um). Together those 84 draws take 799 of the 800 windows;
-the one that none of them took lies over the tile row.
+over the top: over the 84 draws first read from their clips, a window over
+the tile row came up in 9.6% of draws and one in the strip south of it in
+7.1%, against 42% to 48% in the west and east columns and 34% in the north
+strip (a window counted by its centre; the tile row spans x 70.8 to 447.8 um
+and y 28.1 to 142.6 um). Together those 84 draws took 799 of the 800
+windows.
 
-The 22 windows left were not checked, because the session's time went to
-the spare-cell trials while the draws went on: 19 over the tile row, two in
-the south strip and one in the north strip (listed in
-``runs/drc-windows-2.0/spf_fabric.txt``). The last seven draws still added 4
-to 7 windows each. The draws queued next (35, 10, 69, 19, 47, 32, 106, 15,
-49, 54, 41 and 43, in that order) hold all but one of the 22 in their clips,
-and the one that no screened seed draws lies over the tile row.
+The 22 windows that the first 28 draws left (19 over the tile row, two in
+the south strip and one in the north strip) were drawn by the seeds queued
+then, in greedy order from their clips: 35, 10, 69, 19, 47, 32, 106 and 15
+took 17 of them. The one window that no screened seed drew, column 37 and
+row 8 (x 364.3 um, y 79.8 um, over tile 6), needed more screening: seeds
+74, 76, 78, 80 to 94, 101, 108, 110, 131 and 132 were read from their clips
+in the same way, and only seed 88 drew it, so that window comes up in about
+one draw of a hundred. The greedy order over all 107 screened seeds then
+took 91, 82, 41 and 88 for the last five. The union of the 40 full runs
+covers all 800 windows, and every run passed with no violation.
 
 Release 1.2
 -----------
