@@ -83,3 +83,4 @@ bench-sim-2.0,81c524d,both,simulation,,,,,,,,"make bench-sim with the kit's mode
 ci-4,57e169d,both,ci,,,,,,,,".ci/run on a clean clone with an empty home: 9 passed, 0 open, 0 failed in 25 min 48 s, beside four DRC draws"
 mutant-proofs-2,890ed5f,spf_fabric,formal,,,,,,,,"make check-mutant-proofs: 91, 102, 97 and 98 proved, four controls failing at steps 7, 6, 27 and 72, in 24 min 59 s; with M97_PATCH and M98_PATCH set to non-equivalent patches both proofs undecided and the target failing (6 passed, 2 failed)"
 drc-windows-2.0,8a70551,spf_fabric,drc,,,,,0,,,"twelve more draws chosen from their clips (35 10 69 19 47 32 106 15 91 82 41 88; 23 more seeds screened, seed 88 alone drawing window c37 r08) on make-signoff-9's layout: 800 of 800 windows, every draw passing"
+ci-5,4b71b19,both,ci,,,,,,,,".ci/run on a clean clone with an empty home: 9 passed, 0 open, 0 failed in 9 min 14 s"
