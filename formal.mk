@@ -9,3 +9,11 @@ check-mutant-proofs:
 	formal/run_proofs.sh $(FORMAL_DIR) $(M91_PATCH) $(M97_PATCH) $(M98_PATCH)
 
 .PHONY: check-mutant-proofs
+
+# The acknowledge queue against a plain queue of its depth, with a control run
+ACKQ_PROOF_DIR := $(BUILD_DIR)/formal_ackq
+
+check-ackq-proof:
+	formal/ackq/run.sh $(ACKQ_PROOF_DIR)
+
+.PHONY: check-ackq-proof

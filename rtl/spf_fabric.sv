@@ -774,7 +774,8 @@ module spf_fabric
 
   // Acknowledge queue
   spf_fabric_ackq #(
-    .WIDTH(46)
+    .WIDTH(46),
+    .ENTRIES(48)
   ) u_ackq (
     .clk(clk),
     .rst_n(top_rst_n),

@@ -162,8 +162,8 @@ module spf_fabric_parser
     end
   end
 
-  // Take rows while no packet is open and a credit is free
-  assign take_row = (state == PARSE_IDLE) && head_valid && !head_user && credit_available;
+  // Take a row while a credit is free, also in the cycle in which it closes an open packet
+  assign take_row = ((state == PARSE_IDLE) || (state == PARSE_OPEN)) && head_valid && !head_user && credit_available;
   assign take_header = (state == PARSE_IDLE) && head_valid && head_user && !loader_busy && !ack_full;
   assign header_alone = take_header && head_last;
   assign open_beat = (state == PARSE_OPEN) && head_valid && head_user;
