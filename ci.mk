@@ -10,7 +10,8 @@ CI_TILE_VIEWS := $(BUILD_DIR)/spf_fabric/views
 # constraint and supply checks, equivalence of the placed tile, the top through
 # placement, early sign-off of both levels, the floorplan and spare targets of both
 # levels and a scan shift of the placed tile, and the four-state reset check of
-# both levels, lint of every spare trial's patched RTL, and the folded top's
+# both levels, the acknowledge queue's proof, lint of the tile's spare trials'
+# patched RTL, and the folded top's
 # lock, design and early sign-off on its floorplan with the turn's repeaters
 ci:
 	scripts/run_steps.sh $(CI_DIR) \
@@ -20,6 +21,7 @@ ci:
 	  "stripe-equiv=$(MAKE) stripe-equiv" \
 	  "stripe-scan-shift=$(MAKE) check-scan-stripe" \
 	  "four-state-reset=$(MAKE) check-xprop" \
+	  "ackq-proof=$(MAKE) check-ackq-proof" \
 	  "spare-patches=$(MAKE) spare-patch-check" \
 	  "fabric-place=$(MAKE) fabric-place $(CI_TILE_VIEWS)/spf_stripe_tt.lib fabric-check-floorplan FABRIC_TILE_VIEWS=$(CI_TILE_VIEWS)" \
 	  "fabric-early=signoff run signoff/spf_fabric.toml --early $(BUILD_DIR)/spf_fabric/3_place.def -D tile_views=$(CI_TILE_VIEWS) --out $(CI_DIR)/fabric_early" \

@@ -35,6 +35,7 @@ signoff: stripe-final stripe-views fabric-final folded-final
 	  "fabric-scan-shift=$(MAKE) check-scan-fabric FABRIC_SCAN_NETLIST=$(FINAL_FABRIC_NETLIST) FABRIC_TILE_NETLIST=$(FINAL_STRIPE_NETLIST)" \
 	  "four-state-reset=$(MAKE) check-xprop" \
 	  "mutant-proofs=$(MAKE) check-mutant-proofs" \
+	  "ackq-proof=$(MAKE) check-ackq-proof" \
 	  "hierarchy=$(MAKE) check-hier" \
 	  $(folded_signoff_steps)
 

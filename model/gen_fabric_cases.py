@@ -37,6 +37,12 @@ READY_STALLS = 3
 
 MAX_ENTRIES = 16384
 
+# Cycles from a row's s_axis handshake to its m_axis beat, and from the release
+# of rst_n to s_axis_tready (Stanchion-SPF interface, sections Throughput and
+# latency and Fabric reset)
+ROW_LATENCY = 50
+READY_EDGE = 7
+
 
 def read_contexts(path):
     with open(path) as package:
@@ -66,6 +72,7 @@ class Scenario:
         self.filler = False
         self.cycles = 2000
         self.window = None
+        self.ready_mode = READY_HIGH
         self.beats = 0
 
     # Stream beats
@@ -143,6 +150,7 @@ class Scenario:
 
     def tready(self, mode, parameter=0):
         self.stimulus.append(entry(KIND_TREADY, mode, parameter))
+        self.ready_mode = mode
 
     def hold(self, cycles):
         self.stimulus.append(entry(KIND_HOLD, cycles, 0))
@@ -172,6 +180,20 @@ class Scenario:
             if int(text[:2], 16) != 0 or int(text[2:8], 16) & 1:
                 raise RuntimeError(f"{self.name}: throughput window holds a non-row beat")
         self.stimulus[place] = entry(KIND_WINDOW, 0, last << 32 | first)
+
+    def rate_budget(self, stall_cycles=0):
+        """Bound the run to one cycle for every beat and idle cycle, plus one row latency.
+
+        Every beat is offered with no gap, so at one beat per cycle the stream is taken
+        in as many cycles as it has beats and idle cycles, and its last output leaves one
+        row latency later. m_axis_tready held low adds its cycles once. The bench adds its
+        own reset and tail cycles to the budget in the header.
+        """
+        for text in self.stimulus:
+            if int(text[:2], 16) == KIND_BEAT and int(text[2:8], 16) >> 8:
+                raise RuntimeError(f"{self.name}: a beat with a gap in a rate case")
+        idle = sum(int(text[2:8], 16) for text in self.stimulus if int(text[:2], 16) == KIND_IDLE)
+        self.cycles = READY_EDGE + self.beats + idle + stall_cycles + ROW_LATENCY
 
     # Output
 
@@ -961,6 +983,153 @@ def case_random(contexts, number):
     return run
 
 
+def two_slots(run, slot_a, slot_b):
+    """Programs 1 and 2 in slots A and B, with A selected."""
+    run.store(1, dsp_program(run.rng))
+    run.load(1, slot_a)
+    run.select(slot_a)
+    run.store(2, random_program(run.rng), skip=0x24)
+    run.load(2, slot_b)
+
+
+def case_one_beat_packets(contexts):
+    run = Scenario("one_beat_packets", contexts, 1300)
+    model = run.model
+    slot_a, slot_b = 0, 1
+    empty_slots = list(range(2, contexts))
+    invalid_program = 6
+    if not empty_slots:
+        raise RuntimeError("one_beat_packets needs a slot that is never loaded")
+    run.tready(READY_HIGH)
+    two_slots(run, slot_a, slot_b)
+
+    # Let both loads finish and the fabric empty, here and between stretches
+    run.idle(300)
+
+    def gap():
+        run.idle(100)
+
+    def select_other(index):
+        run.select(slot_b if index % 2 == 0 else slot_a)
+
+    # Rejected packets of one beat with tlast, covering every status but OK
+    rejected = [
+        lambda index: run.raw_packet((0, 4, 9, 15)[index % 4], 1, last_at=1, program=index % 8, slot=index % 8),
+        lambda index: run.raw_packet(CMD_STORE, 1, last_at=1, program=invalid_program),
+        lambda index: run.select(contexts + index % (8 - contexts)),
+        lambda index: run.load(1, 7),
+        lambda index: run.load(2, model.selected_slot),
+        lambda index: run.load(invalid_program, empty_slots[index % len(empty_slots)]),
+        lambda index: run.select(empty_slots[index % len(empty_slots)]),
+    ]
+
+    def reject(index):
+        rejected[index % len(rejected)](index // len(rejected))
+
+    def check_statuses(first):
+        statuses = set()
+        for text in run.expected[first:]:
+            if int(text[2:8], 16) & 1:
+                statuses.add((int(text[8:], 16) >> 4) & 0xF)
+        if statuses != {1, 2, 3, 4, 5, 6}:
+            raise RuntimeError(f"one_beat_packets: statuses {sorted(statuses)} among the rejected packets")
+
+    # Packets of one beat without tlast, each ended by the row behind it
+    unterminated = [
+        lambda index: run.select(slot_b if index % 2 == 0 else slot_a, last=0),
+        lambda index: run.load(2, 2 + index % (contexts - 2), last=0),
+        lambda index: run.raw_packet((0, 5, 12)[index % 3], 1, last_at=None),
+    ]
+
+    # One to eight rows before each SELECT, with the slots taking turns
+    for count in (1, 2, 4, 6, 8):
+        for index in range(40):
+            run.rows(count)
+            select_other(index)
+        gap()
+
+    # More SELECTs than the row latency between two rows, as the second row
+    # waits for every one of them
+    run.row()
+    for index in range(120):
+        select_other(index)
+    run.row()
+    gap()
+
+    # Runs of SELECTs around the row latency and the acknowledge queue's depth
+    for count in (46, 47, 48, 49, 64):
+        run.row()
+        for index in range(count):
+            select_other(index)
+    run.row()
+    gap()
+
+    # Rejected packets between rows, and a run of them between two rows
+    first = len(run.expected)
+    for index in range(6 * len(rejected)):
+        run.row()
+        reject(index)
+    run.row()
+    gap()
+    run.row()
+    for index in range(120):
+        reject(index)
+    run.row()
+    gap()
+    check_statuses(first)
+
+    # Packets ended by a row
+    for kind in unterminated:
+        for index in range(20):
+            run.row()
+            kind(index)
+        run.row()
+        gap()
+    for index in range(400):
+        run.row()
+        unterminated[index % 3](index // 3)
+    run.row()
+    gap()
+
+    # Stall m_axis with more packets offered than the acknowledge queue and
+    # the input buffer hold, so that the queue fills and the input backs up
+    stall = 600
+    run.hold(stall)
+    run.row()
+    for index in range(100):
+        select_other(index)
+    for index in range(40):
+        run.row()
+        reject(index)
+        run.select(slot_a if index % 2 else slot_b, last=0)
+        run.row()
+    for index in range(60):
+        reject(index)
+        select_other(index)
+    run.rate_budget(stall)
+    return run
+
+
+def case_ack_queue_depth(contexts):
+    run = Scenario("ack_queue_depth", contexts, 1400)
+    slot_a, slot_b = 0, 1
+    run.tready(READY_HIGH)
+    two_slots(run, slot_a, slot_b)
+    run.idle(300)
+
+    # Runs of 44 SELECTs after a row, one more than the 43 cycles from a row's
+    # issue to its read by the drain, so that a queue too short for the row
+    # latency loses about a cycle at each run, and more than the bench's own
+    # margin of 210 cycles over all of them
+    for burst in range(360):
+        run.row()
+        for index in range(44):
+            run.select(slot_b if index % 2 == 0 else slot_a)
+    run.row()
+    run.rate_budget()
+    return run
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the fabric testbench vectors.")
     parser.add_argument("--out", default=CASES)
@@ -977,6 +1146,8 @@ def main():
     case_datapath(contexts).write(arguments.out)
     for number in (1, 2):
         case_random(contexts, number).write(arguments.out)
+    case_one_beat_packets(contexts).write(arguments.out)
+    case_ack_queue_depth(contexts).write(arguments.out)
 
 
 if __name__ == "__main__":

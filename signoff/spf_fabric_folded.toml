@@ -11,6 +11,14 @@ synth = "build/spf_fabric/1_synth.v"
 def = "build/spf_fabric_folded/6_final.def"
 gds = "build/spf_fabric_folded/6_final.gds"
 
+# the rate cases of rows and one-beat packets, run as a second bench of the
+# same testbench, since the design's bench list already holds the twelve runs
+# that a bench may have
+[[extra_bench]]
+top = "spf_fabric_tb"
+files = ["tb/spf_fabric_tb.sv"]
+plusargs = ["+test=one_beat_packets +period_ns=0.813", "+test=ack_queue_depth +period_ns=0.813"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/spf_fabric_func.sdc"]
