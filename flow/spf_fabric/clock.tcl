@@ -62,6 +62,22 @@ proc ungated {net} {
   return 1
 }
 
+proc tap_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "clock: [$net getName] has no driver"
+}
+
+# Where a level gives the lead in ps, walk up from the leaf by arrival rather
+# than by a count of levels, since the tree's leaves stand at unequal depths
+if {[info exists memory_tap_lead]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
 set leaves {}
 foreach net [$block_db getNets] {
   if {[$net getSigType] ne "CLOCK" || ![ungated $net]} {
@@ -99,11 +115,20 @@ foreach gate $memory_gates {
     }
   }
   set tap [[$best findITerm A] getNet]
-  for {set level 1} {$level < $memory_tap_levels && $tap ne $clock_net} {incr level} {
-    foreach iterm [$tap getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set tap [[[$iterm getInst] findITerm A] getNet]
+  if {[info exists memory_tap_lead]} {
+    set leaf_arrival [mid_arrival [iterm_pin [$best findITerm Y]] slow]
+    set level 1
+    while {$tap ne $clock_net} {
+      set driver [tap_driver $tap]
+      if {$leaf_arrival - [mid_arrival [iterm_pin [$driver findITerm Y]] slow] >= $memory_tap_lead} {
+        break
       }
+      set tap [[$driver findITerm A] getNet]
+      incr level
+    }
+  } else {
+    for {set level 1} {$level < $memory_tap_levels && $tap ne $clock_net} {incr level} {
+      set tap [[[tap_driver $tap] findITerm A] getNet]
     }
   }
   set box [[$pin getInst] getBBox]
@@ -112,7 +137,7 @@ foreach gate $memory_gates {
   $gate setLocation [expr {round($x + $outward * ($macro_halo + 1.5) * $dbu)}] [expr {round($y)}]
   [$gate findITerm CLK] connect $tap
   puts [format "clock: %s on %s, %d levels above the leaf %.1f um away" [$gate getName] \
-    [$tap getName] $memory_tap_levels [expr {$best_distance / double($dbu)}]]
+    [$tap getName] $level [expr {$best_distance / double($dbu)}]]
 }
 
 # Build the tile tree as a binary tree over the tile clock pins from west to
@@ -382,6 +407,11 @@ set by_clock [dict create]
 foreach inst [scan_flops] {
   dict lappend by_clock [[[$inst findITerm CLK] getNet] getName] $inst
 }
+set synchronizer [lmap name {u_reset_sync.stage1$_DFF_P_ u_reset_sync.stage2$_DFF_P_} {$block_db findInst $name}]
+
+# Put the synchronizer's clock net on the west side wherever it is placed,
+# since the synchronizer stands near the clock and reset pins, close to the
+# die's middle, and must lead the west segment
 set west_flops {}
 set east_flops {}
 dict for {clock insts} $by_clock {
@@ -392,13 +422,13 @@ dict for {clock insts} $by_clock {
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  if {[scan_leads [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]} {
+  set holds_synchronizer [expr {[lindex $synchronizer 0] in $insts || [lindex $synchronizer 1] in $insts}]
+  if {$holds_synchronizer || [scan_leads [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]} {
     lappend west_flops {*}$insts
   } else {
     lappend east_flops {*}$insts
   }
 }
-set synchronizer [lmap name {u_reset_sync.stage1$_DFF_P_ u_reset_sync.stage2$_DFF_P_} {$block_db findInst $name}]
 foreach inst $synchronizer {
   if {$inst eq "NULL" || $inst ni $west_flops} {
     error "scan: the reset synchronizer is not among the west flops"

@@ -1,9 +1,4 @@
 # Folded fabric top level outline
-#
-# Reads the one-row top's synthesized netlist and derives the outline from the
-# tile's abstract: two rows of four tiles at the one-row pitch, strips of whole
-# tile grid steps south, between and north of the rows, the turn column east
-# and a west column as wide as the 52% rule leaves.
 
 source flow/common/setup.tcl
 source flow/common/scan.tcl
@@ -77,11 +72,8 @@ if {abs($rows * $row_height - $core_height) > 1e-6} {
   error "floorplan: core height $core_height um is not whole rows of $row_height um"
 }
 
-# Width: the narrowest core on the tile grid that keeps the start at the
-# 52% utilization, then the turn column east of the rows and the west column
-# from what is left
-set core_width [expr {$filled / $utilization / $core_height}]
-set die_width [snap_up [expr {$core_width + 2 * $core_margin}] $tile_grid_x]
+# Width: the outline's own, then the turn column east of the rows and the
+# west column from what is left
 set core_width [expr {$die_width - 2 * $core_margin}]
 set west [snap_down [expr {$die_width - $row_width - $turn_column}] $tile_grid_x]
 set east [expr {$die_width - $west - $row_width}]

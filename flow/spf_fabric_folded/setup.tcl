@@ -15,8 +15,10 @@ set handoff_cell spf_fabric_folded
 
 # Outline: two rows of four tiles at the one-row pitch, a middle strip between
 # them and strips south and north, each a whole number of tile grid steps, the
-# turn column east of the rows and the west column, whose width the 52% rule
-# gives once the die's height is known
+# turn column east of the rows and the west column. The width is that of
+# release 2.1, which the 52% rule gave then, and is kept, so that the LEF, the
+# pins and the bump array stay.
+set die_width 268.272
 set tile_rows 2
 set tiles_per_row 4
 set south_strip 28.08
@@ -86,6 +88,11 @@ set place_start 2_5_turn
 set tile_row_offset 15.0
 set tile_row_trim_cells {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set tile_row_delay_buffer BUFx2_ASAP7_75t_L
+
+# Tap each memory's clock gate where the tree runs 60 ps ahead of the nearest
+# leaf, in ps at SS. Three levels above a shallow leaf stood 170 ps ahead of
+# the registers, because the tree's leaves stand at unequal depths here.
+set memory_tap_lead 60.0
 
 # Repair hold at the top's registers that receive tile 7's outputs as if the
 # tile gave no more than its hold budget. The repair otherwise leaves alone
