@@ -59,13 +59,14 @@ $(HANDOFF_DIR)/%.pins: pins/%.pins
 	$(handoff_copy)
 
 # Spare cell maps of the routed levels, for metal-only changes, with the
-# spares that each trial of a change case takes
+# spares that each trial of a change case takes. The top's trials were wired
+# on release 2.0's top, so the top's map marks none.
 $(HANDOFF_DIR)/spf_stripe_spares.csv: $(STRIPE_DIR)/6_final.def scripts/spare_map.py $(wildcard eco/*/wiring.tcl)
 	@mkdir -p $(@D)
 	python3 scripts/spare_map.py $< $@ --trials $(foreach case,$(SPARE_TILE_CASES),eco/$(case)/wiring.tcl)
-$(HANDOFF_DIR)/spf_fabric_spares.csv: $(FABRIC_DIR)/6_final.def scripts/spare_map.py $(wildcard eco/*/wiring.tcl)
+$(HANDOFF_DIR)/spf_fabric_spares.csv: $(FABRIC_DIR)/6_final.def scripts/spare_map.py
 	@mkdir -p $(@D)
-	python3 scripts/spare_map.py $< $@ --trials $(foreach case,$(SPARE_TOP_CASES),eco/$(case)/wiring.tcl)
+	python3 scripts/spare_map.py $< $@
 
 # Settings of a timing session on the handed-off netlist, Liberty and SPEF
 handoff_stripe_env = HANDOFF_TOP=spf_stripe HANDOFF_NETLIST=$(HANDOFF_DIR)/spf_stripe.v \

@@ -5,7 +5,12 @@
 # and eco/CASE/wiring.tcl wires the case's spares.
 SPARE_TILE_CASES := saturation predicate_select predicate_two_bits added_register context_decode
 SPARE_TOP_CASES := packet_check skip_enables drain_credit
-SPARE_CASES := $(SPARE_TILE_CASES) $(SPARE_TOP_CASES)
+
+# The top's cases were wired on release 2.0's routed top, which release 2.2
+# replaces, so they are kept for that layout and run at commit a3d213f
+# (git checkout a3d213f && make all spare-trials). The tile is unchanged since,
+# and its cases run here.
+SPARE_CASES := $(SPARE_TILE_CASES)
 
 TRIAL_DIR := $(BUILD_DIR)/eco
 TRIAL_THREADS ?= 4
@@ -40,7 +45,8 @@ TRIAL_SCRIPTS := eco/spare_eco.tcl eco/spare_trial.tcl
 TRIAL_RELEASED = $(BUILD_DIR)/spf_stripe/6_final.odb $(BUILD_DIR)/spf_stripe/6_final.gds \
 	$(STRIPE_VIEWS)/spf_stripe_ss.lib $(STRIPE_VIEWS)/spf_stripe_ff.lib \
 	$(BUILD_DIR)/spf_fabric/6_final.odb $(BUILD_DIR)/spf_fabric/6_final.gds
-trial_released = @mkdir -p $(TRIAL_DIR)/$(1); for file in $(TRIAL_RELEASED); do \
+trial_released = @$(if $(filter $(1),$(SPARE_TOP_CASES)),echo "spare trial: $(1) runs on release 2.0's top at commit a3d213f"; exit 1;) \
+	mkdir -p $(TRIAL_DIR)/$(1); for file in $(TRIAL_RELEASED); do \
 	  test -s $$file || { echo "spare trial: $$file is missing, build the released layouts first"; exit 1; }; done
 
 .SECONDEXPANSION:
