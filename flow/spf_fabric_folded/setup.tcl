@@ -101,18 +101,15 @@ set memory_tap_lead 60.0
 # then give less than the top's share: one of them gave -25.8 ps at FF and
 # -37.8 ps at SS against the -24 and -22 ps that the budget leaves. The
 # repair sees those registers with 20 ps more than the constraints' 8 ps of
-# hold uncertainty; the sign-off's constraints are not changed.
+# hold uncertainty; the sign-off's constraints are not changed. The registers
+# behind s_axis get the same, since the sign-off's reference register for the
+# port budgets at FF stood 12 ps from the flow's, and one s_axis_tdata path
+# kept -0.1 ps of hold at FF after an ECO to 12 ps.
 set receive_hold_uncertainty 28
 
-proc boundary_receive_clock_pins {tile_name} {
-  set block [ord::get_db_block]
-  set tile [$block findInst $tile_name]
-  set nets {}
-  foreach iterm [$tile getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
+# Clock pins of the registers that the given nets reach through buffers and
+# logic, stopping at the first register on each path
+proc receive_clock_pins {nets {source NULL}} {
   set registers [dict create]
   set seen [dict create]
   while {[llength $nets]} {
@@ -124,7 +121,7 @@ proc boundary_receive_clock_pins {tile_name} {
     dict set seen [$net getName] 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || $inst eq $tile || [[$inst getMaster] isBlock]} {
+      if {![$iterm isInputSignal] || $inst eq $source || [[$inst getMaster] isBlock]} {
         continue
       }
       if {[[$inst getMaster] isSequential]} {
@@ -145,12 +142,33 @@ proc boundary_receive_clock_pins {tile_name} {
   return $pins
 }
 
+proc boundary_receive_clock_pins {tile_name} {
+  set tile [[ord::get_db_block] findInst $tile_name]
+  set nets {}
+  foreach iterm [$tile getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return [receive_clock_pins $nets $tile]
+}
+
+proc port_receive_clock_pins {pattern} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  return [receive_clock_pins $nets]
+}
+
 if {[info procs repair_hold] ne "" && [info procs repair_hold_everywhere] eq ""} {
   rename repair_hold repair_hold_everywhere
 }
 proc repair_hold {{margin ""}} {
-  set pins [boundary_receive_clock_pins u_stripe7]
-  puts "folded: repairing hold at [llength $pins] registers after tile 7 with $::receive_hold_uncertainty ps of hold uncertainty"
+  set pins [concat [boundary_receive_clock_pins u_stripe7] [port_receive_clock_pins s_axis_*]]
+  puts "folded: repairing hold at [llength $pins] registers after tile 7 and behind s_axis with $::receive_hold_uncertainty ps of hold uncertainty"
   set_clock_uncertainty -hold $::receive_hold_uncertainty $pins
   repair_hold_everywhere $margin
   unset_clock_uncertainty -hold $pins
