@@ -13,8 +13,9 @@ gates on the memories' clock pins, an RTL change of release 1.1, were reviewed
 against the requirements and the specification alone, with the change in
 hand, and findings MC-1 to MC-7 come from that review. Findings SG-01 to
 SG-04 concern the 1,228.8 MHz speed grade, ST-01 to ST-05 the spare cells
-and a planned functional change, and FD-01 to FD-05 the folded derivative of
-release 2.1, each in a section of their own.
+and a planned functional change, FD-01 to FD-05 the folded derivative of
+release 2.1, and AQ-01 to AQ-04 the rate of one-beat packets among rows in
+release 2.2, each in a section of their own.
 
 The Status column gives the result of the covering test or run on release
 2.0. Unless it names another run, that is ``make-signoff-8``, one whole
@@ -596,7 +597,8 @@ column gives the result of the covering run: the floorplan run
        grid.
      - the floorplan check and the die-area goal of the sign-off
      - met. 268.272 x 291.6 um, 78,228.1 um2, 52.0% filled, every tile on
-       the grid or the mirrored offset
+       the grid or the mirrored offset. Release 2.2 keeps the outline at
+       53.6% (AQ-03)
    * - FD-05
      - The folded die holds nine bumps of each net against ten, so each
        carries about 11% more current. Release 2.0's 1.965% (VSS) scaled by
@@ -610,3 +612,77 @@ column gives the result of the covering run: the floorplan run
        check of the sign-off in the release run (``runs/release-2.1.rst``)
      - met. Estimated 1.50% and 1.64% at the floorplan, signed off at
        1.706% (VDD) and 1.866% (VSS), below the one-row top's 1.965%
+
+
+Review of the rate of one-beat packets
+======================================
+
+A stream of rows and SELECTs was worked through the acknowledge path of
+release 2.1 cycle by cycle, with ``m_axis_tready`` held at 1, against the
+interface's rates. Findings AQ-01 to AQ-04 come from that reading and from
+the layouts of its fix, and every fix is part of the Stanchion-SPF
+specification, sections Configuration packets and Acknowledges. The Status
+column gives the result of the covering run: the release run of release 2.2
+(``runs/release-2.2.rst``) or the proof and the run record
+``runs/ack-queue-2.2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - AQ-01
+     - After two programs are loaded into slots A and B, a beat is offered in
+       every cycle: row, SELECT B, row, SELECT A and so on, 40 rows and 40
+       SELECTs. An acknowledge leaves the queue of four entries only when the
+       rows before it have been sent, 43 cycles after the row's issue, and
+       the parser takes no header while the queue is full. The 80 beats took
+       382 cycles against 130, and with up to 8 rows between SELECTs the
+       stream stayed below one beat per cycle.
+     - high
+     - The queue holds 48 acknowledges, more than the 43 that can wait while
+       ``m_axis`` flows, with its oldest entry in a head register. Proved
+       equal to a plain queue of that depth.
+     - ``spf_fabric_tb`` runs ``one_beat_packets`` and ``ack_queue_depth``,
+       and ``make check-ackq-proof`` (seen to fail on a queue that loads its
+       head from the store one pop early)
+     - met
+   * - AQ-02
+     - A SELECT without ``tlast`` is ended by the row behind it. The parser
+       closed the packet in one cycle and took the row in the next, so 20
+       such packets among rows took 111 cycles against 91, and a run of 100
+       made ``s_axis_tready`` fall.
+     - medium
+     - The parser issues the row in the cycle in which it closes the packet,
+       when a credit is free.
+     - ``spf_fabric_tb +test=one_beat_packets``, which failed with the old
+       parser and the new queue
+     - met
+   * - AQ-03
+     - The deeper queue holds 2,254 flops against 184, which with the scan
+       flops add about 1,300 um2 to the top's cells. The folded top's 52% rule then gives a die of 276.912 x 291.6 um
+       (80,747.5 um2), over the specification's goal of 78,586 um2, and moves
+       every pin.
+     - medium
+     - Both tops keep their outlines, pins and bump arrays, and start at
+       53.7% (one row) and 53.6% (folded) utilization, within the floorplan
+       check's band of 50% to 62%.
+     - the floorplan check of both tops and the die-area goal
+     - met
+   * - AQ-04
+     - With the new cells the folded top's clock tree came out with leaves at
+       unequal depths. A memory gate tapped three levels above its nearest
+       leaf stood 170 ps ahead of the registers, and the block skew reached
+       164 ps against 100 ps.
+     - medium
+     - The folded top taps each memory gate where the tree runs 60 ps ahead
+       of the nearest leaf, found by arrival. The one-row top keeps the count
+       of levels, which gives the same taps as before.
+     - the top clock report of the folded top (``make folded-clock-report``)
+     - open
+

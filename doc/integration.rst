@@ -593,19 +593,21 @@ Reset
 ``rst_n`` is asynchronous and active low. It must stay low for at least two
 cycles with ``clk`` running, because the top samples it in a two-flop
 synchronizer and registers the result once more for each tile, whose reset is
-synchronous. The top's own logic stays in reset 4 cycles longer than the
-tiles, so no row that was in a tile reaches ``m_axis`` after the reset.
+synchronous. The top's own logic leaves reset 4 cycles after the
+synchronized release, 3 cycles after the tiles, so no row that was in a tile
+reaches ``m_axis`` after the reset. ``clk`` may stop low between two rising
+edges in functional mode, and ``rst_n`` acts only at rising edges
+(Stanchion-SPF specification, section Clock and modes).
 
-=========================  ==================================================
-Stream port, on the RTL    Edge of ``clk``
-=========================  ==================================================
-``s_axis_tready`` is 0     from the 3rd rising edge after ``rst_n`` falls
-``m_axis_tvalid`` is 0     from the 4th rising edge after ``rst_n`` falls
-``s_axis_tready`` rises    on the 7th rising edge after ``rst_n`` rises
-=========================  ==================================================
+==============================================  ==================================================
+Stream port, on the RTL                         Edge of ``clk``
+==============================================  ==================================================
+``s_axis_tready`` and ``m_axis_tvalid`` are 0   from the 3rd rising edge after ``rst_n`` falls
+``s_axis_tready`` rises                         on the 7th rising edge after ``rst_n`` rises
+==============================================  ==================================================
 
-A beat is taken on that 7th edge when ``s_axis_tvalid`` is 1, and it starts
-a new stream. A reset drops every row and acknowledge in flight, and a
+When ``s_axis_tvalid`` is 1, a beat is taken in the cycle that this edge
+starts, and it starts a new stream. A reset drops every row and acknowledge in flight, and a
 packet that was only partly taken gets no acknowledge. It empties both
 buffers, restores the 64 credits and invalidates every program and slot, so
 that rows pass through unchanged with condition bits 0 until a new STORE,
@@ -787,7 +789,7 @@ with NAND2 spares driven through input A. As placed, at up to 14 um, the
 trial kept 87.3 ps. The general reach serves only endpoints with more slack
 than the detour. In the tile, 18 of 7,600 endpoints keep less than 62.1 ps,
 all of them adder results and flags into R3, so make a change there from the
-saturation group of its lane. At the top, 104 of 9,586 endpoints keep less
+saturation group of its lane. On release 2.0's top, 104 of 9,586 endpoints keep less
 than 111.3 ps and need a group within 20 um, and the ``u_ackq.entry``
 registers stand up to about 31 um from their nearest group, so whether a
 change there fits in metal is open (run ``spare-reach-813``). The flags of

@@ -273,9 +273,10 @@ Input stream
 
 A beat is taken in every cycle in which ``s_axis_tvalid`` and ``s_axis_tready``
 are both 1. ``s_axis_tready`` comes from a register and does not depend on
-``s_axis_tvalid`` in the same cycle. It is 0 while the input buffer cannot take
-another beat, which can happen a few entries before the buffer is full, and
-while the logic behind it is in reset. Every beat that is taken is kept until it
+``s_axis_tvalid`` in the same cycle. It is 0 while 64 taken beats wait in the
+input buffer, besides up to three at the parser's head, and while the logic
+behind it is in reset. With the parser stopped, the fabric therefore takes 67
+beats before ``s_axis_tready`` falls. Every beat that is taken is kept until it
 is executed or a reset drops it.
 
 A beat with ``s_axis_tuser[0]`` = 0 is one row. A beat with
@@ -309,20 +310,29 @@ Throughput and latency
 ----------------------
 
 With ``m_axis_tready`` held at 1 and only rows in the stream, the fabric
-delivers one row per cycle and ``s_axis_tready`` stays at 1. The latency from
-``s_axis`` to ``m_axis`` is not fixed by this interface. In simulations of
-the RTL of commit 58e4b4d (run ``fabric-rtl-figures``), which release 2.0
-keeps but for the memories' clock gates, a row takes 50 cycles from its
-``s_axis`` handshake to its ``m_axis`` beat with ``m_axis_tready`` high.
-These figures were not measured again on release 2.0's RTL.
+delivers one row per cycle and ``s_axis_tready`` stays at 1. A row takes 50
+cycles from its ``s_axis`` handshake to its ``m_axis`` beat with
+``m_axis_tready`` high (run ``port-figures-2.2``). This latency is the
+design's and is not a limit of this interface.
 
-A packet costs at least its own beats. A SELECT costs its one beat. A STORE
-costs its 33 beats and some cycles more while its effective mask is resolved
-stripe by stripe (about 11 in the same simulations, which their record does
-not list), and later beats wait during that time. A LOAD waits until 48
-cycles have passed since the last row issued with its slot, and the rows
-behind it go on flowing meanwhile. Every packet after a
-LOAD waits until the LOAD's last word has been written into stripe 7.
+A packet costs at least its own beats. A SELECT costs its one beat. With
+``m_axis_tready`` held at 1, a stream of rows and one-beat packets moves one
+beat per cycle at any spacing, and ``s_axis_tready`` stays at 1. This holds
+for rejected packets of one beat too, and for a packet that a row ends
+(`Input stream`_), whose row is taken in the cycle that closes it. A STORE
+costs its 33 beats and 10 cycles more while its effective mask is resolved,
+and later beats wait during that time. Among rows at full rate, a STORE
+therefore leaves 42 idle cycles on ``m_axis`` besides its acknowledge.
+
+A packet is executed in the cycle in which the parser takes its header, and a
+row is issued in the cycle in which the feeder captures it. Rows behind a
+LOAD go on flowing while it waits and streams. The packet after a LOAD is
+executed 77 cycles after the LOAD, or 124 cycles after the last row issued
+with the LOAD's slot if that is later. A packet that reaches the parser after
+that cycle is executed as it arrives, 4 cycles after its ``s_axis`` handshake
+when the input buffer is empty. With ``m_axis_tready`` high, a row taken
+directly after a LOAD and a SELECT therefore leaves 126 cycles after its
+handshake, 76 cycles later than without the LOAD.
 
 
 Requests that meet
@@ -360,8 +370,9 @@ address or resource.
    * - Acknowledges and rows
      - Each acknowledge leaves after exactly the rows that preceded its packet
        and before any row that follows it. Acknowledges need no credit. When
-       four acknowledges wait, the parser stops, and the input backs up behind
-       it.
+       48 acknowledges wait, the parser stops, and the input backs up behind
+       it. With ``m_axis_tready`` held at 1 at most 43 wait, so this happens
+       only while ``m_axis`` stalls.
    * - SELECT behind a row that waits for a credit
      - The row stays at the head of the input buffer until a credit is free, and
        the SELECT is executed only after the row has been issued. The row runs
@@ -416,25 +427,22 @@ Fabric reset
 ------------
 
 ``rst_n`` must stay low for at least two cycles with ``clk`` running.
-``s_axis_tready`` and ``m_axis_tvalid`` fall to 0 within 4 cycles after
-``rst_n`` falls, when the synchronized reset reaches the top's logic. Measured
-on the RTL of commit 58e4b4d (``fabric-rtl-figures``), ``s_axis_tready`` is 0
-from the 3rd rising edge of ``clk`` after ``rst_n`` falls and
-``m_axis_tvalid`` from the 4th. A beat taken on
-``s_axis`` before then is dropped by the reset, and a beat that leaves on
-``m_axis`` before then has left.
+``s_axis_tready`` and ``m_axis_tvalid`` are 0 from the 3rd rising edge of
+``clk`` after ``rst_n`` falls, the edge at which the synchronized reset
+reaches them. A beat taken on ``s_axis`` before then is dropped by the reset,
+and a beat that leaves on ``m_axis`` before then has left.
 
 The reset drops every row and acknowledge in flight. A packet that was only
 partly taken gets no acknowledge. Every program and slot becomes invalid, no
 slot is selected, and the feeder again holds 64 credits. The tiles are cleared
-first, and the top stays in reset 4 cycles longer, so no row that was in a tile
-appears on ``m_axis`` after the reset.
+first, and the top leaves reset 3 cycles after the tiles, so no row that was
+in a tile appears on ``m_axis`` after the reset.
 
 ``s_axis_tready`` rises on the 7th rising edge of ``clk`` after ``rst_n``
 rises (two synchronizer flops, the 4 extra cycles of the top and the ready
 register), as the fabric testbench checks after every reset in the sign-off
-(20 resets in ``make-signoff-9``), and a beat is taken in that cycle when
-``s_axis_tvalid`` is 1. That beat starts a new stream, so a configuration
+(20 resets in ``make-signoff-9``). When ``s_axis_tvalid`` is 1, a beat is
+taken in the cycle that this edge starts. That beat starts a new stream, so a configuration
 beat is a header. Rows before the first successful SELECT leave unchanged with
 condition bits 0, a LOAD before any STORE returns INVALID, and a SELECT before
 any LOAD returns EMPTY.

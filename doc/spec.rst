@@ -90,6 +90,12 @@ the kit's SS (0.63 V, 100 C) for setup, hold, power and IR drop, TT for the
 typical views, and FF for hold, with 5% OCV throughout. ``scan_en`` is held
 constant within a mode and is not timed as a data signal.
 
+In functional mode ``clk`` may stop low between two rising edges for any
+length of time, and the fabric keeps its state. ``rst_n`` may change while
+the clock is stopped, but it acts only at rising edges, so a reset needs
+``rst_n`` low at two or more rising edges of ``clk``, and a pulse that starts
+and ends while the clock is stopped is not seen.
+
 The top input ``rst_n`` is asynchronous and active low. The top synchronizes it
 and hands each tile a registered synchronous reset, because no ASAP7 scan flop
 has an asynchronous reset. Only control state is reset (valid bits, pointers,
@@ -561,8 +567,7 @@ follows, and the RTL must keep its total under 64 cycles.
    * - Total
      - at most 61
 
-In simulations of the RTL of commit 58e4b4d (run ``fabric-rtl-figures``) the
-loop takes 52 cycles. It was not measured again on release 2.0's RTL.
+The loop takes 52 cycles (run ``port-figures-2.2``).
 
 Neither buffer reads and writes the same entry in one cycle.
 
@@ -645,10 +650,8 @@ The testbench's tready run (``spf_fabric_tb +test=tready``) compares every beat
 with the model while it drives ``m_axis_tready`` at random (high in 50% and in
 90% of cycles), low in one cycle of every two and of every five, in stalls of
 1 to 200 cycles between runs of 1 to 30 high cycles, and in stalls of 1 to 3
-cycles between single high cycles. In a simulation of that run on commit
-409ec7a, before the memories' clock gates and the exact reset check, the stage
-held three entries in 2,622 of the 5,361 cycles after reset. That count was
-not taken again on release 2.0.
+cycles between single high cycles. In that run the stage holds three entries
+in 2,622 of the 5,367 cycles after reset (run ``port-figures-2.2``).
 
 
 Control lead
@@ -692,7 +695,9 @@ Configuration packets
 A packet starts at a configuration beat when no packet is open (the header) and
 ends at the first configuration beat with ``tlast`` set. A row beat that arrives
 while a packet is open ends the packet just before it, which gives that packet
-the wrong length, and is then handled as a row.
+the wrong length, and is then handled as a row. When a credit is free the
+parser issues that row in the cycle in which it closes the packet, so the
+packet costs no cycle beyond its beats.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -740,8 +745,9 @@ program.
 Checks and status
 -----------------
 
-Each packet is checked in the order below when it is executed, and the first
-check that fails sets the status.
+A packet is executed in the cycle in which the parser takes its header. It is
+checked then in the order below, and the first check that fails sets the
+status.
 
 .. list-table::
    :header-rows: 1
@@ -797,11 +803,14 @@ LOAD (program p into slot S, status OK)
    effective mask enables stripe w div 8. For a stripe that the mask skips, the
    word's cycle carries ``cfg_valid`` = 0, so that stripe's slot S is not
    written. Rows go on flowing with the current selection. Slot S is recorded
-   as loaded, with the program's effective mask. The last word is written into
-   stripe 7 at the end of the 72nd cycle, counting the cycle in which the first
-   word is on stripe 0's pins as the first, and the next packet is executed at
-   the earliest in the cycle after. A SELECT therefore never runs a
-   half-written slot, and a STORE never meets the LOAD's reads.
+   as loaded, with the program's effective mask. When the LOAD is executed in
+   cycle x, the first word is on stripe 0's pins in cycle x + 5, or in cycle
+   r + 52 if that is later, where r is the last cycle in which a row was
+   issued with slot S. The last word is written into stripe 7 at the end of
+   the 72nd cycle, counting that cycle as the first, and the next packet is
+   executed in the cycle after, or as it reaches the head of the input buffer
+   if that is later. A SELECT therefore never runs a half-written slot, and a
+   STORE never meets the LOAD's reads.
 
 SELECT (slot S, status OK)
    Slot S and its recorded mask become the selection for every later row
@@ -819,11 +828,24 @@ Acknowledges
 
 Each packet gets exactly one acknowledge beat on ``m_axis``. It leaves after
 exactly the rows that preceded the packet in the input stream and before any
-row that follows it. Acknowledges wait in a queue of four entries, each tagged
+row that follows it. Acknowledges wait in a queue of 48 entries, each tagged
 with the count of rows issued before its packet, and the drain sends an
 acknowledge when its tag equals the count of rows already sent. The parser
 waits while the queue is full. Acknowledges use neither output buffer entries
 nor credits.
+
+The depth follows from the row latency. With ``m_axis_tready`` at 1 the drain
+reads a row from the output buffer 43 cycles after the feeder issued it, so
+an acknowledge waits at most 43 cycles for the rows before its packet. The
+parser takes at most one packet per cycle, so at most 43 acknowledges wait,
+when one-beat packets follow a row in every cycle (run
+``port-figures-2.2``), and the queue never stops the parser while
+``m_axis`` flows. The five entries beyond that leave room for a latency a few
+cycles longer. Only under a stalled ``m_axis`` does the queue fill, after 48
+packets, and the input then backs up behind the parser. The queue keeps a copy
+of its oldest entry in a head register, so the drain compares that entry's tag
+with its count of rows straight from flops, and every push writes the store,
+whose write enables therefore depend on the parser alone.
 
 A LOAD's acknowledge is queued when its header is checked, so it can leave on
 ``m_axis`` before the LOAD's words have been written. LOAD OK reports that the
@@ -1097,8 +1119,10 @@ tracks. The figures below are those of the top-level floorplan
      - 488.16 x 155.25 um
 
 At this size the tiles, the six SRAMs and the top's cells with their scan flops
-fill 52.0% of the core at release 2.0's floorplan (``readings-2.0``). The first
-cut of about 490 x 165 um is replaced.
+filled 52.0% of the core at release 2.0's floorplan (``readings-2.0``). The
+48-entry acknowledge queue of release 2.2 adds about 1,300 um2 of cells, and
+the same die starts at 53.7% (``runs/closure-2.2.rst``). The first cut of
+about 490 x 165 um is replaced.
 
 The six memories stand on the two rows of the SoC's bumps (see `IR drop`_),
 because each one draws as much current as a few thousand cells. In the west
@@ -1385,7 +1409,7 @@ results and flags into R3 (13 ``alu_result_r3``, 2 ``alu_negative_r3`` and 3
 ``alu_overflow_r3`` inputs, 47.9 ps at worst), so a change that ends there is
 made from the saturation group of its lane, within 10 um. Some
 ``alu_result_r3`` registers stand up to about 13 um from their nearest group,
-which the placement does not hold. At the top, the general cover of
+which the placement does not hold. On release 2.0's top, the general cover of
 40 um serves the endpoints that keep at least 111.3 ps. 104 of the top's 9,586
 endpoints keep less, and 20 of them less than 95.8 ps. Among them are 37
 inputs of ``u_ackq.entry`` (85.0 ps at worst), 48 of ``u_skip.slot_mask``
@@ -2149,8 +2173,9 @@ cannot share a name.
 
 The limits are the one-row top's, and so is the die-area goal of at most
 78,586 um2, the one-row die's 492.48 x 159.57 um rounded up to a whole square
-micron. The folded die holds the same cells at the same 52% starting
-utilization.
+micron. The folded die held the same cells at the same 52% starting
+utilization in release 2.1. Release 2.2 keeps its outline, and its deeper
+acknowledge queue fills it to 53.6% at the start.
 
 Outline
 -------
@@ -2159,8 +2184,9 @@ The tiles stand in two rows of four at the one-row pitch. Three strips run
 across the die, south of the rows, between them and north of them. The west
 column beside the rows holds the top's units, and the turn column stands east
 of them. Every strip is a whole number of 2.16 um, so the tile origins stay on the 0.432 x 2.16 um tile grid
-and the core is whole cell rows. The figures are those of the floorplan
-(``make folded-floorplan``, run ``folded-floorplan``).
+and the core is whole cell rows. The figures are those of release 2.1's
+floorplan (``make folded-floorplan``, run ``folded-floorplan``), whose width
+release 2.2 keeps.
 
 .. list-table::
    :header-rows: 1

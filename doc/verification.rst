@@ -71,8 +71,10 @@ Testbenches
 Both benches are self-checking. Each runs once per ``+test=NAME`` (the tile's
 random runs add ``+seed=N``), prints its progress, ends with ``BENCH PASS`` or
 ``BENCH FAIL``, and has a watchdog. They use no DPI, write no files, override no
-parameter and do not reach inside the design. Each bench has twelve runs, all
-of them together under 10 s, and runs under Verilator (``--binary --timing``)
+parameter and do not reach inside the design. Each bench has twelve runs, the
+most that the sign-off takes in a design's bench. The fabric's two rate runs,
+``one_beat_packets`` and ``ack_queue_depth``, are a second bench of the same
+testbench in the sign-off configuration of both tops. All runs of a bench together take under 10 s, and runs under Verilator (``--binary --timing``)
 and in the four-state simulator (``make bench-sim``, see `Function`_). The
 sign-off repeats the runs on the netlists and under
 mutation, and a mutant that survives gets a better test.
@@ -193,9 +195,9 @@ is printed with the edge that the bench measured.
      - DR-02
      - pass
    * - ``acks``
-     - Packets before the first row, packets back to back, more than four
-       packets while ``m_axis`` stalls so that the acknowledge queue fills,
-       and long back-pressure with 64 rows in the output buffer.
+     - Packets before the first row, packets back to back, twelve packets
+       while ``m_axis`` stalls, and long back-pressure with 64 rows in the
+       output buffer.
      - DR-03
      - pass
    * - ``tready``
@@ -247,6 +249,29 @@ is printed with the edge that the bench measured.
      - Random streams of rows and packets, with random ``s_axis_tvalid`` and
        ``m_axis_tready``, against the stream model.
      - none
+     - pass
+   * - ``one_beat_packets``
+     - With ``m_axis_tready`` held at 1 and a beat offered in every cycle,
+       rows and one-beat packets at every spacing: 1, 2, 4, 6 and 8 rows
+       before each SELECT, runs of 46 to 64 and of 120 SELECTs after a row,
+       rejected packets of every status, and packets without ``tlast`` that
+       a row ends. Then more packets than the acknowledge queue holds under a
+       600-cycle stall, so that the queue fills and the input backs up. The
+       run's cycle budget is every beat and idle cycle at one cycle each, the
+       stall, and one row latency of 50 cycles, so a stream that loses rate
+       runs out of it. The bench adds its own 210 cycles of reset and tail to
+       the budget, so a loss of fewer cycles over the whole run passes (a
+       queue of 30 entries does). The run failed on the four-entry queue of
+       release 2.1 and on the parser that took a row only after closing the
+       packet before it.
+     - AQ-01, AQ-02
+     - pass
+   * - ``ack_queue_depth``
+     - 360 runs of 44 SELECTs, each after a row, under the same budget. A
+       queue shorter than the 43 cycles from a row's issue to its read by the
+       drain loses about a cycle at each run. The run passes with 44 to 48
+       entries and fails with 43.
+     - AQ-01
      - pass
 
 
