@@ -32,8 +32,10 @@ def main():
                 slack = path["slack"] * results.PS
                 negative = sum(1 for check in checks if check["slack"] < 0)
                 worst[(mode, index)] = slack
+                cover = results.read_checks(arguments.build_dir, "flat", mode, arguments.corner,
+                                            f"boundary{index}_min_cover")
                 pins, unreached = results.boundary_coverage(arguments.build_dir, "flat", mode, arguments.corner,
-                                                            index, checks)
+                                                            index, cover)
                 explained = {}
                 for pin in unreached:
                     reason = next((why for pattern, why in UNTIMED.items() if fnmatch.fnmatchcase(pin, pattern)), None)

@@ -363,6 +363,11 @@ if {$view eq "flat"} {
       report_checks -path_delay $delay -through $pins -group_path_count 5000 -endpoint_path_count 1 \
         -format json > $out_dir/boundary${index}_$delay.json
     }
+
+    # Report more paths per endpoint for the pin coverage, since an endpoint
+    # that two boundary pins reach shows only the worse of them above
+    report_checks -path_delay min -through $pins -group_path_count 5000 -endpoint_path_count 8 \
+      -unique_paths_to_endpoint -format json > $out_dir/boundary${index}_min_cover.json
     progress "boundary $index through [llength $pins] pins"
     incr index
   }
