@@ -684,5 +684,6 @@ column gives the result of the covering run: the release run of release 2.2
        of the nearest leaf, found by arrival. The one-row top keeps the count
        of levels, which gives the same taps as before.
      - the top clock report of the folded top (``make folded-clock-report``)
-     - open
+     - met. Block skew 67.6 ps in the clock report and 66.1 ps flat
+       (``make-signoff-11``)
 

@@ -30,6 +30,48 @@ of ``make-signoff-9``, on the same layouts, in run ``readings-2.0``. Release 1.2
 and come from ``make-signoff-7``.
 
 
+Changes from release 2.1
+========================
+
+Release 2.2 changes the top's RTL in two places. The acknowledge queue holds
+48 entries instead of four, and the parser issues a row in the cycle in
+which the row closes an open packet. With ``m_axis_tready`` held at 1, rows
+and one-beat packets now move one beat per cycle at any spacing, where
+release 2.1 let at most four one-beat packets through in each row latency.
+No port, latency, packet format or status changes, and every output beat is
+the same in content and order. The Stanchion-SPF interface, section Throughput and
+latency, gives the rates and the cost of a STORE and a LOAD.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - Tile
+     - none: its layout, netlist, Liberty, SPEF and LEF are release 2.1's
+       byte for byte
+   * - Outlines, pins, pin orders, supply pins, bump arrays
+     - none, at both tops. The folded top keeps release 2.1's width of
+       268.272 um.
+   * - Both tops' layouts
+     - new, from a netlist of 18,174 cells (11,079 in release 2.1), at 53.7%
+       (one row) and 53.6% (folded) starting utilization
+   * - Timing views and SPEF of both tops
+     - new
+   * - Spare maps
+     - new at both tops. The top's three spare trials were wired on release
+       2.0's top and apply to it only (commit a3d213f).
+   * - Clock of the folded top
+     - each memory's clock gate is tapped where the tree runs 60 ps ahead of
+       its nearest leaf
+
+The queue costs about 1,300 um2 of cells and 2.9 mW at SS on the sign-off
+workload. The sign-off figures of both tops are in the README of the
+repository, run ``make-signoff-11``, and the closure in
+``runs/closure-2.2.rst``.
+
+
 Changes from release 1.2
 ========================
 

@@ -74,7 +74,9 @@ random runs add ``+seed=N``), prints its progress, ends with ``BENCH PASS`` or
 parameter and do not reach inside the design. Each bench has twelve runs, the
 most that the sign-off takes in a design's bench. The fabric's two rate runs,
 ``one_beat_packets`` and ``ack_queue_depth``, are a second bench of the same
-testbench in the sign-off configuration of both tops. All runs of a bench together take under 10 s, and runs under Verilator (``--binary --timing``)
+testbench in the sign-off configuration of both tops. The sign-off runs them in its coverage
+and mutant checks but not in its bench check, and a release run leaves them
+out. All runs of a bench together take under 10 s, and runs under Verilator (``--binary --timing``)
 and in the four-state simulator (``make bench-sim``, see `Function`_). The
 sign-off repeats the runs on the netlists and under
 mutation, and a mutant that survives gets a better test.

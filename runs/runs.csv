@@ -92,3 +92,8 @@ make-signoff-10,a3d213f,all,signoff,36.7,0,4.6,,0,,,"make signoff on a clean clo
 release-2.1,a3d213f,all,release,,,,,0,,,"signoff run --release: SIGNOFF PASS at the tile (722 s), one-row top (2,303 s) and folded top (2,493 s); make handoff exit 0 with the folded folder, names check 8 of 8"
 drc-windows-2.1,a3d213f,spf_fabric_folded,drc,,,,,0,,,"default draw and seeds 1 3 17 31 on the release layout: 421 of 810 windows (52.7%), every draw passing; four draws stopped, 389 windows not drawn"
 ci-7,ab138f4,all,ci,,,,,,,,".ci/run on a clean clone with an empty home, beside DRC draws: 11 passed, 0 open, 1 failed in 613 s; stripe-function failed as the sign-off's mutant runner hit Text file busy starting a bench script; folded-design, folded-floorplan, folded-early passed"
+ack-queue-2.2,da0e373,spf_fabric,rtl,,,,,,,18174,"rows and SELECTs alternating: 130 cycles for 80 beats (382 on release 2.1); row issue to drain read 43 cycles, at most 43 acknowledges waiting; queue proved equal to a plain 48-entry queue, control fails"
+port-figures-2.2,da0e373,spf_fabric,rtl,,,,,,,,"scratch testbenches: reset edges, 67 beats with the parser stopped, row latency 50, credit loop 52, STORE 33+10, LOAD next packet at x+77 or r+124"
+closure-2.2,dc59730,spf_fabric_folded,signoff,77.9,0,4.9,,,3888.1,24893,"6th folded layout: memory gates tapped by arrival, s_axis hold repair; block skew 67.6 ps; one-row top +56.2/+11.4 ps, block skew 85.4 ps"
+make-signoff-11,d0e873d,all,signoff,56.2,0,4.9,,0,,,"make signoff on a clean clone with an empty build: 22 passed, 0 open, 0 failed in 3,577 s; make handoff exit 0; tile byte for byte release 2.0's"
+release-2.2,d0e873d,all,release,,,,,0,,,"signoff run --release on the make-signoff-11 build: SIGNOFF PASS at the tile (27 checks), one-row top (29) and folded top (29)"
