@@ -43,5 +43,8 @@ tops. The mutant checks caught 100% of all mutants and 85% of the control
 mutants with survivors 97, 98 and 102, which ``make check-mutant-proofs``
 proved again. ``make check-ackq-proof`` passed.
 
-Not run: further DRC draws of either top, a CI run before this record, and
-the top's spare trials, which apply to release 2.0's top.
+``.ci/run`` on a clean clone of commit d23466f with an empty home ended ``13
+passed, 0 open, 0 failed`` in 583 s (run ``ci-8``).
+
+Not run: further DRC draws of either top, and the top's spare trials, which
+apply to release 2.0's top.

@@ -97,3 +97,4 @@ port-figures-2.2,da0e373,spf_fabric,rtl,,,,,,,,"scratch testbenches: reset edges
 closure-2.2,dc59730,spf_fabric_folded,signoff,77.9,0,4.9,,,3888.1,24893,"6th folded layout: memory gates tapped by arrival, s_axis hold repair; block skew 67.6 ps; one-row top +56.2/+11.4 ps, block skew 85.4 ps"
 make-signoff-11,d0e873d,all,signoff,56.2,0,4.9,,0,,,"make signoff on a clean clone with an empty build: 22 passed, 0 open, 0 failed in 3,577 s; make handoff exit 0; tile byte for byte release 2.0's"
 release-2.2,d0e873d,all,release,,,,,0,,,"signoff run --release on the make-signoff-11 build: SIGNOFF PASS at the tile (27 checks), one-row top (29) and folded top (29)"
+ci-8,d23466f,all,ci,,,,,,,,".ci/run on a clean clone with an empty home: 13 passed, 0 open, 0 failed in 583 s"
