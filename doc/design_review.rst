@@ -14,7 +14,7 @@ against the requirements and the specification alone, with the change in
 hand, and findings MC-1 to MC-7 come from that review. Findings SG-01 to
 SG-04 concern the 1,228.8 MHz speed grade, ST-01 to ST-05 the spare cells
 and a planned functional change, FD-01 to FD-05 the folded derivative of
-release 2.1, and AQ-01 to AQ-04 the rate of one-beat packets among rows in
+release 2.1, and AQ-01 to AQ-04 the rate of SELECTs and one-beat packets among rows in
 release 2.2, each in a section of their own.
 
 The Status column gives the result of the covering test or run on release

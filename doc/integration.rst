@@ -35,9 +35,10 @@ Changes from release 2.1
 
 Release 2.2 changes the top's RTL in two places. The acknowledge queue holds
 48 entries instead of four, and the parser issues a row in the cycle in
-which the row closes an open packet. With ``m_axis_tready`` held at 1, rows
-and one-beat packets now move one beat per cycle at any spacing, where
-release 2.1 let at most four one-beat packets through in each row latency.
+which the row closes an open packet. With ``m_axis_tready`` held at 1, a
+stream of rows, SELECTs and rejected one-beat packets now moves one beat per
+cycle at any spacing, where release 2.1 let at most four one-beat packets
+through in each row latency.
 No port, latency, packet format or status changes, and every output beat is
 the same in content and order. The Stanchion-SPF interface, section Throughput and
 latency, gives the rates and the cost of a STORE and a LOAD.

@@ -316,10 +316,10 @@ cycles from its ``s_axis`` handshake to its ``m_axis`` beat with
 design's and is not a limit of this interface.
 
 A packet costs at least its own beats. A SELECT costs its one beat. With
-``m_axis_tready`` held at 1, a stream of rows and one-beat packets moves one
-beat per cycle at any spacing, and ``s_axis_tready`` stays at 1. This holds
-for rejected packets of one beat too, and for a packet that a row ends
-(`Input stream`_), whose row is taken in the cycle that closes it. A STORE
+``m_axis_tready`` held at 1, a stream of rows, SELECTs and rejected one-beat
+packets moves one beat per cycle at any spacing, and ``s_axis_tready`` stays
+at 1. This holds too for a packet that a row ends (`Input stream`_), whose
+row is taken in the cycle that closes it. A STORE
 costs its 33 beats and 10 cycles more while its effective mask is resolved,
 and later beats wait during that time. Among rows at full rate, a STORE
 therefore leaves 42 idle cycles on ``m_axis`` besides its acknowledge.

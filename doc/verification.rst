@@ -254,7 +254,8 @@ is printed with the edge that the bench measured.
      - pass
    * - ``one_beat_packets``
      - With ``m_axis_tready`` held at 1 and a beat offered in every cycle,
-       rows and one-beat packets at every spacing: 1, 2, 4, 6 and 8 rows
+       rows, SELECTs and rejected one-beat packets at every spacing: 1, 2,
+       4, 6 and 8 rows
        before each SELECT, runs of 46 to 64 and of 120 SELECTs after a row,
        rejected packets of every status, and packets without ``tlast`` that
        a row ends. Then more packets than the acknowledge queue holds under a
