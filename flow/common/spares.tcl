@@ -300,11 +300,28 @@ proc spare_unit_centroid {patterns} {
   return [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
 }
 
-# Return the centres of the bins that hold cells and where a group would
-# touch none of the keep_out boxes
+# Return the centres of the bins that hold cells, or that lie within
+# spare_candidate_spread bins of one inside the core where a level sets it,
+# and where a group would touch none of the keep_out boxes
 proc spare_candidates {bins bin_size half_row keep_out} {
-  set candidates {}
+  set spread [expr {[info exists ::spare_candidate_spread] ? $::spare_candidate_spread : 0}]
+  set core [[ord::get_db_block] getCoreArea]
+  set keys [dict create]
   dict for {key count} $bins {
+    lassign [split $key ,] bx by
+    for {set dx -$spread} {$dx <= $spread} {incr dx} {
+      for {set dy -$spread} {$dy <= $spread} {incr dy} {
+        set x [expr {($bx + $dx) * $bin_size + $bin_size / 2}]
+        set y [expr {($by + $dy) * $bin_size + $bin_size / 2}]
+        set inside [expr {$x > [$core xMin] && $x < [$core xMax] && $y > [$core yMin] && $y < [$core yMax]}]
+        if {($dx == 0 && $dy == 0) || $inside} {
+          dict set keys [expr {$bx + $dx}],[expr {$by + $dy}] 1
+        }
+      }
+    }
+  }
+  set candidates {}
+  foreach key [dict keys $keys] {
     lassign [split $key ,] bx by
     set x [expr {$bx * $bin_size + $bin_size / 2}]
     set y [expr {$by * $bin_size + $bin_size / 2}]

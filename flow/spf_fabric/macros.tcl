@@ -1,6 +1,7 @@
 # Fabric top level macro placement
 
 source flow/common/setup.tcl
+source flow/common/macros.tcl
 source $flow_dir/setup.tcl
 load_stage 2_1_floorplan
 
@@ -14,53 +15,12 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set die_width [expr {[$die dx] / double($dbu)}]
 
-proc snap_down {value grid} {
-  return [expr {floor($value / $grid + 1e-6) * $grid}]
-}
-
-proc snap_nearest {value grid} {
-  return [expr {round($value / $grid) * $grid}]
-}
-
 # Read the outline that the floorplan derived
-set outline [dict create]
-set input [open $build_dir/2_1_floorplan_outline.rpt]
-foreach line [split [read $input] "\n"] {
-  if {[llength $line] > 1} {
-    dict set outline [lindex $line 0] [lrange $line 1 end]
-  }
-}
-close $input
+set outline [read_outline $build_dir/2_1_floorplan_outline.rpt]
 lassign [dict get $outline tile_um] tile_width tile_height
 set tile_x0 [dict get $outline tile_x0_um]
 set tile_y [dict get $outline tile_y_um]
 set tile_pitch [dict get $outline tile_pitch_um]
-
-# Find macros by master, in name order
-proc macros_of {master_name {pattern *}} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
-      lappend found [$inst getName]
-    }
-  }
-  return [lsort -dictionary $found]
-}
-
-proc place_fixed {name x y orientation} {
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-  set inst [[ord::get_db_block] findInst $name]
-  $inst setPlacementStatus FIRM
-  set box [$inst getBBox]
-  puts [format "macros: %-24s %-4s at %.3f %.3f to %.3f %.3f" $name $orientation \
-    [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}] \
-    [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
-}
-
-proc master_size {name} {
-  set master [[ord::get_db] findMaster $name]
-  return [list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
-}
 
 # Place the tiles in one row, all at R0, so that every east pin faces its
 # neighbour's west twin across a straight wire
@@ -70,6 +30,10 @@ foreach name $tile_names {
   place_fixed $name [expr {$tile_x0 + $index * $tile_pitch}] $tile_y R0
   incr index
 }
+
+# Keep the channels between neighbours plain, as the specification's
+# floorplan asks
+cut_channels $tile_names
 
 # Set the memories between the SoC's bumps, since each one draws as much
 # current as a few thousand cells. Each west pair stands back to back on a
@@ -118,31 +82,7 @@ foreach layer_name $keepout_layers {
 puts "macros: keep-out at [format {%.3f %.3f %.3f %.3f} {*}$keepout_box] on $keepout_layers"
 
 # Cut the rows around the keep-out, so that no tap or filler lands in it
-set keepout_dbu [lmap value $keepout_box {expr {round($value * $dbu)}}]
-lassign $keepout_dbu kx0 ky0 kx1 ky1
-foreach row [$block_db getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $ky0 || [$box yMin] >= $ky1 || [$box xMax] <= $kx0 || [$box xMin] >= $kx1} {
-    continue
-  }
-  set site [$row getSite]
-  set step [$row getSpacing]
-  set name [$row getName]
-  lassign [$row getOrigin] row_x row_y
-  set orient [$row getOrient]
-  set direction [$row getDirection]
-  set sites [$row getSiteCount]
-  odb::dbRow_destroy $row
-  set west_sites [expr {($kx0 - $row_x) / $step}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block_db ${name}_west $site $row_x $row_y $orient $direction $west_sites $step
-  }
-  set east_start [expr {$row_x + int(ceil(($kx1 - $row_x) / double($step))) * $step}]
-  set east_sites [expr {$sites - ($east_start - $row_x) / $step}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block_db ${name}_east $site $east_start $row_y $orient $direction $east_sites $step
-  }
-}
+puts "macros: [cut_rows $keepout_box] rows cut around the keep-out"
 
 # Fence each tile's control chain group and credit stage in the north strip,
 # over the middle half of the tile, where its north pins are

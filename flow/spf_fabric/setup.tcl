@@ -85,6 +85,10 @@ set spare_units {u_feeder.* u_ctl_chain*}
 set spare_reach 40.0
 set spare_bin 2.0
 
+# Spare candidates: bins within two bins of a cell, since with plain channels
+# the south strip holds only a row of buffers under the tiles
+set spare_candidate_spread 2
+
 # Clock tree. The tiles get a binary tree of their own in the north strip,
 # whose buffers stand over the channels, clear of the control fences.
 set clock_buffer BUFx12_ASAP7_75t_L

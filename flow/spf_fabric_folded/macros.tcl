@@ -1,6 +1,7 @@
 # Folded fabric top level macro placement
 
 source flow/common/setup.tcl
+source flow/common/macros.tcl
 source $flow_dir/setup.tcl
 load_stage 2_1_floorplan
 
@@ -11,91 +12,14 @@ set core [$block_db getCoreArea]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set die_width [expr {[$die dx] / double($dbu)}]
 
-proc snap_down {value grid} {
-  return [expr {floor($value / $grid + 1e-6) * $grid}]
-}
-
-proc snap_nearest {value grid} {
-  return [expr {round($value / $grid) * $grid}]
-}
-
-proc um {value} {
-  return [expr {round($value * $::dbu)}]
-}
-
 # Read the outline that the floorplan derived
-set outline [dict create]
-set input [open $build_dir/2_1_floorplan_outline.rpt]
-foreach line [split [read $input] "\n"] {
-  if {[llength $line] > 1} {
-    dict set outline [lindex $line 0] [lrange $line 1 end]
-  }
-}
-close $input
+set outline [read_outline $build_dir/2_1_floorplan_outline.rpt]
 lassign [dict get $outline tile_um] tile_width tile_height
 set tile_x0 [dict get $outline tile_x0_um]
 set north_y [dict get $outline north_row_y_um]
 set south_y [dict get $outline south_row_y_um]
 set mirror_shift [dict get $outline mirror_shift_um]
 set tile_pitch [dict get $outline tile_pitch_um]
-
-# Find macros by master, in name order
-proc macros_of {master_name {pattern *}} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name && [string match $pattern [$inst getName]]} {
-      lappend found [$inst getName]
-    }
-  }
-  return [lsort -dictionary $found]
-}
-
-proc place_fixed {name x y orientation} {
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-  set inst [[ord::get_db_block] findInst $name]
-  $inst setPlacementStatus FIRM
-  set box [$inst getBBox]
-  puts [format "macros: %-24s %-4s at %.3f %.3f to %.3f %.3f" $name $orientation \
-    [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}] \
-    [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
-}
-
-proc master_size {name} {
-  set master [[ord::get_db] findMaster $name]
-  return [list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
-}
-
-# Cut the cell rows that cross a box, so that no cell, tap or filler lands in it
-proc cut_rows {box_um} {
-  lassign [lmap value $box_um {um $value}] x0 y0 x1 y1
-  set block [ord::get_db_block]
-  set cut 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
-      continue
-    }
-    set site [$row getSite]
-    set step [$row getSpacing]
-    set name [$row getName]
-    lassign [$row getOrigin] row_x row_y
-    set orient [$row getOrient]
-    set direction [$row getDirection]
-    set sites [$row getSiteCount]
-    odb::dbRow_destroy $row
-    set west_sites [expr {($x0 - $row_x) / $step}]
-    if {$west_sites > 0} {
-      odb::dbRow_create $block ${name}_w $site $row_x $row_y $orient $direction $west_sites $step
-    }
-    set east_start [expr {$row_x + int(ceil(($x1 - $row_x) / double($step))) * $step}]
-    set east_sites [expr {$sites - ($east_start - $row_x) / $step}]
-    if {$east_sites > 0} {
-      odb::dbRow_create $block ${name}_e $site $east_start $row_y $orient $direction $east_sites $step
-    }
-    incr cut
-  }
-  return $cut
-}
 
 # Tiles 0 to 3 in the north row at R0 from west to east; tiles 4 to 7 in the
 # south row at MY from east to west, tile 4 under tile 3, moved by the shift
@@ -117,19 +41,8 @@ foreach name $tile_names {
   incr index
 }
 
-# Keep the channels between neighbours in a row plain: no rows, so no cell,
-# tap or filler stands in them; wires may cross
-set channels 0
-foreach row_y [list $north_y $south_y] shift [list 0.0 $mirror_shift] {
-  for {set column 0} {$column < $tiles_per_row - 1} {incr column} {
-    set x0 [expr {$tile_x0 + $column * $tile_pitch + $tile_width + $shift}]
-    set x1 [expr {$tile_x0 + ($column + 1) * $tile_pitch + $shift}]
-    set box [list $x0 $row_y $x1 [expr {$row_y + $tile_height}]]
-    create_blockage -region $box
-    puts "macros: channel at [format {%.3f %.3f %.3f %.3f} {*}$box], [cut_rows $box] rows cut"
-    incr channels
-  }
-}
+# Keep the channels between neighbours in a row plain
+cut_channels $tile_names
 
 # Memories on the bump rows, each row's pair centred between the row's first
 # two bumps, the second memory east of the first
