@@ -96,22 +96,137 @@ set clock_max_skew 30
 set tile_tree_buffer BUFx12_ASAP7_75t_L
 set tile_tree_height 2.16
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+# Each memory's clock gate is tapped where the tree runs 60 ps ahead of the
+# nearest leaf at SS (flow/spf_fabric/clock.tcl). Three levels up, the
+# release 2.2 rule, gave 103.7 ps of block skew once the queue's store stood
+# in the north strip.
 set memory_tap_levels 3
+set memory_tap_lead 60.0
 set memory_gate_cell ICGx4_ASAP7_75t_R
 
-# Repair after the tree
+# Repair after the tree. Before routing, hold is repaired only where an end
+# misses by more than 15 ps: the estimated clock wires read the registers
+# behind s_axis 25 to 30 ps later than the extracted routes do, and a repair
+# to +6 ps there left them at +35 ps in the routed layout. The ECO on the
+# extracted routes repairs every end to its own margin.
 set setup_margin 5
-set hold_margin 6
+set hold_margin -15
+
+# The constraints' hold uncertainty, to which hold_receivers add
+set hold_uncertainty 8
+
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# The ECO repairs every end under 12 ps of hold. The port budgets count from
+# The ECO repairs every end under 5 ps of hold. The port budgets count from
 # one reference register, which a session with both corners chooses for the
-# two together and the sign-off for each corner alone; the choices stood
-# 8.3 ps apart at FF on the input ports.
-set eco_hold_margin 12
+# two together and the sign-off for each corner alone. At FF the sign-off's
+# stood 12 ps earlier than the flow's, which takes that much hold from every
+# path from an input port and gives it to the outputs, and the sign-off read
+# one such path at -0.1 ps after a repair to 16 ps. The paths from these
+# inputs are repaired with their minimum budgets 15 ps earlier.
+set eco_hold_margin 5
+set hold_input_ports {s_axis_* m_axis_tready scan_in*}
+set hold_input_extra 15
+set hold_receivers {}
 
 # Sign-off modes, each timed at both corners
 set mode_sdcs {func constraints/spf_fabric_func.sdc shift constraints/spf_fabric_shift.sdc}
 
 # Global routing: a quarter of each layer's tracks kept back for the router
 set routing_adjustment 0.25
+
+# Clock pins of the registers that the given nets reach through buffers and
+# logic, stopping at the first register on each path
+proc receive_clock_pins {nets {source NULL}} {
+  set registers [dict create]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || $inst eq $source || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        dict set registers [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  set pins {}
+  foreach name [dict keys $registers] {
+    lappend pins [sta::find_pin $name/CLK]
+  }
+  return $pins
+}
+
+proc boundary_receive_clock_pins {tile_name} {
+  set tile [[ord::get_db_block] findInst $tile_name]
+  set nets {}
+  foreach iterm [$tile getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return [receive_clock_pins $nets $tile]
+}
+
+proc port_receive_clock_pins {pattern} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  return [receive_clock_pins $nets]
+}
+
+# Repair hold everywhere to the margin, then once more with the minimum
+# budgets of hold_input_ports hold_input_extra ps earlier, and with the
+# extra hold uncertainty of each entry of hold_receivers (a command that
+# returns the clock pins of the receiving registers, and the extra in ps) on
+# those registers, whose scan inputs are left out of that pass, since a scan
+# path depends on no tile. Both are set in the first mode, which times the
+# functional paths, and the constraints are read again afterwards.
+if {[info procs repair_hold] ne "" && [info procs repair_hold_everywhere] eq ""} {
+  rename repair_hold repair_hold_everywhere
+}
+proc repair_hold {{margin ""}} {
+  repair_hold_everywhere $margin
+  set ports [get_ports $::hold_input_ports]
+  puts "hold: [llength $ports] input ports repaired with budgets $::hold_input_extra ps earlier"
+  set_input_delay {*}$::outside -min [expr {-$::hold_input_extra}] $ports
+  set scan_pins {}
+  foreach {command extra} $::hold_receivers {
+    set pins [{*}$command]
+    puts "hold: [llength $pins] registers of '$command' repaired with $extra ps more hold uncertainty"
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $extra}] $pins
+    foreach pin $pins {
+      set scan_input [sta::find_pin [regsub {/CLK$} [get_full_name $pin] /SI]]
+      if {$scan_input ne "NULL" && $scan_input ne ""} {
+        lappend scan_pins $scan_input
+      }
+    }
+  }
+  if {[llength $scan_pins]} {
+    set_false_path -hold -to $scan_pins
+  }
+  repair_hold_everywhere $margin
+  if {[llength $scan_pins]} {
+    unset_path_exceptions -hold -to $scan_pins
+  }
+  foreach {command extra} $::hold_receivers {
+    unset_clock_uncertainty -hold [{*}$command]
+  }
+  read_constraints
+}

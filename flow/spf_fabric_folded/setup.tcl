@@ -89,10 +89,14 @@ set tile_row_offset 15.0
 set tile_row_trim_cells {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set tile_row_delay_buffer BUFx2_ASAP7_75t_L
 
-# Tap each memory's clock gate where the tree runs 60 ps ahead of the nearest
-# leaf, in ps at SS. Three levels above a shallow leaf stood 170 ps ahead of
-# the registers, because the tree's leaves stand at unequal depths here.
-set memory_tap_lead 60.0
+# Tap each memory's clock gate where the tree runs 100 ps ahead of the
+# nearest leaf, in ps at SS. Three levels above a shallow leaf stood 170 ps
+# ahead of the registers, because the tree's leaves stand at unequal depths
+# here. A lead of 60 ps, less the gate's own delay, clocked the output
+# buffer's memories about 20 ps after the registers that write them at FF,
+# and their write data took about 400 hold cells against the memories' 50 ps
+# hold; at 100 ps they take about 200 and the block skew is 96.2 ps at SS.
+set memory_tap_lead 100.0
 
 # Repair hold at the top's registers that receive tile 7's outputs as if the
 # tile gave no more than its hold budget. The repair otherwise leaves alone
@@ -100,76 +104,6 @@ set memory_tap_lead 60.0
 # output buffer's capture registers, clocked late in the south-west corner,
 # then give less than the top's share: one of them gave -25.8 ps at FF and
 # -37.8 ps at SS against the -24 and -22 ps that the budget leaves. The
-# repair sees those registers with 20 ps more than the constraints' 8 ps of
-# hold uncertainty; the sign-off's constraints are not changed. The registers
-# behind s_axis get the same, since the sign-off's reference register for the
-# port budgets at FF stood 12 ps from the flow's, and one s_axis_tdata path
-# kept -0.1 ps of hold at FF after an ECO to 12 ps.
-set receive_hold_uncertainty 28
-
-# Clock pins of the registers that the given nets reach through buffers and
-# logic, stopping at the first register on each path
-proc receive_clock_pins {nets {source NULL}} {
-  set registers [dict create]
-  set seen [dict create]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || $inst eq $source || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      if {[[$inst getMaster] isSequential]} {
-        dict set registers [$inst getName] 1
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  set pins {}
-  foreach name [dict keys $registers] {
-    lappend pins [sta::find_pin $name/CLK]
-  }
-  return $pins
-}
-
-proc boundary_receive_clock_pins {tile_name} {
-  set tile [[ord::get_db_block] findInst $tile_name]
-  set nets {}
-  foreach iterm [$tile getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  return [receive_clock_pins $nets $tile]
-}
-
-proc port_receive_clock_pins {pattern} {
-  set nets {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]] && [$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
-      lappend nets [$bterm getNet]
-    }
-  }
-  return [receive_clock_pins $nets]
-}
-
-if {[info procs repair_hold] ne "" && [info procs repair_hold_everywhere] eq ""} {
-  rename repair_hold repair_hold_everywhere
-}
-proc repair_hold {{margin ""}} {
-  set pins [concat [boundary_receive_clock_pins u_stripe7] [port_receive_clock_pins s_axis_*]]
-  puts "folded: repairing hold at [llength $pins] registers after tile 7 and behind s_axis with $::receive_hold_uncertainty ps of hold uncertainty"
-  set_clock_uncertainty -hold $::receive_hold_uncertainty $pins
-  repair_hold_everywhere $margin
-  unset_clock_uncertainty -hold $pins
-}
+# repair sees the paths from tile 7 into those registers with 20 ps more
+# hold uncertainty.
+lappend hold_receivers {boundary_receive_clock_pins u_stripe7} 20
