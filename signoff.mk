@@ -15,6 +15,7 @@ folded_signoff_steps = \
 	  "folded-floorplan=$(MAKE) folded-check-floorplan" \
 	  "folded-feed-points=python3 scripts/bump_sources.py --check --def $(FOLDED_DIR)/6_final.def --toml signoff/spf_fabric_folded.toml" \
 	  "folded-channels=$(MAKE) folded-channel-cells" \
+	  "folded-hold-cells=$(MAKE) folded-hold-report" \
 	  "folded-scan-shift=$(MAKE) check-scan-folded FOLDED_SCAN_NETLIST=$(FINAL_FOLDED_NETLIST) FABRIC_TILE_NETLIST=$(FINAL_STRIPE_NETLIST)" \
 	  "folded-hierarchy=$(MAKE) folded-check-hier"
 
@@ -31,6 +32,8 @@ signoff: stripe-final stripe-views fabric-final folded-final
 	  "stripe-floorplan=$(MAKE) stripe-check-floorplan" \
 	  "fabric-floorplan=$(MAKE) fabric-check-floorplan" \
 	  "feed-points=python3 scripts/bump_sources.py --check" \
+	  "fabric-channels=$(MAKE) fabric-channel-cells" \
+	  "hold-cells=$(MAKE) hold-report" \
 	  "stripe-scan-shift=$(MAKE) check-scan-stripe STRIPE_SCAN_NETLIST=$(FINAL_STRIPE_NETLIST)" \
 	  "fabric-scan-shift=$(MAKE) check-scan-fabric FABRIC_SCAN_NETLIST=$(FINAL_FABRIC_NETLIST) FABRIC_TILE_NETLIST=$(FINAL_STRIPE_NETLIST)" \
 	  "four-state-reset=$(MAKE) check-xprop" \

@@ -87,14 +87,24 @@ check-xprop:
 
 .PHONY: check-xprop
 
-# Hold cells of each routed level, by the class of the pins at which they end
+# Hold cells of each routed level, by the class of the pins at which they
+# end, against the targets of the Stanchion-SPF specification, section Power
+# and hold targets: at most 692 in the tile and 686 at the top, either
+# outline
+HOLD_TARGET_TILE := 692
+HOLD_TARGET_TOP := 686
+
 hold-report: $(BUILD_DIR)/spf_stripe/6_final.def $(BUILD_DIR)/spf_fabric/6_final.def scripts/hold_buffers.tcl
-	$(stripe_env) HOLD_BLOCK=spf_stripe HOLD_DEF=$(BUILD_DIR)/spf_stripe/6_final.def \
+	$(stripe_env) HOLD_BLOCK=spf_stripe HOLD_DEF=$(BUILD_DIR)/spf_stripe/6_final.def HOLD_LIMIT=$(HOLD_TARGET_TILE) \
 	  HOLD_REPORT=$(BUILD_DIR)/spf_stripe/hold_buffers.rpt $(OPENROAD) scripts/hold_buffers.tcl
-	$(fabric_env) HOLD_BLOCK=spf_fabric HOLD_DEF=$(BUILD_DIR)/spf_fabric/6_final.def \
+	$(fabric_env) HOLD_BLOCK=spf_fabric HOLD_DEF=$(BUILD_DIR)/spf_fabric/6_final.def HOLD_LIMIT=$(HOLD_TARGET_TOP) \
 	  HOLD_REPORT=$(BUILD_DIR)/spf_fabric/hold_buffers.rpt $(OPENROAD) scripts/hold_buffers.tcl
 
-.PHONY: hold-report
+folded-hold-report: $(FOLDED_DIR)/6_final.def scripts/hold_buffers.tcl
+	$(folded_env) HOLD_BLOCK=spf_fabric_folded HOLD_DEF=$(FOLDED_DIR)/6_final.def HOLD_LIMIT=$(HOLD_TARGET_TOP) \
+	  HOLD_REPORT=$(FOLDED_DIR)/hold_buffers.rpt $(OPENROAD) scripts/hold_buffers.tcl
+
+.PHONY: hold-report folded-hold-report
 
 # Delay that spare cells add with their wire to and from the logic, for the
 # reach in the specification's section Spare cells: each spare kind alone, two

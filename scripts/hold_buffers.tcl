@@ -3,6 +3,7 @@
 set block_name $::env(HOLD_BLOCK)
 set def_file $::env(HOLD_DEF)
 set report_file $::env(HOLD_REPORT)
+set limit [expr {[info exists ::env(HOLD_LIMIT)] ? $::env(HOLD_LIMIT) : ""}]
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEFS) {
@@ -108,4 +109,15 @@ puts "hold buffers: $total in $def_file"
 if {$total != [tcl::mathop::+ {*}[lmap class $classes {set buffers($class)}]]} {
   puts "hold buffers: FAIL, the classes do not add up to the total"
   exit 1
+}
+if {$limit ne ""} {
+  if {![string is integer -strict $limit]} {
+    puts "hold buffers: FAIL, the limit '$limit' is not a whole number"
+    exit 1
+  }
+  if {$total > $limit} {
+    puts "hold buffers: FAIL, $total hold cells in $block_name, over the target of at most $limit"
+    exit 1
+  }
+  puts "hold buffers: PASS, $total hold cells in $block_name, target at most $limit"
 }
