@@ -8,7 +8,8 @@ CI_TILE_VIEWS := $(BUILD_DIR)/spf_fabric/views
 
 # Bench, mutants and lock at both levels, the tile through placement with its
 # constraint and supply checks, equivalence of the placed tile, the top through
-# placement, early sign-off of both levels, the floorplan and spare targets of both
+# placement with its plain channels, early sign-off of both levels, the
+# floorplan and spare targets of both
 # levels and a scan shift of the placed tile, and the four-state reset check of
 # both levels, the acknowledge queue's proof, lint of the tile's spare trials'
 # patched RTL, and the folded top's
@@ -23,7 +24,7 @@ ci:
 	  "four-state-reset=$(MAKE) check-xprop" \
 	  "ackq-proof=$(MAKE) check-ackq-proof" \
 	  "spare-patches=$(MAKE) spare-patch-check" \
-	  "fabric-place=$(MAKE) fabric-place $(CI_TILE_VIEWS)/spf_stripe_tt.lib fabric-check-floorplan FABRIC_TILE_VIEWS=$(CI_TILE_VIEWS)" \
+	  "fabric-place=$(MAKE) fabric-place $(CI_TILE_VIEWS)/spf_stripe_tt.lib fabric-check-floorplan FABRIC_TILE_VIEWS=$(CI_TILE_VIEWS) && python3 scripts/channel_cells.py --def $(BUILD_DIR)/spf_fabric/3_place.def" \
 	  "fabric-early=signoff run signoff/spf_fabric.toml --early $(BUILD_DIR)/spf_fabric/3_place.def -D tile_views=$(CI_TILE_VIEWS) --out $(CI_DIR)/fabric_early" \
 	  "folded-design=signoff run signoff/spf_fabric_folded.toml --only lock,design --out $(CI_DIR)/folded_design" \
 	  "folded-floorplan=$(MAKE) folded-floorplan FABRIC_TILE_VIEWS=$(CI_TILE_VIEWS)" \
