@@ -30,6 +30,38 @@ of ``make-signoff-9``, on the same layouts, in run ``readings-2.0``. Release 1.2
 and come from ``make-signoff-7``.
 
 
+Changes from release 2.2
+========================
+
+Release 2.3 lays out both tops again from release 2.2's netlist. No RTL,
+port, pin, pin order, outline, supply pin, bump array, latency or rate
+changes, and the tile is release 2.0's byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change
+   * - One-row top's channels
+     - plain: the seven channels between tiles have no cell rows and hold no
+       cell, as in the folded top (release 2.2: 7,608 cells)
+   * - Hold cells
+     - 488 at the one-row top and 617 at the folded top (release 2.2: 752 and
+       1,936), counted by ``make hold-report`` and ``make
+       folded-hold-report``
+   * - Memory clocks
+     - each memory's clock gate is tapped where the register tree runs 60 ps
+       (one-row) or 100 ps (folded) ahead of its nearest leaf at SS; the
+       folded top's block skew is 95.1 ps of the 100 ps limit
+   * - Both tops' layouts, timing views, SPEF and spare maps
+     - new; 24 spare groups at the one-row top (release 2.2: 30) and 22 at
+       the folded top
+   * - Both tops' sign-off figures
+     - in the README of the repository, run ``make-signoff-12``, and the
+       closure in ``runs/closure-2.3.rst``
+
+
 Changes from release 2.1
 ========================
 
@@ -343,12 +375,11 @@ across the channel and the two connect by a straight M4 wire. The hierarchy
 checks (``make check-hier``) of ``make-signoff-8`` found 225
 of 225 twins on the same track, reading the routed tile against its pin order
 file. In release 2.0's top, each of the 1,512 nets between two tiles is a
-wire alone, with no cell on it (``grade-813-closure``). The channels are not
-plain, however. The specification keeps them free of cells, but the top's
-placement has no blockage over them, and 380 cells stand in them: a tie cell
-in each, 10 clock buffers, and 363 of the top's own cells, 346 of them in the
-channel between tiles 0 and 1 (``make fabric-channel-cells``, run
-``readings-2.0``). The top's sign-off passes with them in place.
+wire alone, with no cell on it (``grade-813-closure``). The channels are
+plain from release 2.3 on: they have no cell rows, and ``make
+fabric-channel-cells`` finds no cell in them (``make-signoff-12``). Release
+2.0's top had 380 cells in them (run ``readings-2.0``) and release 2.2's
+7,608.
 The north pins (``clk``, ``rst_n``, ``scan_en``, ``ctl_enable`` and
 ``ctl_context``) lie on M5 in the middle of the north edge.
 
@@ -884,7 +915,8 @@ Differences from the one-row top
      - a straight wire across a channel
      - the turn through the east column, with a repeater on every bit
    * - Channels
-     - 380 cells stand in them, a listed miss of releases 1.2 and 2.0
+     - plain, with no cell rows, from release 2.3 on (380 cells in release
+       2.0)
      - plain, with no cell rows
    * - Clock tree
      - one tile tree in the north strip

@@ -1147,12 +1147,13 @@ may cross it on M5 to M7.
 Signals route on M1 to M7, and M8 and M9 carry only the power mesh. M7 straps
 join the mesh to each tile's M6 supply pins. The standard-cell areas of the
 columns and strips have M1 and M2 rails tied to the mesh through strap stacks.
-The channels carry only the straight boundary wires, with no cells. Release
-2.0's top does not meet this: its placement has no blockage over the
-channels, and 380 cells stand in them, 346 of the top's own cells in the
-channel between tiles 0 and 1 (``make fabric-channel-cells``, run
-``readings-2.0``). The layouts of releases 1.2 and 2.0 were signed off with
-them, and the README lists the miss.
+The channels carry only the straight boundary wires, with no cells: the
+macro stage cuts the cell rows in each channel and sets a placement blockage
+over it, as in the folded top, and ``make fabric-channel-cells`` checks the
+routed top. Releases 1.2 to 2.2 had no such blockage, and their one-row
+layouts held cells in the channels (380 in release 2.0, run
+``readings-2.0``; 7,608 in release 2.2, most of them the acknowledge queue's
+store).
 
 IR drop
 -------
@@ -1779,7 +1780,8 @@ meet each other. The block skew budget composes as 60 ps inside a tile, 20 ps
 of tile-pin spread and 20 ps for the top's flops, within the 100 ps limit.
 
 The memories are clocked early on purpose. Each memory clock gate is clocked
-three levels of the register tree above its nearest ungated leaf and stands
+from the register tree where it runs 60 ps ahead of the gate's nearest
+ungated leaf at SS (100 ps in the folded top), found by arrival, and stands
 beside the clock pin that it drives, so that the ten memory clock pins come
 before the registers' target. Each memory input asks for 50 ps of hold at
 every corner, and the early clock takes part of it, so that fewer hold
@@ -1791,7 +1793,14 @@ clock pins come 7.1 to 47.9 ps before the registers' target at SS, and from
 write path meets setup at SS with at least 162.1 ps, every read path with at
 least 423.3 ps, and every write path meets hold at FF with at least 12.3 ps
 (``make fabric-memory-timing``), all in ``make-signoff-8``. The memory clock
-pins count in the block skew, which is 68.6 ps, within the 100 ps limit. For
+pins count in the block skew, which is 68.6 ps, within the 100 ps limit. In
+release 2.3 (``make-signoff-12``) the one-row top's memory clock pins come
+4.0 to 26.6 ps before the registers' target at SS and 5.5 to 23.5 ps before
+it at FF, and the folded top's 23.5 to 65.6 ps and 5.1 to 43.5 ps. Every
+write path meets setup at SS with at least 257.7 ps (folded 256.6 ps),
+every read path with at least 459.4 ps (401.3 ps), and every write path
+meets hold at FF with at least 5.3 ps (5.8 ps). The block skew, flat, is
+43.4 ps at the one-row top and 95.1 ps at the folded top. For
 the root-to-flop limit of 595 ps, the tree
 must reach the tile pins within 345 ps, since a tile adds up to 250 ps.
 

@@ -800,6 +800,14 @@ on a copy with the south row on the plain grid (``runs/folded-floorplan.rst``).
 The hand-off's name check passed 8 of 8 views and failed on a LEF that keeps
 ``MACRO spf_fabric``.
 
+``make signoff`` checks both tops' channels (``make fabric-channel-cells``
+and ``make folded-channel-cells``, 0 cells each in ``make-signoff-12``) and
+the hold cells of all three levels against their targets (``make
+hold-report`` and ``make folded-hold-report``: 530, 488 and 617). The
+one-row channel check failed on release 2.0's layout (380 cells, run
+``readings-2.0``) and on release 2.2's (7,608), and the hold reports on
+release 2.2's tops (752 and 1,936).
+
 Open items
 ----------
 
@@ -827,9 +835,6 @@ Open items
   The project has no model of its own for that memory, so ``make bench-sim``
   stays a listed miss, and the four-state reset check and the scan shift
   also read the kit's model.
-* The one-row top's channels between tiles are not plain, as the
-  specification requires (``make fabric-channel-cells``, run
-  ``readings-2.0``). The folded top's are (``make folded-channel-cells``).
 * The spares' outputs reach nothing, so the equivalence checks and the
   gate-level runs cannot see a fault inside a spare. The sign-off's structure
   check passes with them in and notes none, so it cannot tell an unused spare

@@ -17,6 +17,35 @@ failed as it should on an empty folder (exit 1), and in trials on the
 release 1.0 runs on a folder without the drc check and on a clip moved off
 the grid.
 
+Release 2.3
+-----------
+
+The runs read the layouts of ``make-signoff-12`` (commit 277c8f1; one-row
+top DEF sha256 29dfc59f…, folded top 8302f399…), built again from the flow
+of release 2.3, whose placements differ from every earlier release's, so no
+earlier draw counts. Each further seed ran with ``signoff run
+signoff/LEVEL.toml --only drc -j N --seed N --out DIR`` at commit fe89de2,
+whose sign-off configuration is 277c8f1's, beside the record and release
+runs and CI, so their times say little. ``runs/drc-windows-2.3/`` holds the
+script's output for each top. Every run passed with no violation.
+
+========  ==========================================  ==========================
+Level     Draws                                       Union
+========  ==========================================  ==========================
+Folded    default and seeds 1, 2, 3, 4, 7 and 13      440 of 810 windows, 55.0%
+One-row   default and seeds 1 and 2                   272 of 800 windows, 34.3%
+========  ==========================================  ==========================
+
+The folded top's seeds 1 to 4 ran in order, at ``-j 4``; with 335 windows
+drawn by the first four runs, seeds 6 to 13 were started at ``-j 1`` and
+stopped once their 162 clips stood, and ``scripts/drc_draw_preview.py``
+counted 28 to 40 new windows for each. Seeds 7 and 13, with 40 each, ran in
+full. Each folded draw took 1,345.8 to 1,582.4 s in the check.
+The one-row top's seeds 1 and 2 ran side by side at ``-j 3`` and took
+1,683.6 and 1,678.4 s in the check. Its other 528 windows were not drawn:
+release 2.0's 40 draws took several sessions, and this session's machine
+time went to the layouts, the sign-off and the folded top's draws.
+
 Release 2.0
 -----------
 
