@@ -33,7 +33,7 @@ script's output for each top. Every run passed with no violation.
 Level     Draws                                       Union
 ========  ==========================================  ==========================
 Folded    default and seeds 1, 2, 3, 4, 7 and 13      440 of 810 windows, 55.0%
-One-row   default and seeds 1 and 2                   272 of 800 windows, 34.3%
+One-row   default and seeds 1, 2, 3, 8 and 9          389 of 800 windows, 49.0%
 ========  ==========================================  ==========================
 
 The folded top's seeds 1 to 4 ran in order, at ``-j 4``; with 335 windows
@@ -42,9 +42,12 @@ stopped once their 162 clips stood, and ``scripts/drc_draw_preview.py``
 counted 28 to 40 new windows for each. Seeds 7 and 13, with 40 each, ran in
 full. Each folded draw took 1,345.8 to 1,582.4 s in the check.
 The one-row top's seeds 1 and 2 ran side by side at ``-j 3`` and took
-1,683.6 and 1,678.4 s in the check. Its other 528 windows were not drawn:
-release 2.0's 40 draws took several sessions, and this session's machine
-time went to the layouts, the sign-off and the folded top's draws.
+1,683.6 and 1,678.4 s in the check, and drew 272 windows with the default
+draw. Seeds 3 to 14 were then read from their clips as above (34 to 49 new
+windows each), and the best three, 9, 3 and 8, ran side by side at ``-j 5``
+in 990.3 to 1,023.5 s. The other 411 windows were not drawn: release 2.0's
+40 draws took several sessions, and this session's machine time went to the
+layouts, the sign-off and the folded top's draws.
 
 Release 2.0
 -----------
