@@ -25,29 +25,54 @@ top DEF sha256 29dfc59f…, folded top 8302f399…), built again from the flow
 of release 2.3, whose placements differ from every earlier release's, so no
 earlier draw counts. Each further seed ran with ``signoff run
 signoff/LEVEL.toml --only drc -j N --seed N --out DIR`` at commit fe89de2,
-whose sign-off configuration is 277c8f1's, beside the record and release
-runs and CI, so their times say little. ``runs/drc-windows-2.3/`` holds the
-script's output for each top. Every run passed with no violation.
+whose sign-off configuration is 277c8f1's, beside other runs, so their times
+say little. ``runs/drc-windows-2.3/`` holds the script's output for each
+top. Every run passed with no violation.
 
 ========  ==========================================  ==========================
 Level     Draws                                       Union
 ========  ==========================================  ==========================
 Folded    default and seeds 1, 2, 3, 4, 7 and 13      440 of 810 windows, 55.0%
-One-row   default and seeds 1, 2, 3, 8 and 9          389 of 800 windows, 49.0%
+One-row   default and 41 seeds (listed below)         800 of 800 windows, 100%
 ========  ==========================================  ==========================
 
 The folded top's seeds 1 to 4 ran in order, at ``-j 4``; with 335 windows
 drawn by the first four runs, seeds 6 to 13 were started at ``-j 1`` and
 stopped once their 162 clips stood, and ``scripts/drc_draw_preview.py``
 counted 28 to 40 new windows for each. Seeds 7 and 13, with 40 each, ran in
-full. Each folded draw took 1,345.8 to 1,582.4 s in the check.
-The one-row top's seeds 1 and 2 ran side by side at ``-j 3`` and took
-1,683.6 and 1,678.4 s in the check, and drew 272 windows with the default
-draw. Seeds 3 to 14 were then read from their clips as above (34 to 49 new
-windows each), and the best three, 9, 3 and 8, ran side by side at ``-j 5``
-in 990.3 to 1,023.5 s. The other 411 windows were not drawn: release 2.0's
-40 draws took several sessions, and this session's machine time went to the
-layouts, the sign-off and the folded top's draws.
+full. Each folded draw took 1,345.8 to 1,582.4 s in the check. Its other
+370 windows were not drawn.
+
+The one-row top's seeds were chosen from their clips, as for release 2.0's
+top below. Seeds 3 to 122 and 124 to 178 were read so. Seed 123's preview
+failed, since two previews of it were started into one folder, and was not
+repeated. Each further draw was taken greedily by the windows that it added
+to the draws run or started, and the order was worked out again, with
+redundant seeds pruned, as more previews were read; only seed 154 drew window
+c29 r11 among the 175 previews. Seeds 1 and 2 ran at
+``-j 3`` and seeds 3, 8 and 9 at ``-j 5``; of the other 36, the first two
+pairs ran at ``-j 4`` and the rest at ``-j 3``, up to five at a time. Each
+took 990.3 to 1,902.9 s in the check. The union grew by draw as follows
+(new windows, then the union), in the order the runs ended:
+
+=======  =====  =====  =======  =====  =====  =======  =====  =====
+Draw     New    Union  Draw     New    Union  Draw     New    Union
+=======  =====  =====  =======  =====  =====  =======  =====  =====
+default  160    160    61       16     610    64       6      756
+2        65     225    32       15     625    130      5      761
+1        47     272    77       14     639    140      5      766
+9        49     321    91       15     654    134      5      771
+3        36     357    43       13     667    60       4      775
+8        32     389    35       11     678    106      5      780
+4        30     419    105      12     690    10       3      783
+14       28     447    80       11     701    33       3      786
+40       29     476    98       10     711    87       3      789
+15       30     506    176      10     721    66       3      792
+57       24     530    172      8      729    175      3      795
+79       21     551    75       7      736    83       2      797
+107      22     573    20       7      743    73       2      799
+88       21     594    55       7      750    154      1      800
+=======  =====  =====  =======  =====  =====  =======  =====  =====
 
 Release 2.0
 -----------

@@ -46,7 +46,7 @@ Block skew (flat), tile pin spread         43.4, 7.3 ps     95.1, 18.7 ps
 Boundary hold at FF (flat, ``func``)       +11.2 ps         +29.3 ps
 Budgets: setup, hold                       93.5, 5.4 ps     32.4, 16.3 ps
 Starting utilization                       53.7%            53.6%
-DRC windows drawn, violations              389 of 800, 0    440 of 810, 0
+DRC windows drawn, violations              800 of 800, 0    440 of 810, 0
 =========================================  ===============  ===============
 
 Both rate cases passed in the sign-off's coverage and mutant runs of both
@@ -57,9 +57,10 @@ check-ackq-proof`` passed.
 passed, 0 open, 0 failed`` in 809 s (run ``ci-9``), the placed one-row top's
 channel check included.
 
-The sign-off's own DRC draw and further seeds drew 389 of the one-row top's
-800 windows and 440 of the folded top's 810, all without a violation
-(``runs/drc-windows.rst``).
+The sign-off's own DRC draw and further seeds drew all 800 of the one-row
+top's windows in 42 draws and 440 of the folded top's 810 in 7, all without
+a violation (``runs/drc-windows.rst``); the one-row top's last 36 draws ran
+after commit 1d2f00e, at the release's sign-off configuration.
 
 Not run: the top's spare trials, which apply to release 2.0's top (commit
 a3d213f).

@@ -103,5 +103,5 @@ closure-2.3,00aeeff,spf_fabric_folded,signoff,38.8,0,1.5,,,,23552,"trial F7: mem
 make-signoff-12,277c8f1,all,signoff,38.8,0,1.5,,0,,,"make signoff on a clean clone with an empty build: 23 passed, 0 open, 2 failed (both tops' record check against release 2.2's figures) in 3,396 s; make handoff exit 0"
 record-2.3,277c8f1,spf_fabric;spf_fabric_folded,signoff,,,,,0,,,"signoff run --record on the make-signoff-12 build: both tops SIGNOFF PASS (28 checks), figures written to runs/signoff.csv (commit fe89de2)"
 release-2.3,fe89de2,all,release,,,,,0,,,"signoff run --release on the make-signoff-12 build: SIGNOFF PASS at the tile (27 checks), one-row top (29) and folded top (29)"
-drc-windows-2.3,fe89de2,spf_fabric;spf_fabric_folded,drc,,,,,0,,,"further DRC draws on the make-signoff-12 layouts: one-row 389 of 800 windows in 6 draws, folded 440 of 810 in 7, no violation"
+drc-windows-2.3,fe89de2,spf_fabric;spf_fabric_folded,drc,,,,,0,,,"further DRC draws on the make-signoff-12 layouts: one-row 800 of 800 windows in 42 draws, folded 440 of 810 in 7, no violation"
 ci-9,fe89de2,all,ci,,,,,,,,".ci/run on a clean clone with an empty home: 13 passed, 0 open, 0 failed in 809 s"
